@@ -1,0 +1,243 @@
+GEMSHORN-OSD specification
+==========================
+
+GEMSHORN-OSD is the overlapping-shower deconvolution unit of the endcap calorimeter trigger. It takes one event every 477 core cycles (one event every 18 bunch crossings, with 18 units per endcap), finds up to eight shower seeds per quadrant, fits overlapping 5x5 shower templates to the cells around them with four multiplicative NNLS updates, splits each cell's energy among the fitted clusters and sends the sorted clusters out on one 64-bit stream. The ports and registers are in the interface note. This document gives the function exactly, then the structure, floorplan, clocking, power and test plan that implement it.
+
+The design is built in ASAP7 at 1.0625 GHz (941 ps) as a top level, ``gemshorn``, holding the spine logic and four instances ``u_part0`` to ``u_part3`` of one hardened partition, ``osd_part``. There are 52 SRAM macros: one ``fakeregfile_64x64`` row buffer per quadrant in the spine, and four ``fakeregfile_128x64`` cell banks and eight ``fakeregfile_32x46`` scratch banks in each partition. Every figure that rests on these macros comes from their abstract views and is an estimate.
+
+Function
+--------
+
+Event geometry
+~~~~~~~~~~~~~~
+
+Each quadrant q (0 to 3) is 32 rows by 32 columns. Quadrant q's column 0 borders quadrant q-1's column 31, and its column 31 borders quadrant q+1's column 0 (mod 4), so the four quadrants close a ring in phi. Rows are not shared between quadrants, and rows below 0 or above 31 hold no cells. The eta class of a row is row / 4 (0 to 7).
+
+For comparisons across quadrants we use one total order over all cells of an event, the scan order: cell (q, r, c) comes before (q', r', c') if (r, q, c) is smaller than (r', q', c') in lexicographic order. The order is the same on every border, including the one between quadrants 3 and 0.
+
+Seed rule
+~~~~~~~~~
+
+Cell x of quadrant q is a seed if all of the following hold:
+
+- E(x) > SEED_THRESHOLD;
+- E(x) > E(y) for every neighbour y that comes before x in scan order;
+- E(x) >= E(y) for every neighbour y that comes after x.
+
+The neighbours of (r, c) are the up to eight cells at row distance and column distance of at most one. A neighbour in column -1 or 32 is column 31 of quadrant q-1 or column 0 of quadrant q+1 in the same row. Neighbours in rows -1 and 32 do not exist and read as energy 0. A plateau of equal energies therefore gives one seed, the first of the plateau in scan order.
+
+Each quadrant keeps its eight most energetic seeds. Equal energies go to the lower cell index (row x 32 + column). The kept seeds are numbered 0 to 7 in that order (highest energy first), and this number is the seed index k.
+
+Footprint
+~~~~~~~~~
+
+Seed k at (rk, ck) touches every cell (r, c) of its own quadrant with abs(r - rk) <= 2 and abs(c - ck) <= 2. Cells outside rows 0 to 31 or columns 0 to 31 of the quadrant are left out: cells in a neighbouring quadrant are not fitted. A pair (k, i) is a seed k and a cell i that it touches. There are at most 8 x 25 = 200 pairs.
+
+The template value of pair (k, i) is ``T[k,i] = TEMPLATE[6 x (rk / 4) + o]``, where o is the offset index of (abs(r - rk), abs(c - ck)) given in the interface note. T is read as a fraction of 2^16 (16 bits, unsigned).
+
+Fit arithmetic
+~~~~~~~~~~~~~~
+
+Every quantity is an unsigned integer. ``>>`` truncates. Each product is truncated on its own, and sums of truncated products are exact, so the result does not depend on the order in which pairs are processed. Widths below are the widths at which no sum can overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - width
+     - unit
+   * - E[i]
+     - cell energy from the stream
+     - 16
+     - 1
+   * - a[k] (start)
+     - E of the seed cell
+     - 20
+     - 1
+   * - P[i]
+     - sum over seeds k touching i of ((T[k,i] x a[k]) >> 10)
+     - 29
+     - 2^-6
+   * - N[k]
+     - sum over cells i of k of ((T[k,i] x E[i]) >> 8)
+     - 29
+     - 2^-8
+   * - D[k]
+     - sum over cells i of k of ((T[k,i] x P[i]) >> 14)
+     - 36
+     - 2^-8
+   * - a[k] (update)
+     - 0 if D[k] = 0, else min(2^20 - 1, (a[k] x N[k]) / D[k])
+     - 20
+     - 1
+   * - w[i]
+     - 0 if P[i] = 0, else the reciprocal step below, saturated at 2^24 - 1
+     - 24
+     - 2^-16
+   * - S[k]
+     - sum over cells i of k of ((T[k,i] x w[i]) >> 16)
+     - 29
+     - 2^-16
+   * - C[k]
+     - min(2^21 - 1, (a[k] x S[k]) >> 16)
+     - 21
+     - 1
+
+The fit runs as follows. P is formed from the start amplitudes, then N and D, then the first update. P, D and the update repeat three more times with the new amplitudes (N does not change). P is formed once more from the fourth amplitudes, then w, S and C. The cluster of seed k carries a[k] after the fourth update and C[k]. Its amplitude-saturated flag is set if any of the four updates saturated a[k], and its energy-saturated flag if C[k] or any w[i] of its cells saturated.
+
+Reciprocal step. w[i] approximates E[i] x 2^22 / P[i], that is, the ratio E / P with 16 fraction bits. It is computed as:
+
+1. n = position of the most significant 1 of P (0 to 28).
+2. m = P << (15 - n) if n <= 15, else P >> (n - 15). m lies in [2^15, 2^16).
+3. j = bits 14:9 of m. y0 = RECIP_TABLE[j] = floor(2^17 x 128 / (128 + 2j + 1)), a 17-bit value.
+4. t = m x y0 (33 bits). u = (2^33 - t) >> 16 (at most 18 bits; t never exceeds 2^33).
+5. y1 = min(2^17, (y0 x u) >> 16).
+6. v = E x y1 (34 bits). w = v << (5 - n) if n <= 5, else v >> (n - 5), then min(w, 2^24 - 1).
+
+With one Newton step from a 64-entry table the relative error of y1 is below 2^-12. The reference model follows these steps bit for bit, and the testbench compares exactly.
+
+The division of the update is exact: a 49-bit dividend by a 36-bit divisor, 20 quotient bits, saturated.
+
+Partition behaviour seen at its ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each event a partition receives 256 beats, then that event's seeds and ``seed_last``, and returns one cluster per seed in seed-index order, then ``clu_last``, then ``evt_free``. Events are answered in arrival order. A partition holds two events at once (cells of the next event arrive while the current one is fitted).
+
+Cluster order at the output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine collects the up to 32 clusters of an event, sorts them as the interface note states and sends them. Events leave in arrival order.
+
+Structure
+---------
+
+Spine
+~~~~~
+
+- Input stage, one per stream: the port register, the beat counter that enforces 256 beats an event (padding and discarding as the interface note states), the credit counter (two per partition) and the ready logic.
+- Row buffer, one ``fakeregfile_64x64`` per quadrant holding the last eight rows, word (row mod 8) x 8 + beat. Each arriving beat (r, b) writes its word and reads word (r-1, b), so a beat costs one read. The word pair serves both comparisons: row r against the row above and row r-1 against the row below. Each cell's partial result against the row above is kept in flops until its row below arrives. Columns 0 and 31 of the buffered rows are also kept in flop arrays, so a neighbouring quadrant's finder never reads this quadrant's macro. After row 31 of an event the finder runs row 31 against zeros.
+- Skew rule: a stream may write row r (counted across events) only when the seed finders of its own quadrant and both neighbours have finished row r-6. With eight rows buffered this keeps every row that a finder still needs.
+- Seed finder: four cells a beat, one beat behind the stream so that the cell right of the word is present. The flags against earlier and later neighbours follow the scan order above.
+- Seed selection: a sorted insertion list of eight per quadrant. After row 31 the list goes to the partition, one seed a cycle, then ``seed_last``.
+- Cluster sorter: collects the clusters of an event from all four partitions, sorts them and sends them. It holds two events: one being collected while the previous one drains. ``clu_stall`` is raised to a partition while the collecting buffer is full.
+- Register block: the register-port side on ``clk_reg``, the registers on ``clk_core``, a toggle handshake between them (below).
+- BIST controller: March C- on all 52 macros at once (section "Memory test").
+- Clocking and resets: the two clock muxes, four root clock gates for the partition branches, the reset synchronizers and the reset distribution.
+
+Partition
+~~~~~~~~~
+
+- Port registers on every input and output.
+- Cell banks: four ``fakeregfile_128x64``. Bank = row mod 4; word = parity x 64 + (row / 4) x 8 + beat in row, where parity is the event's buffer (0 or 1). One event is written while the other is read.
+- Seed tables: two, chosen by the event's parity, because the next event's seeds can arrive while the current fit runs. ``evt_free`` is sent after ``clu_last``, so the two credits bound cells, seeds and results together.
+- Slot planner: gives each touched cell one scratch slot (bank, word) and builds each lane's list of pairs, grouped by cell. It balances the pair load of the eight banks, because each bank takes one update a cycle, and marks the first pair of each cell (first-touch bit).
+- Gather: reads each footprint row from the cell banks once (two words a footprint row) and writes each touched cell's whole scratch word: the energy and a zero accumulator.
+- Templates: 8 classes x 6 values x 16 bits in flops, written over ``tpl_*``.
+- Lanes: LANES = 8 lanes. Lane l owns scratch bank l and works through its cells one by one. Each lane has a two-stage multiplier for the pair products, a second one for the T x E products of the first pass, and a pipelined reciprocal unit (table, two Newton multipliers and the E x y1 multiplier).
+- Passes: each pass A (P) is fused per cell with the pass that follows it (B for D, or the share pass for w and S), since a lane holds every pair of its cells and P[i] is final once that cell's pairs are done. Five fused passes, with the seeds' partial sums (per lane and seed) added across lanes in an eight-cycle drain.
+- Update divider: one pipelined divider shared by the eight seeds.
+- Cluster output, BIST collar (a sticky fail flag next to each macro), busy.
+
+Scratch loop
+~~~~~~~~~~~~
+
+Each scratch bank takes one read-add-write a cycle. Consecutive pairs of one cell hit the same word, so the read of a word can be in flight while its previous write is not yet done. A read returns the old word when it meets a write to the same address in the same cycle. The address compare against the writes in flight is registered in the cycle before, so only the forwarding mux select follows the macro access (218 ps plus the 10% derate of a typical-only view) into the capture register. The first-touch bit makes the first update of a cell in each pass A a write of its product, so the accumulator needs no clearing sweep.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (LANES = 8, 200 pairs)
+     - cycles
+   * - seeds in, planning
+     - 12
+   * - gather
+     - 36
+   * - 5 fused passes x (2 x ceil(200 / 8) + 8 drain), 6 more in the share pass for the reciprocal
+     - 296
+   * - 4 updates (8 seeds through the pipelined divider)
+     - 64
+   * - cluster output
+     - 8
+   * - total
+     - 416 (limit 477, 13% margin)
+
+Each lane spends one multiplier slot on the pass-A product and one on the pass-B or share product of each pair, which is the 2 x 25 cycles of a balanced pass. The first pass's T x E products and the reciprocal's products run on their own multipliers, so they add no slots. Pass time is max(ceil(pairs / LANES), largest bank load) plus drain. A pile-up (eight seeds two cells apart) shares cells between seeds, so it has fewer distinct cells but the same pair count, and the planner must still balance it.
+
+Throughput is measured by the testbench's workload run as ``FIGURE event_cycles N``: the longest interval in core cycles between the first accepted beats of consecutive events, over at least eight events offered back to back with eight seeds in every quadrant. The limit is 477.
+
+Latency to the bank write
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - spine input port register captures the beat
+   * - 1
+     - spine partition-port register
+   * - 2
+     - partition input port register
+   * - 3
+     - bank pin register (address, write enable, data); the BIST mux feeds this register
+   * - 4
+     - the bank samples the write
+
+Four cycles against the limit of five. No logic sits between a macro pin register and the macro's pins; hold buffers may.
+
+Register handshake and resets
+-----------------------------
+
+The register side holds a request toggle and the access fields; the core side synchronizes the toggle through two flops, compares it with its last-seen copy, carries out the access and answers with its own toggle, which the register side synchronizes and compares in turn. The fields stay stable while a toggle crosses.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, then registered once more before functional use and distributed as a synchronous reset. Only the synchronizer flops use the asynchronous clear; they are bypassed in ``test_mode`` and stay off the scan chains. Each synchronized reset also crosses into the other domain through a plain two-flop synchronizer.
+
+- While a side is in reset, or sees the other side in reset, its handshake flops are held at 0 and its detection of a new toggle is off.
+- Detection is turned back on only after the other side's reset is seen released and both toggle copies are 0. The core side needs 3 ``clk_core`` cycles to see a register-side reset, and the register side clears its toggle no earlier than 2 ``clk_reg`` cycles after the reset is asserted, so the core stops detecting before the toggle falls. With ``clk_reg`` at most a quarter of ``clk_core`` this order always holds.
+- The register side acknowledges nothing while the synchronized core-ready level is low. Core ready rises 16 ``clk_core`` cycles after the core reset is released.
+
+These rules give the outcomes listed in the interface note.
+
+Clocking and modes
+------------------
+
+``clk_core`` enters a clock mux (``test_mode`` selects ``clk_scan``), then the root tree. Four root clock gates, one per partition branch, stop a partition's clock when it has no event, seeds, template write or BIST work pending and its ``busy`` is low. Every gate enable is also held on while the core reset is asserted and for 16 cycles after its release, so each partition samples its synchronous reset. ``test_mode`` drives each gate's test enable. ``clk_reg`` has its own mux to ``clk_scan`` and a small tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+     - timed
+   * - func
+     - test_mode 0, scan_en 0, BIST mux selects off
+     - clk_core, clk_reg
+     - functional paths
+   * - bist
+     - test_mode 0, scan_en 0, BIST mux selects on
+     - clk_core, clk_reg
+     - BIST paths into the macro pin registers and out of the capture registers
+   * - shift
+     - test_mode 1, scan_en 1
+     - clk_scan on both muxes
+     - chains
+
+Memory test
+-----------
+
+The BIST controller runs March C- on every macro at once: {w0}; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); {r0}, with solid backgrounds and every mask bit on. In the four read-write elements each address takes two cycles: the read of address a, then its write. The next address is read only after that write, so a coupling fault from the write of a-1 into a is seen by the read of a. The w0 and r0 elements take one cycle an address. One address generator serves each depth class (128, 64 and 32 words); a shorter class finishes each element early and waits for the longest, so the run takes 128 + 4 x 256 + 128 = 1,280 cycles plus the pipeline's fill and drain, against the limit of 2,000.
+
+The commands reach the partitions on a registered bus that carries the cell-bank class and the scratch class side by side. The BIST muxes sit ahead of the macro pin registers. Each macro's read data goes to its functional capture register unchanged, and the compare against the expected background follows that register. Each macro has a sticky fail flag. A run begins only when the block is drained (interface note), and the event state restarts empty after it. One macro's BIST write data can be corrupted on purpose (BIST_CONTROL inject), so that the test of the test sees a flag rise.
+
+The BIST run prints ``FIGURE bist_cycles N`` in the testbench, read from BIST_CYCLES. The limit is 1,999.
+
+Scan
+----
+
+Mux-D scan flops replace the plain flops after the floorplan. Chains are stitched by location after global placement: 16 balanced chains per partition (lengths within one flop) and 8 in the spine. A chain never crosses between the ``clk_core`` and ``clk_reg`` trees without a lockup latch and never ends on a synchronizer's first stage. Macro pin registers and capture registers are on the chains.

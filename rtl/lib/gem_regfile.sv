@@ -1,0 +1,58 @@
+// Two-port register-file macro behind a wrapper, one instance per depth and width.
+module gem_regfile #(
+  parameter int DEPTH = 128,
+  parameter int WIDTH = 64,
+  parameter int ADDR_WIDTH = $clog2(DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  read_enable,
+  input  logic [ADDR_WIDTH-1:0] read_address,
+  output logic [WIDTH-1:0]      read_data,
+  input  logic                  write_enable,
+  input  logic [ADDR_WIDTH-1:0] write_address,
+  input  logic [WIDTH-1:0]      write_data,
+  input  logic [WIDTH-1:0]      write_mask
+);
+
+  // MACRO SELECTION
+  if (DEPTH == 128 && WIDTH == 64) begin : g_128x64
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data),
+      .wclk      (clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data),
+      .wmask_in  (write_mask)
+    );
+  end else if (DEPTH == 64 && WIDTH == 64) begin : g_64x64
+    fakeregfile_64x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data),
+      .wclk      (clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data),
+      .wmask_in  (write_mask)
+    );
+  end else if (DEPTH == 32 && WIDTH == 46) begin : g_32x46
+    fakeregfile_32x46 u_macro (
+      .rclk      (clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data),
+      .wclk      (clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data),
+      .wmask_in  (write_mask)
+    );
+  end else begin : g_unsupported
+    unsupported_regfile_size u_error ();
+  end
+
+endmodule

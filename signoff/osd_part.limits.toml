@@ -1,0 +1,27 @@
+# Hardened partition, four instances at the top
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "bist"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_32x46 = 1.5
