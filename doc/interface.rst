@@ -148,7 +148,7 @@ An event is 256 beats per stream, row 0 first. Beat ``8r + k`` holds columns 4k 
 
 Stream length errors:
 
-- A last flag before beat 255 (a short event) ends the input of that event. The block fills the rest of the event with zero energies, sets the stream's short-event error bit and takes the next beat as beat 0 of the next event. While it pads, ``cellN_ready`` is low.
+- A last flag before beat 255 (a short event) ends the input of that event. The beat that carries it is data of the event. The block fills the rest of the event with zero energies, sets the stream's short-event error bit and takes the next beat as beat 0 of the next event. While it pads, ``cellN_ready`` is low.
 - Beat 255 without a last flag (a long event) ends the event all the same. The block then takes and discards beats up to and including the next beat with the last flag, and sets the stream's long-event error bit. The beat after that one is beat 0 of the next event.
 
 The partition always receives exactly 256 beats with the last flag on the 256th, so one bad event never moves the alignment of later ones.
@@ -156,7 +156,7 @@ The partition always receives exactly 256 beats with the last flag on the 256th,
 Cluster stream
 --------------
 
-Each event produces its clusters sorted by energy share (bits 20:0) in descending order. Equal shares go by quadrant, then row, then column, lowest first. ``clus_last`` is set on the final beat of the event. An event with no seeds in any quadrant gives exactly one beat with the empty flag set and every other field 0. Events leave in the order they arrived. ``clus_valid`` and ``clus_data`` hold while ``clus_ready`` is low. Back-pressure held long stops the partitions' output and then the input streams; no cluster is lost or reordered.
+Each event produces its clusters sorted by energy share (bits 20:0) in descending order. Equal shares go by quadrant, then row, then column, lowest first. ``clus_last`` is set on the final beat of the event. An event with no seeds in any quadrant gives exactly one beat, with the empty flag and ``clus_last`` set and every other field 0. Events leave in the order they arrived. ``clus_valid`` and ``clus_data`` hold while ``clus_ready`` is low. Back-pressure held long stops the partitions' output and then the input streams; no cluster is lost or reordered.
 
 .. list-table::
    :header-rows: 1

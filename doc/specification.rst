@@ -13,7 +13,7 @@ Event geometry
 
 Each quadrant q (0 to 3) is 32 rows by 32 columns. Quadrant q's column 0 borders quadrant q-1's column 31, and its column 31 borders quadrant q+1's column 0 (mod 4), so the four quadrants close a ring in phi. Rows are not shared between quadrants, and rows below 0 or above 31 hold no cells. The eta class of a row is row / 4 (0 to 7).
 
-For comparisons across quadrants we use one total order over all cells of an event, the scan order: cell (q, r, c) comes before (q', r', c') if (r, q, c) is smaller than (r', q', c') in lexicographic order. The order is the same on every border, including the one between quadrants 3 and 0.
+For comparisons across quadrants we use one total order over all cells of an event, the scan order: cell (q, r, c) comes before (q', r', c') if (r, q, c) is smaller than (r', q', c') in lexicographic order. The same key decides on every border. On the borders 0|1, 1|2 and 2|3 the cell of the lower quadrant (the left one) comes first, but on the border 3|0 column 0 of quadrant 0 comes before column 31 of quadrant 3.
 
 Seed rule
 ~~~~~~~~~
@@ -24,7 +24,7 @@ Cell x of quadrant q is a seed if all of the following hold:
 - E(x) > E(y) for every neighbour y that comes before x in scan order;
 - E(x) >= E(y) for every neighbour y that comes after x.
 
-The neighbours of (r, c) are the up to eight cells at row distance and column distance of at most one. A neighbour in column -1 or 32 is column 31 of quadrant q-1 or column 0 of quadrant q+1 in the same row. Neighbours in rows -1 and 32 do not exist and read as energy 0. A plateau of equal energies therefore gives one seed, the first of the plateau in scan order.
+The neighbours of (r, c) are the up to eight cells at row distance and column distance of at most one. A neighbour (r', -1) or (r', 32), with r' in r-1 to r+1, is cell (r', 31) of quadrant q-1 or cell (r', 0) of quadrant q+1, so diagonal neighbours cross the border too. Neighbours in rows -1 and 32 do not exist and read as energy 0. Of two equal neighbours only the earlier in scan order can be a seed. A plateau of equal energies can still give more than one seed where its cells are not all neighbours of its first cell (a V shape, or four cells across the border 3|0); the rule is applied cell by cell as written.
 
 Each quadrant keeps its eight most energetic seeds. Equal energies go to the lower cell index (row x 32 + column). The kept seeds are numbered 0 to 7 in that order (highest energy first), and this number is the seed index k.
 
@@ -84,7 +84,7 @@ Every quantity is an unsigned integer. ``>>`` truncates. Each product is truncat
      - 21
      - 1
 
-The fit runs as follows. P is formed from the start amplitudes, then N and D, then the first update. P, D and the update repeat three more times with the new amplitudes (N does not change). P is formed once more from the fourth amplitudes, then w, S and C. The cluster of seed k carries a[k] after the fourth update and C[k]. Its amplitude-saturated flag is set if any of the four updates saturated a[k], and its energy-saturated flag if C[k] or any w[i] of its cells saturated.
+The fit runs as follows. P is formed from the start amplitudes, then N and D, then the first update. P, D and the update repeat three more times with the new amplitudes (N does not change). P is formed once more from the fourth amplitudes, then w, S and C. The cluster of seed k carries a[k] after the fourth update and C[k]. A seed whose amplitude has fallen to 0 still gives a cluster, with share 0. C[k] cannot in fact reach its clamp (each cell adds at most about E + 4, so C stays below 25 x 65,539), but the clamp and its flag are kept for safety. Its amplitude-saturated flag is set if any of the four updates saturated a[k], and its energy-saturated flag if C[k] or any w[i] of its cells saturated.
 
 Reciprocal step. w[i] approximates E[i] x 2^22 / P[i], that is, the ratio E / P with 16 fraction bits. It is computed as:
 
