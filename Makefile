@@ -1,0 +1,88 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+	stitch-osd_part report-osd_part check-floorplan-osd_part equivalence-osd_part \
+	synth-gemshorn place-gemshorn report-gemshorn
+
+all: place-osd_part check-floorplan-osd_part
+
+# Each stage keeps the sums of its inputs in a file that is rewritten only when they change, so a stage is
+# redone when the content of its inputs changes, not their dates.
+define sums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# PARTITION
+PART := build/osd_part
+PART_SOURCES ?= $(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv)
+PART_FLOW := flow/common.tcl
+PART_SDC := $(wildcard constraints/osd_part.*.sdc)
+PART_ENV := BUILD_DIR=$(PART) NETLIST=$(PART)/synth/osd_part.v
+
+synth-osd_part: $(PART)/synth/osd_part.v
+floorplan-osd_part: $(PART)/1_floorplan.odb
+pdn-osd_part: $(PART)/2_pdn.odb
+scan-swap-osd_part: $(PART)/3_scan_swap.odb
+stitch-osd_part: $(PART)/5_scan_stitch.odb
+report-osd_part: $(PART)/6_report.func.paths.txt $(PART)/6_report.bist.paths.txt $(PART)/6_report.shift.paths.txt
+place-osd_part: $(PART)/4_place.odb report-osd_part
+
+$(PART)/synth.sums: $(PART_SOURCES) tools/synth.tcl $(PART_SDC) FORCE
+	$(sums)
+$(PART)/synth/osd_part.v: $(PART)/synth.sums
+	@mkdir -p $(@D)
+	$(call synthesize,osd_part,constraints/osd_part.func.sdc,$(@D),$(PART_SOURCES))
+	@grep FLOW-040 $(@D)/synth.log
+
+$(PART)/floorplan.sums: $(PART)/synth/osd_part.v flow/osd_part/floorplan.tcl $(PART_FLOW) $(PART_SDC) FORCE
+	$(sums)
+$(PART)/1_floorplan.odb: $(PART)/floorplan.sums
+	$(PART_ENV) $(call layout,flow/osd_part/floorplan.tcl,$(PART)/1_floorplan.log)
+	@grep '^outline' $(PART)/1_floorplan.log
+
+$(PART)/pdn.sums: $(PART)/1_floorplan.def flow/osd_part/pdn.tcl $(PART_FLOW) FORCE
+	$(sums)
+$(PART)/2_pdn.odb: $(PART)/pdn.sums
+	$(PART_ENV) $(call layout,flow/osd_part/pdn.tcl,$(PART)/2_pdn.log)
+
+$(PART)/scan_swap.sums: $(PART)/2_pdn.def flow/osd_part/scan_swap.tcl $(PART_FLOW) $(PART_SDC) FORCE
+	$(sums)
+$(PART)/3_scan_swap.odb: $(PART)/scan_swap.sums
+	$(PART_ENV) $(call layout,flow/osd_part/scan_swap.tcl,$(PART)/3_scan_swap.log)
+
+$(PART)/place.sums: $(PART)/3_scan_swap.def flow/osd_part/place.tcl $(PART_FLOW) $(PART_SDC) FORCE
+	$(sums)
+$(PART)/4_place.odb: $(PART)/place.sums
+	$(PART_ENV) $(call layout,flow/osd_part/place.tcl,$(PART)/4_place.log)
+
+$(PART)/scan_stitch.sums: $(PART)/4_place.def flow/osd_part/scan_stitch.tcl $(PART_FLOW) $(PART_SDC) FORCE
+	$(sums)
+$(PART)/5_scan_stitch.odb: $(PART)/scan_stitch.sums
+	$(PART_ENV) $(call layout,flow/osd_part/scan_stitch.tcl,$(PART)/5_scan_stitch.log)
+
+$(PART)/report.sums: $(PART)/5_scan_stitch.def flow/osd_part/report.tcl $(PART_FLOW) $(PART_SDC) FORCE
+	$(sums)
+$(PART)/6_report.%.paths.txt: $(PART)/report.sums
+	MODE=$* $(PART_ENV) $(call layout,flow/osd_part/report.tcl,$(PART)/6_report.$*.log)
+	@head -1 $@
+
+# A stage writes its DEF beside its database.
+$(PART)/%.def: $(PART)/%.odb ;
+
+check-floorplan-osd_part: $(PART)/5_scan_stitch.def
+	$(PART_ENV) $(call layout,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
+	@grep -E '^(FAIL|pass|check_floorplan)' $(PART)/check_floorplan.log
+
+equivalence-osd_part: $(PART)/synth/osd_part.v
+	$(call equivalence,$(PART)/synth,osd_part,clk_core) rst_n=0 4
+
+# TOP
+# The top's rules stand in their own file; these names follow the partition's.
+include flow/gemshorn/gemshorn.mk
+
+synth-gemshorn: gemshorn-synth
+place-gemshorn: gemshorn-place
+report-gemshorn: gemshorn-report

@@ -1,0 +1,64 @@
+# CLOCK QUALITY
+set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The register files have a typical view only, so their arcs carry twice the common derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set register_side [at_mean_arrival clk_reg]
+
+# CLK_CORE: CELL STREAMS
+set cell_inputs [get_ports {cell0_* cell1_* cell2_* cell3_*} -filter "direction == input"]
+set cell_outputs [get_ports {cell0_ready cell1_ready cell2_ready cell3_ready}]
+set_input_delay {*}$core -max 420 $cell_inputs
+set_input_delay {*}$core -min 0 $cell_inputs
+set_output_delay {*}$core -max 420 $cell_outputs
+set_output_delay {*}$core -min 0 $cell_outputs
+
+# CLK_CORE: CLUSTER STREAM
+set_input_delay {*}$core -max 380 [get_ports clus_ready]
+set_input_delay {*}$core -min 0 [get_ports clus_ready]
+set_output_delay {*}$core -max 380 [get_ports {clus_data[*] clus_valid clus_last}]
+set_output_delay {*}$core -min 0 [get_ports {clus_data[*] clus_valid clus_last}]
+
+# CLK_CORE: SCAN PORTS
+# Shift is timed in its own mode; here the chains' ends see the functional clock at the partitions' share.
+set_input_delay {*}$core -max 329 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 329 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# CLK_REG: REGISTER PORT
+set_input_delay {*}$register_side -max 5000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_side -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register_side -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# RESETS
+# Both resets assert asynchronously into their synchronizers. The pin is timed against its own clock for the
+# recovery check, bounded to one core period; removal is not checked, because the synchronizer takes the
+# release.
+set_input_delay {*}$core 0 [get_ports rst_core_n]
+set_input_delay {*}$register_side 0 [get_ports rst_reg_n]
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# CROSSINGS BETWEEN CLK_CORE AND CLK_REG
+# The handshake toggles cross through two-flop synchronizers and the access fields are held stable while a
+# toggle crosses, so each crossing only needs a bound: one core period, without the trees' latency. Hold is
+# not checked across.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

@@ -1,0 +1,95 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# Standard cells go first: the first Liberty sets the units of every later command (ps and fF), and the
+# register files' own views are in ns and pF.
+proc read_libraries {} {
+    set lib_dir $::platform/lib/NLDM
+    foreach vt {RVT LVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    }
+    foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+        read_liberty $lib_dir/$macro.lib
+    }
+
+    # As in synthesis: no small fractional drives, no flops without a scan twin, no clock gates of repair's own.
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*}
+}
+
+proc read_physical_views {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+        read_lef $::platform/lef/$macro.lef
+    }
+}
+
+# A name that matches nothing and an endpoint without a constraint both stop the stage.
+proc read_constraints {sdc} {
+    set log $::build/[file rootname [file tail $sdc]].read.log
+    log_begin $log
+    read_sdc $sdc
+    check_setup -verbose
+    log_end
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set faults [regexp -all -inline -line {^.*(?:not found|missing|unconstrained|no clock|multiple clocks|loop|not connected).*$} $text]
+    if {[llength $faults]} {
+        error "constraints $sdc: [join $faults {; }]"
+    }
+}
+
+# Every macro is placed, inside the core and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+            error "macro [$inst getName] is not placed"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro [$inst getName] lies outside the core"
+        }
+        foreach {name other} $boxes {
+            if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+                error "macros [$inst getName] and $name overlap"
+            }
+        }
+        lappend boxes [$inst getName] $box
+    }
+}
+
+# Every supply pin of every instance is on a net, and the grid reaches each of them.
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+}
+
+# Every stage from the grid on ends with both checks before it saves.
+proc save_stage {name} {
+    check_macros
+    if {[[ord::get_db_block] findNet VDD] ne "NULL"} {
+        check_supplies
+    }
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}

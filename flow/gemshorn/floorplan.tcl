@@ -1,0 +1,164 @@
+source flow/common.tcl
+
+read_physical_views
+read_lef $::env(PARTITION_LEF)
+read_libraries
+read_liberty $::env(PARTITION_LIB)
+read_verilog $::env(NETLIST)
+link_design gemshorn
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+# PARTITIONS AND ROW BUFFERS
+set partitions {}
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "osd_part"} {
+        error "no partition instance $name"
+    }
+    lappend partitions $inst
+}
+set row_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend row_buffers [list [$inst getName] $inst] }
+}
+set row_buffers [lmap entry [lsort -dictionary -index 0 $row_buffers] { lindex $entry 1 }]
+if {[llength $row_buffers] != 4} {
+    error "expected 4 row buffers, found [llength $row_buffers]"
+}
+
+set part_master [[lindex $partitions 0] getMaster]
+set part_width [microns [$part_master getWidth]]
+set part_height [microns [$part_master getHeight]]
+set buffer_master [[lindex $row_buffers 0] getMaster]
+set buffer_width [microns [$buffer_master getWidth]]
+set buffer_height [microns [$buffer_master getHeight]]
+
+# CELL AREA
+# Flops count at the size of their scan twins, which replace them right after the floorplan.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regsub {^DFFHQN(x[123]_ASAP7_75t_\w+)$} [$master getName] {SDFH\1} twin]} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# OUTLINE
+# Two partitions per side with the channel between them, the spine strip in the middle, and a margin that keeps
+# the partitions' edges off the die edge. The spine is as wide as its cells need at the starting utilization,
+# with the row buffers and their halos on top, and never narrower than two row buffers back to back with room
+# for their pin registers on both sides. The die snaps up to whole sites and rows; the spine takes the slack.
+set margin 2.0
+set channel 8.0
+set halo 1.0
+set utilization 0.55
+set row_height 0.27
+set site_width 0.054
+set height [expr {2 * ($margin + $part_height) + $channel}]
+set spine_height [expr {$height - 2 * $margin}]
+set buffer_area [expr {4 * ($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo)}]
+set spine [expr {($cell_area / $utilization + $buffer_area) / $spine_height}]
+set spine [expr {max($spine, 30.0)}]
+puts [format "cells %.1f um2 at %.2f plus row buffers %.1f um2 over %.3f um of height: spine %.3f um" \
+    $cell_area $utilization $buffer_area $spine_height $spine]
+set width [expr {2 * ($margin + $part_width) + $spine}]
+set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
+set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
+set spine [expr {$width - 2 * ($margin + $part_width)}]
+set spine_west [expr {$margin + $part_width}]
+set spine_east [expr {$spine_west + $spine}]
+set channel_south [expr {$margin + $part_height}]
+set channel_north [expr {$height - $margin - $part_height}]
+puts [format "die %.3f x %.3f um, spine %.3f um, channel %.3f um" $width $height $spine [expr {$channel_north - $channel_south}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# PARTITION PLACEMENT
+# West copies are mirrored (MY) so that every partition's pin edge faces the spine.
+set places [list \
+    u_part0 [list $margin $channel_north] MY \
+    u_part1 [list $margin $margin] MY \
+    u_part2 [list $spine_east $channel_north] R0 \
+    u_part3 [list $spine_east $margin] R0]
+foreach {name location orientation} $places {
+    place_macro -macro_name $name -location $location -orientation $orientation
+}
+
+# ROW BUFFER PLACEMENT
+# Each quadrant's row buffer stands beside the middle of its partition, back to back with the other side's
+# across the spine's axis. Their pins face their own partition, where the input stage and seed finder sit.
+set axis [expr {($spine_west + $spine_east) / 2}]
+foreach inst $row_buffers part $partitions {
+    set part_box [$part getBBox]
+    set y [expr {([microns [$part_box yMin]] + [microns [$part_box yMax]] - $buffer_height) / 2}]
+    if {[microns [$part_box xMin]] < $axis} {
+        place_macro -macro_name [$inst getName] -location [list [expr {$axis - $buffer_width}] $y] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $axis $y] -orientation MY
+    }
+}
+foreach inst [concat $partitions $row_buffers] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "%-50s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+check_macros
+
+# SIDE ROWS
+# Rows beside the spine, in the channels and margins, are cut back to the spine: those areas carry pins and
+# wires only, and cells there would sit up to a partition's width away from their logic.
+set site_step [expr {round($site_width * $dbu)}]
+set keep_west [expr {int(ceil($spine_west * $dbu / $site_step)) * $site_step}]
+set keep_east [expr {int(floor($spine_east * $dbu / $site_step)) * $site_step}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $keep_west && [$box xMax] <= $keep_east} continue
+    set x1 [expr {max([$box xMin], $keep_west)}]
+    set x2 [expr {min([$box xMax], $keep_east)}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orientation [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$x2 - $x1 >= $site_step} {
+        odb::dbRow_create $block $name $site $x1 $y $orientation HORIZONTAL [expr {($x2 - $x1) / $site_step}] $site_step
+    }
+}
+
+# ROWS, TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+# SCAN PORTS OF THE SPINE
+# Spine chain k runs up the k-th eighth of the spine's width, so its ports stand at the two ends of that strip.
+for {set chain 0} {$chain < 8} {incr chain} {
+    set x [expr {$spine_west + ($chain + 0.5) * $spine / 8}]
+    place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list $x $height] -force_to_die_boundary
+}
+
+# PINS
+# Over a partition the top has only M7, which runs north-south, so pins enter at the spine's two ends and,
+# while the partitions are narrow, through the two channels. The channels hold no rows, so a pin there is an
+# unbuffered wire of a partition's width: past 100 um that breaks the slew limit from the ports' BUFx2
+# drivers, and the channels then stay closed to pins.
+set excluded [list top:0-$spine_west top:$spine_east-$width bottom:0-$spine_west bottom:$spine_east-$width]
+if {$part_width > 100.0} {
+    lappend excluded left:* right:*
+} else {
+    lappend excluded left:0-$channel_south left:$channel_north-$height right:0-$channel_south right:$channel_north-$height
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0 {*}[concat {*}[lmap region $excluded { list -exclude $region }]]
+
+save_stage 1_floorplan

@@ -1,0 +1,92 @@
+# TOP LEVEL LAYOUT
+# Stages run in order, each only when the digest of its inputs differs from the one in its stamp. The digest
+# of a stage takes in the stamp of the stage before, so a change reaches every later stage.
+GEMSHORN_BUILD ?= build/gemshorn
+GEMSHORN_SDC ?= constraints/gemshorn.func.sdc
+GEMSHORN_PARTITION_DB ?= build/osd_part/5_scan_stitch.odb
+GEMSHORN_VIEWS ?= $(GEMSHORN_BUILD)/views
+GEMSHORN_NETLIST ?= $(GEMSHORN_BUILD)/synth/gemshorn.v
+GEMSHORN_SOURCES ?= $(sort $(wildcard rtl/lib/*.sv rtl/spine/*.sv rtl/part/*.sv))
+GEMSHORN_MODES ?= func bist shift
+GEMSHORN_MODE_SDC ?= constraints/gemshorn.%.sdc
+
+# The top runs beside the partition, so it takes four threads on cores of its own.
+GEMSHORN_THREADS ?= 4
+GEMSHORN_CPUS ?= 8-11
+
+# A netlist given from outside skips the top's synthesis.
+GEMSHORN_SYNTH_STAMP = $(if $(filter $(GEMSHORN_BUILD)/synth/gemshorn.v,$(GEMSHORN_NETLIST)),$(GEMSHORN_BUILD)/synth.stamp)
+
+GEMSHORN_VIEW_FILES := $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIEWS)/osd_part_,ss.lib tt.lib ff.lib)
+GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk
+
+GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) \
+	PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef PARTITION_LIB=$(GEMSHORN_VIEWS)/osd_part_ss.lib
+
+# digest FILES
+gemshorn_digest = cat $(1) | sha256sum | cut -c1-16
+
+# gemshorn_run STAMP, INPUTS, COMMANDS
+gemshorn_run = @mkdir -p $(dir $(1)); \
+	digest=$$($(call gemshorn_digest,$(2))) || exit 1; \
+	if [ "$$digest" = "$$(cat $(1) 2>/dev/null)" ]; then echo "$(notdir $(basename $(1))): up to date"; \
+	else echo "$(notdir $(basename $(1)))"; rm -f $(1); $(3) && echo $$digest > $(1); fi
+
+# gemshorn_stage STAGE, SCRIPT, INPUTS
+gemshorn_stage = $(call gemshorn_run,$(GEMSHORN_BUILD)/$(1).stamp,$(GEMSHORN_COMMON) flow/gemshorn/$(2) $(3), \
+	$(GEMSHORN_ENV) $(call layout,flow/gemshorn/$(2),$(GEMSHORN_BUILD)/$(1).log))
+
+.PHONY: gemshorn gemshorn-views gemshorn-synth gemshorn-place gemshorn-report gemshorn-force
+gemshorn: gemshorn-report
+gemshorn-views: $(GEMSHORN_VIEWS)/views.stamp
+gemshorn-synth: $(GEMSHORN_BUILD)/synth.stamp
+gemshorn-place: $(GEMSHORN_BUILD)/5_scan_stitch.stamp
+gemshorn-report: $(addprefix $(GEMSHORN_BUILD)/6_report.,$(addsuffix .stamp,$(GEMSHORN_MODES)))
+gemshorn-force:
+
+$(GEMSHORN_BUILD)/% $(GEMSHORN_VIEWS)/%: private FLOW_THREADS = $(GEMSHORN_THREADS)
+$(GEMSHORN_BUILD)/% $(GEMSHORN_VIEWS)/%: private FLOW_CPUS = $(GEMSHORN_CPUS)
+
+# PARTITION VIEWS
+# One session a corner, from the partition's placed database.
+$(GEMSHORN_VIEWS)/views.stamp: gemshorn-force
+	$(call gemshorn_run,$@,$(GEMSHORN_COMMON) flow/gemshorn/abstract.tcl $(GEMSHORN_PARTITION_DB) \
+		$(wildcard constraints/osd_part.*.sdc), \
+		for corner in SS TT FF; do \
+		BUILD_DIR=$(GEMSHORN_VIEWS) PARTITION_DB=$(GEMSHORN_PARTITION_DB) CORNER=$$corner \
+		$(call layout,flow/gemshorn/abstract.tcl,$(GEMSHORN_VIEWS)/abstract.$$corner.log); done)
+$(GEMSHORN_VIEW_FILES): $(GEMSHORN_VIEWS)/views.stamp
+
+# SYNTHESIS
+# The partition stays a black box, timed by its slow view. A synthesis script that ignores the black box
+# would build the partition into the top, so the rule stops unless the script reads it.
+$(GEMSHORN_BUILD)/synth.stamp: gemshorn-force | $(GEMSHORN_VIEWS)/views.stamp
+	$(call gemshorn_run,$@,$(GEMSHORN_SOURCES) $(GEMSHORN_SDC) tools/synth.tcl $(GEMSHORN_VIEWS)/views.stamp, \
+		grep -q SYNTH_BLACKBOXES tools/synth.tcl || { echo "tools/synth.tcl reads no SYNTH_BLACKBOXES"; exit 1; }; \
+		mkdir -p $(GEMSHORN_BUILD)/synth && SYNTH_LIBERTY=$(GEMSHORN_VIEWS)/osd_part_ss.lib SYNTH_BLACKBOXES=osd_part \
+		$(call synthesize,gemshorn,$(GEMSHORN_SDC),$(GEMSHORN_BUILD)/synth,$(GEMSHORN_SOURCES)))
+$(GEMSHORN_NETLIST): $(GEMSHORN_BUILD)/synth.stamp
+
+# LAYOUT STAGES
+$(GEMSHORN_BUILD)/1_floorplan.stamp: gemshorn-force | $(GEMSHORN_SYNTH_STAMP) $(GEMSHORN_VIEWS)/views.stamp
+	$(call gemshorn_stage,1_floorplan,floorplan.tcl,$(GEMSHORN_NETLIST) $(GEMSHORN_SDC) $(GEMSHORN_VIEWS)/views.stamp)
+
+$(GEMSHORN_BUILD)/2_pdn.stamp: gemshorn-force | $(GEMSHORN_BUILD)/1_floorplan.stamp
+	$(call gemshorn_stage,2_pdn,pdn.tcl,$(GEMSHORN_BUILD)/1_floorplan.stamp)
+
+$(GEMSHORN_BUILD)/3_scan_swap.stamp: gemshorn-force | $(GEMSHORN_BUILD)/2_pdn.stamp
+	$(call gemshorn_stage,3_scan_swap,scan_swap.tcl,$(GEMSHORN_BUILD)/2_pdn.stamp)
+
+$(GEMSHORN_BUILD)/4_place.stamp: gemshorn-force | $(GEMSHORN_BUILD)/3_scan_swap.stamp
+	$(call gemshorn_stage,4_place,place.tcl,$(GEMSHORN_BUILD)/3_scan_swap.stamp)
+
+$(GEMSHORN_BUILD)/5_scan_stitch.stamp: gemshorn-force | $(GEMSHORN_BUILD)/4_place.stamp
+	$(call gemshorn_stage,5_scan_stitch,scan_stitch.tcl,$(GEMSHORN_BUILD)/4_place.stamp)
+
+# PLACED TIMING
+# One report a mode, each with its own constraints.
+$(GEMSHORN_BUILD)/6_report.%.stamp: gemshorn-force | $(GEMSHORN_BUILD)/5_scan_stitch.stamp
+	$(call gemshorn_run,$@,$(GEMSHORN_COMMON) flow/gemshorn/report.tcl $(subst %,$*,$(GEMSHORN_MODE_SDC)) \
+		$(GEMSHORN_BUILD)/5_scan_stitch.stamp, \
+		$(GEMSHORN_ENV) MODE=$* MODE_SDC=$(subst %,$*,$(GEMSHORN_MODE_SDC)) \
+		$(call layout,flow/gemshorn/report.tcl,$(GEMSHORN_BUILD)/6_report.$*.log))

@@ -1,0 +1,116 @@
+source flow/common.tcl
+
+read_libraries
+read_liberty $::env(PARTITION_LIB)
+read_db $build/1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# DIE GRID
+# Spine rails on M1 and M2 and the M5/M6 mesh, as in the partition. M7 runs over the partitions down to their
+# M6 straps, and the M8/M9 mesh carries the bump current across the die. The M6-M7 and M8-M9 via arrays need
+# wider cut pitches than pdngen picks, or V6 spacing and the M9 wires fail the deck.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The partitions bring their supplies out on M6 straps; the die grid's M7 straps cross them and only need vias.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells osd_part
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# ROW BUFFER GRID
+# The register files' supplies are M4 bars across their width; M5 straps cross them and meet the M6 mesh.
+define_pdn_grid -name row_buffers -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid row_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 -offset 0.4
+add_pdn_connect -grid row_buffers -layers {M4 M5}
+add_pdn_connect -grid row_buffers -layers {M5 M6}
+
+pdngen
+check_supplies
+
+# BUMPS
+# Each rail gets bumps at most 40 um apart in both directions, on its own M9 straps, with the other rail's
+# bumps half a pitch off in both directions. Sign-off takes each bump as a row of points along the strap under
+# a 16 um pad, so a bump feeds the strap over its whole width rather than at one point.
+set bump_pitch 40.0
+set pad 16.0
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+proc strap_centres {net layer} {
+    set centres {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            if {[$box getDY] < [$box getDX]} continue
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        }
+    }
+    lsort -real -unique $centres
+}
+
+# Columns are picked from the straps so that neighbours are never further apart than the pitch.
+proc pick_columns {centres pitch start} {
+    set picked {}
+    set reach $start
+    set previous {}
+    foreach x $centres {
+        if {$x > $reach && $previous ne ""} {
+            lappend picked $previous
+            set reach [expr {$previous + $pitch}]
+        }
+        set previous $x
+    }
+    if {[lindex $picked end] ne $previous} { lappend picked $previous }
+    return $picked
+}
+
+set sources [open $build/power_sources.toml w]
+puts $sources "# Bump feed points of the die grid, written by the layout's power grid stage."
+set bumps [open $build/bumps.csv w]
+puts $bumps "net,x_um,y_um"
+foreach net {VDD VSS} shift {0.0 0.5} {
+    set columns [pick_columns [strap_centres $net M9] $bump_pitch [expr {$bump_pitch * (0.5 + $shift)}]]
+    set rows [expr {int(ceil(($die_height - $pad) / $bump_pitch - 1e-6))}]
+    set step [expr {($die_height - $pad) / $rows}]
+    set points {}
+    set count 0
+    foreach x $columns {
+        for {set row 0} {$row <= $rows} {incr row} {
+            set y [expr {$pad / 2 + $row * $step + $shift * $step}]
+            if {$y > $die_height - $pad / 2 + 1e-6} continue
+            puts $bumps [format "%s,%.3f,%.3f" $net $x $y]
+            incr count
+            for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + 2.0}]} {
+                set py [expr {min(max($y + $offset, 0.5), $die_height - 0.5)}]
+                lappend points [format {["M9", %.3f, %.3f]} $x $py]
+            }
+        }
+    }
+    puts $sources "sources.$net = \[\n    [join $points ",\n    "]\n\]"
+    puts "$net: $count bumps in [llength $columns] columns, rows [format %.2f $step] um apart"
+}
+close $sources
+close $bumps
+
+save_stage 2_pdn

@@ -1,0 +1,51 @@
+source flow/common.tcl
+
+read_libraries
+read_liberty $::env(PARTITION_LIB)
+read_db $build/2_pdn.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN ENABLE
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+
+# FLOP SWAP
+# Every DFFHQN of the spine becomes its SDFH twin under the same name, SE on scan_en and SI looped to its own QN
+# until the chains are stitched. The reset synchronizers (DFFASRHQN) have no twin and stay off the chains.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regsub {^DFFHQN(x[123]_ASAP7_75t_\w+)$} [[$inst getMaster] getName] {SDFH\1} twin]} continue
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    [$scan_flop findITerm SI] connect [dict get $nets QN]
+    incr swapped
+}
+
+set left {}
+foreach inst [$block getInsts] {
+    if {[string match DFFHQN* [[$inst getMaster] getName]]} { lappend left [$inst getName] }
+}
+if {[llength $left]} {
+    error "flops without a scan twin: [join [lrange $left 0 9] {, }]"
+}
+puts "swapped $swapped flops"
+
+global_connect
+check_supplies
+read_constraints $::env(SDC)
+
+save_stage 3_scan_swap

@@ -1,0 +1,29 @@
+source flow/common.tcl
+
+read_libraries
+read_db $build/3_scan_swap.odb
+read_constraints constraints/osd_part.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The scan enable is left whole here: its tree is built by location once the chains are stitched.
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
+
+# GLOBAL PLACEMENT
+# A first pass without the pins, then the pins along the spine edge where their registers went, then the
+# timing-driven pass.
+set density 0.65
+global_placement -skip_io -density $density
+place_pins -hor_layers M4 -ver_layers M5
+global_placement -timing_driven -routability_driven -density $density
+detailed_placement
+
+# PLACED TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $build/4_place.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/4_place.hold.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+
+save_stage 4_place
