@@ -33,8 +33,13 @@ flow_source $platform/setRC.tcl
 # CELLS
 # The layout swaps every DFFHQN for its SDFH twin after the floorplan, so flops without a scan twin are barred,
 # and the scan flops themselves wait for that swap. Small fractional drives crowd the pins.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-9]* ICGx1p* DFFHQx4_* DFFLQx4_* DFFLQN*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# CLOCK GATES
+# Enables of four bits or more become ICGx1 gates, which remove the enable muxes and stop idle registers.
+# The layout ties their test enable to test_mode.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 # REGISTERS
 # Registers stay one to one with the source, so the register-level checks and the equivalence check pair them.
