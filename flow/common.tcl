@@ -93,3 +93,28 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }
+
+# Clock gates that synthesis inferred tie their test enable low. In shift mode every flop behind them must
+# see the scan clock, so their test enable goes to test_mode, as on the root gates of the spine.
+proc open_gates_in_test {block} {
+    set test_mode [[$block findBTerm test_mode] getNet]
+    set opened 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [$inst findITerm SE]
+        set net [$enable getNet]
+        if {$net ne "NULL" && [$net getName] eq [$test_mode getName]} continue
+        if {$net ne "NULL"} { $enable disconnect }
+        $enable connect $test_mode
+        incr opened
+    }
+    foreach inst [$block getInsts] {
+        if {![string match TIELO* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm L] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "test enable of $opened clock gates on test_mode"
+}

@@ -44,6 +44,8 @@ if {[llength $left]} {
 }
 puts "swapped $swapped flops"
 
+open_gates_in_test $block
+
 global_connect
 check_supplies
 read_constraints $::env(SDC)

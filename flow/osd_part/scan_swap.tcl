@@ -43,6 +43,8 @@ if {[llength $left]} {
 }
 puts "swapped $swapped flops"
 
+open_gates_in_test $block
+
 global_connect
 read_constraints constraints/osd_part.func.sdc
 

@@ -1,0 +1,43 @@
+include = "signoff/gemshorn.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gemshorn/synth/gemshorn.v"
+def = "build/gemshorn/final.def"
+gds = "build/gemshorn/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemshorn.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/gemshorn.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemshorn.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "osd_part"
+lef = "build/gemshorn/views/osd_part.lef"
+gds = "build/osd_part/final.gds"
+lib = { slow = "build/gemshorn/views/osd_part_ss.lib", typical = "build/gemshorn/views/osd_part_tt.lib", fast = "build/gemshorn/views/osd_part_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the test enables of inferred clock gates are added by the layout flow"
