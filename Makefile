@@ -1,11 +1,15 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part equivalence-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn
 
 all: place-osd_part check-floorplan-osd_part
+
+# The test command of continuous integration.
+ci:
+	scripts/ci.sh
 
 # Each stage keeps the sums of its inputs in a file that is rewritten only when they change, so a stage is
 # redone when the content of its inputs changes, not their dates.

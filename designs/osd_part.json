@@ -28,7 +28,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/gemshorn_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/osd_part.func.sdc"]},
   "goal": {"figure": "bench_event_cycles", "claimed": null},

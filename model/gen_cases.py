@@ -588,6 +588,9 @@ def write_case(name, threshold, templates, events=None, wire=None):
 
 
 def main():
+    global CASES
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASES = sys.argv[2]
     for templates in (FIRST_SET, SECOND_SET, MIXED_SET):
         assert len(templates) == 48 and all(0 <= value <= 0xFFFF for value in templates)
 

@@ -23,6 +23,10 @@ name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.v"]
 
