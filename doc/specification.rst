@@ -130,19 +130,19 @@ Partition
 
 - Port registers on every input and output.
 - Cell banks: four ``fakeregfile_128x64``. Bank = row mod 4; word = parity x 64 + (row / 4) x 8 + beat in row, where parity is the event's buffer (0 or 1). One event is written while the other is read.
-- Seed tables: two, chosen by the event's parity, because the next event's seeds can arrive while the current fit runs. ``evt_free`` is sent after ``clu_last``, so the two credits bound cells, seeds and results together.
-- Slot planner: gives each touched cell one scratch slot (bank, word) and builds each lane's list of pairs, grouped by cell. It balances the pair load of the eight banks, because each bank takes one update a cycle, and marks the first pair of each cell (first-touch bit).
-- Gather: reads each footprint row from the cell banks once (two words a footprint row) and writes each touched cell's whole scratch word: the energy and a zero accumulator.
+- Seed tables: two, chosen by the event's parity, because the next event's seeds can arrive while the current fit runs. The fit reads a registered copy of its table. ``evt_free`` is sent after ``clu_last``, so the two credits bound cells, seeds and results together.
+- Slot planner: gives each touched cell one scratch slot and deals the cells to the lanes by load, so that the pair loads of the eight banks stay balanced (each bank takes one update a cycle). It walks the footprints in tiles of 4 x 4 cells, one tile being the same word in all four cell banks, and reads each tile once.
+- Gather: the tile reads hand each touched cell's energy to its lane through an eight-entry queue. The cell's first update in the first pass writes its whole scratch word, the energy with its first product, so gather and the first pass overlap and no clearing sweep is needed.
 - Templates: 8 classes x 6 values x 16 bits in flops, written over ``tpl_*``.
-- Lanes: LANES = 8 lanes. Lane l owns scratch bank l and works through its cells one by one. Each lane has a two-stage multiplier for the pair products, a second one for the T x E products of the first pass, and a pipelined reciprocal unit (table, two Newton multipliers and the E x y1 multiplier).
-- Passes: each pass A (P) is fused per cell with the pass that follows it (B for D, or the share pass for w and S), since a lane holds every pair of its cells and P[i] is final once that cell's pairs are done. Five fused passes, with the seeds' partial sums (per lane and seed) added across lanes in an eight-cycle drain.
-- Update divider: one pipelined divider shared by the eight seeds.
-- Cluster output, BIST collar (a sticky fail flag next to each macro), busy.
+- Lanes: LANES = 8 lanes. Lane l owns scratch bank l and works through its cells one by one. It keeps its cells' coordinates and derives each cell's seed mask from the seed table. Each lane has a two-stage pair multiplier (T x a, T x P, T x w) and an auxiliary multiplier of 18 x 17 bits, which forms T x E in the first pass and m x y0 and E x y1 in the share pass. The correction y0 x u is a narrow product, because u lies within 2^16 - 508 to 2^16 + 508 for every mantissa; an assertion in the reciprocal unit checks this on every cell. The reciprocal unit starts a cell every second cycle.
+- Passes: each pass A (P) is fused per cell with the pass that follows it (B for D, or the share pass for w and S), since a lane holds every pair of its cells and P[i] is final once that cell's pairs are done. Predictions reach pass B through an eight-entry value queue. Five fused passes, with the seeds' partial sums (per lane and seed) added across lanes in an eight-cycle drain, taken in footprint order so that the next pass can start as soon as the first quotient is back.
+- Update divider: one radix-4 divider of ten pipelined stages shared by the eight seeds.
+- Cluster output: the cluster registers are loaded as each share is formed, so the next event's fit can start while the previous burst is still going out. BIST collar (a sticky fail flag next to each macro), busy.
 
 Scratch loop
 ~~~~~~~~~~~~
 
-Each scratch bank takes one read-add-write a cycle. Consecutive pairs of one cell hit the same word, so the read of a word can be in flight while its previous write is not yet done. A read returns the old word when it meets a write to the same address in the same cycle. The address compare against the writes in flight is registered in the cycle before, so only the forwarding mux select follows the macro access (218 ps plus the 10% derate of a typical-only view) into the capture register. The first-touch bit makes the first update of a cell in each pass A a write of its product, so the accumulator needs no clearing sweep.
+Each scratch bank takes one read-add-write a cycle. Every pass-A pair after the first of its cell reads the cell's word, adds its product and writes the sum back. The first pair writes its product alone, so the accumulator needs no clearing sweep. A read returns the old word when it meets a write to the same address in the same cycle, and up to three writes of the word can still be in flight when the read is sampled, so the newest of them is forwarded. Because the pairs of a cell follow each other, the newest pass-A write in flight is always to the word being read. The forwarding select is therefore a registered signal, set in the cycle before, and only the multiplexer follows the macro access (218 ps plus the 10% derate of a typical-only view) into the capture register. The loop's sum at a cell's last pair is P for pass B. In the share pass each finished word is read back for the reciprocal unit, in a read cycle reserved a cycle ahead.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -151,23 +151,44 @@ Cycle budget
    :header-rows: 1
 
    * - step (LANES = 8, 200 pairs)
-     - cycles
+     - planned cycles
    * - seeds in, planning
      - 12
-   * - gather
+   * - gather (overlapped with the first pass)
      - 36
    * - 5 fused passes x (2 x ceil(200 / 8) + 8 drain), 6 more in the share pass for the reciprocal
      - 296
    * - 4 updates (8 seeds through the pipelined divider)
      - 64
-   * - cluster output
+   * - cluster output (overlapped with the next fit)
      - 8
    * - total
      - 416 (limit 477, 13% margin)
 
-Each lane spends one multiplier slot on the pass-A product and one on the pass-B or share product of each pair, which is the 2 x 25 cycles of a balanced pass. The first pass's T x E products and the reciprocal's products run on their own multipliers, so they add no slots. Pass time is max(ceil(pairs / LANES), largest bank load) plus drain. A pile-up (eight seeds two cells apart) shares cells between seeds, so it has fewer distinct cells but the same pair count, and the planner must still balance it.
+Each lane spends one pair-multiplier slot on the pass-A product and one on the pass-B or share product of each pair, which is the 2 x 25 cycles of a balanced pass. The first pass's T x E products run on the auxiliary multiplier and add no slots. The share pass is longer than the others, because the reciprocal unit takes a cell every second cycle. Pass time is max(ceil(pairs / LANES), largest bank load) plus drain. A pile-up (eight seeds two cells apart) shares cells between seeds, so it has fewer distinct cells but the same pair count, and the planner must still balance it.
 
 Throughput is measured by the testbench's workload run as ``FIGURE event_cycles N``: the longest interval in core cycles between the first accepted beats of consecutive events, over at least eight events offered back to back with eight seeds in every quadrant. The limit is 477.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measured event_cycles
+     - LANES = 8
+     - LANES = 7
+   * - workload, partition unit bench
+     - 436
+     - 467
+   * - pile-up, partition unit bench
+     - 422
+     - 463
+   * - saturating templates, partition unit bench
+     - 448
+     - 470
+   * - workload, top-level testbench
+     - 437
+     - not run
+
+LANES = 7 would meet the limit by 1.5% on the partition bench, before the spine's own stages, and would leave the eighth scratch bank without a lane (or drop it, against the plan's 52 macros). Six lanes cannot hold 200 cells in 6 x 32 scratch words. LANES is therefore 8, the smallest value that meets throughput with the planned memories. The partition is larger than planned at every legal value (section "Size").
 
 Latency to the bank write
 ~~~~~~~~~~~~~~~~~~~~~~~~~

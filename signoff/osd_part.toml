@@ -6,6 +6,24 @@ synth = "build/osd_part/synth/osd_part.v"
 def = "build/osd_part/final.def"
 gds = "build/osd_part/final.gds"
 
+# Partition port budgets: 35% of the core period outside the partition on each side, set from the top's
+# floorplan (specification, section "Partition budgets").
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.329]
+output_ns = [0.0, 0.329]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/osd_part.func.sdc"]

@@ -102,6 +102,15 @@ module osd_part #(
     end
   end
 
+  // UNIT RESETS
+  logic planner_reset;
+  logic update_reset;
+
+  always_ff @(posedge clk_core) begin
+    planner_reset <= event_reset;
+    update_reset <= event_reset;
+  end
+
   // TEMPLATES
   logic [7:0][5:0][15:0] template_value;
 
@@ -222,7 +231,6 @@ module osd_part #(
   logic [LANES-1:0]       push;
   logic [LANES-1:0][4:0]  push_row;
   logic [LANES-1:0][4:0]  push_column;
-  logic [LANES-1:0][7:0]  push_mask;
   logic [LANES-1:0][15:0] push_energy;
   logic [LANES-1:0][3:0]  energy_space;
 
@@ -230,7 +238,7 @@ module osd_part #(
     .LANES (LANES)
   ) u_planner (
     .clk            (clk_core),
-    .reset          (event_reset),
+    .reset          (planner_reset),
     .start          (fit_start),
     .parity         (fit_parity),
     .seed_valid     (current_valid),
@@ -243,7 +251,6 @@ module osd_part #(
     .push           (push),
     .push_row       (push_row),
     .push_column    (push_column),
-    .push_mask      (push_mask),
     .push_energy    (push_energy),
     .energy_space   (energy_space)
   );
@@ -264,7 +271,7 @@ module osd_part #(
 
   part_update u_update (
     .clk                     (clk_core),
-    .reset                   (event_reset),
+    .reset                   (update_reset),
     .fit_start               (fit_start),
     .start_energy            (current_energy),
     .ready_clear             (ready_clear),
@@ -290,6 +297,23 @@ module osd_part #(
   logic [LANES-1:0][28:0] lane_numerator;
   logic [LANES-1:0]       lane_saturated;
   logic [LANES-1:0]       scratch_fail;
+  logic                   drain_valid;
+  logic [2:0]             drain_tag;
+  logic [2:0]             drain_pass;
+
+  // The lanes' sums are read through registered indices, one cycle after the sequencer names the seed.
+  always_ff @(posedge clk_core) begin
+    if (event_reset) begin
+      drain_valid <= 1'b0;
+    end else begin
+      drain_valid <= drain_enable;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    drain_tag <= drain_index;
+    drain_pass <= pass;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic lane_reset;
@@ -311,15 +335,14 @@ module osd_part #(
       .push            (push[lane]),
       .push_row        (push_row[lane]),
       .push_column     (push_column[lane]),
-      .push_mask       (push_mask[lane]),
       .push_energy     (push_energy[lane]),
       .energy_space    (energy_space[lane]),
+      .seed_valid      (current_valid),
       .seed_row        (current_row),
       .seed_column     (current_column),
       .amplitude       (amplitude),
       .amplitude_ready (amplitude_ready),
       .template_value  (template_value),
-      .drain_enable    (drain_enable),
       .drain_index     (drain_index),
       .drain_weighted  (lane_weighted[lane]),
       .drain_numerator (lane_numerator[lane]),
@@ -335,23 +358,6 @@ module osd_part #(
   assign lanes_done = &lane_done;
 
   // CROSS-LANE SUMS
-  logic       drain_valid;
-  logic [2:0] drain_tag;
-  logic [2:0] drain_pass;
-
-  always_ff @(posedge clk_core) begin
-    if (event_reset) begin
-      drain_valid <= 1'b0;
-    end else begin
-      drain_valid <= drain_enable;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    drain_tag <= drain_index;
-    drain_pass <= pass;
-  end
-
   part_drain #(
     .LANES (LANES)
   ) u_drain (

@@ -50,12 +50,12 @@ module part_cell_banks (
     logic [63:0] read_data;
     logic        read_done;
     logic [63:0] capture;
+    logic        unused_enable;
     logic [63:0] unused_pin;
 
+    // The macro holds its output between reads, so the capture register needs no enable.
     always_ff @(posedge clk) begin
-      if (read_done) begin
-        capture <= read_data;
-      end
+      capture <= read_data;
     end
 
     assign captured[bank] = capture;
@@ -65,26 +65,27 @@ module part_cell_banks (
       .WIDTH (64),
       .INDEX (bank)
     ) u_collar (
-      .clk            (clk),
-      .reset          (reset),
-      .read_enable    (read_request),
-      .read_address   (read_address),
-      .write_enable   (cell_valid && beat[4:3] == 2'(bank)),
-      .write_address  ({parity, beat[7:5], beat[2:0]}),
-      .write_data     (cell_data),
-      .write_mask     ('1),
-      .read_data      (read_data),
-      .read_done      (read_done),
-      .write_data_pin (unused_pin),
-      .bist_mode      (bist_mode),
-      .bist_write     (bist_command[0]),
-      .bist_read      (bist_command[1]),
-      .bist_address   (bist_command[8:2]),
-      .bist_data      (bist_command[9]),
-      .bist_inject    (bist_inject),
-      .bist_clear     (bist_clear),
-      .capture_data   (capture),
-      .fail           (bist_fail[bank])
+      .clk              (clk),
+      .reset            (reset),
+      .read_enable      (read_request),
+      .read_address     (read_address),
+      .write_enable     (cell_valid && beat[4:3] == 2'(bank)),
+      .write_address    ({parity, beat[7:5], beat[2:0]}),
+      .write_data       (cell_data),
+      .write_upper      (1'b1),
+      .read_data        (read_data),
+      .read_done        (read_done),
+      .write_enable_pin (unused_enable),
+      .write_data_pin   (unused_pin),
+      .bist_mode        (bist_mode),
+      .bist_write       (bist_command[0]),
+      .bist_read        (bist_command[1]),
+      .bist_address     (bist_command[8:2]),
+      .bist_data        (bist_command[9]),
+      .bist_inject      (bist_inject),
+      .bist_clear       (bist_clear),
+      .capture_data     (capture),
+      .fail             (bist_fail[bank])
     );
   end
 

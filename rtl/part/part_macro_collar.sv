@@ -3,6 +3,7 @@ module part_macro_collar #(
   parameter int DEPTH = 128,
   parameter int WIDTH = 64,
   parameter int INDEX = 0,
+  parameter int MASK_SPLIT = WIDTH,  // mask bits below this are always set, the rest follow write_upper
   localparam int ADDRESS_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                     clk,
@@ -13,9 +14,10 @@ module part_macro_collar #(
   input  logic                     write_enable,
   input  logic [ADDRESS_WIDTH-1:0] write_address,
   input  logic [WIDTH-1:0]         write_data,
-  input  logic [WIDTH-1:0]         write_mask,
+  input  logic                     write_upper,
   output logic [WIDTH-1:0]         read_data,
   output logic                     read_done,      // read_data holds a word read at the last edge
+  output logic                     write_enable_pin,
   output logic [WIDTH-1:0]         write_data_pin,
 
   input  logic                     bist_mode,
@@ -36,6 +38,7 @@ module part_macro_collar #(
   logic [ADDRESS_WIDTH-1:0] pin_write_address;
   logic [WIDTH-1:0]         pin_write_data;
   logic [WIDTH-1:0]         pin_write_mask;
+  logic                     pin_write_upper;
   logic [WIDTH-1:0]         test_data;
 
   assign test_data = {{(WIDTH-1){bist_data}}, bist_data ^ ({1'b0, bist_inject} == 5'(INDEX))};
@@ -58,15 +61,22 @@ module part_macro_collar #(
       pin_read_address <= bist_address;
       pin_write_address <= bist_address;
       pin_write_data <= test_data;
-      pin_write_mask <= '1;
+      pin_write_upper <= 1'b1;
     end else begin
       pin_read_address <= read_address;
       pin_write_address <= write_address;
       pin_write_data <= write_data;
-      pin_write_mask <= write_mask;
+      pin_write_upper <= write_upper;
     end
   end
 
+  if (MASK_SPLIT < WIDTH) begin : g_split
+    assign pin_write_mask = {{(WIDTH-MASK_SPLIT){pin_write_upper}}, {MASK_SPLIT{1'b1}}};
+  end else begin : g_full
+    assign pin_write_mask = '1;
+  end
+
+  assign write_enable_pin = pin_write_enable;
   assign write_data_pin = pin_write_data;
 
   // MACRO

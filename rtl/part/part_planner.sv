@@ -19,7 +19,6 @@ module part_planner #(
   output logic [LANES-1:0]            push,
   output logic [LANES-1:0][4:0]       push_row,
   output logic [LANES-1:0][4:0]       push_column,
-  output logic [LANES-1:0][7:0]       push_mask,
   output logic [LANES-1:0][15:0]      push_energy,
   input  logic [LANES-1:0][3:0]       energy_space
 );
@@ -79,6 +78,7 @@ module part_planner #(
   logic cover_advance;
   logic pick_advance;
   logic take_tile;
+  logic push_valid;
 
   assign issue_free = ~issue_valid | issue;
   assign cover_advance = cover_valid & issue_free;
@@ -274,7 +274,7 @@ module part_planner #(
       end else if (gap != 2'd0) begin
         gap <= gap - 2'd1;
       end
-      pending <= pending + (issue ? 4'(issue_groups) : 4'd0) - 4'(deal_valid);
+      pending <= pending + (issue ? 4'(issue_groups) : 4'd0) - 4'(push_valid);
     end
   end
 
@@ -302,18 +302,22 @@ module part_planner #(
   end
 
   // LANE LOADS
+  logic [LANES-1:0]                deal_push;
+  logic [LANES-1:0][4:0]           deal_row;
+  logic [LANES-1:0][4:0]           deal_column;
+  logic [LANES-1:0][15:0]          deal_energy;
+  logic [LANES-1:0][3:0]           deal_load;
   logic [LANES-1:0][7:0]           load;
   logic [LANES-1:0][5:0]           cells;
   logic [LANES-1:0][RANK_BITS-1:0] lane_rank;
-  logic [LANES-1:0][3:0]           chosen_weight;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (reset | start) begin
         load[lane] <= '0;
         cells[lane] <= '0;
-      end else if (push[lane]) begin
-        load[lane] <= load[lane] + 8'(chosen_weight[lane]);
+      end else if (deal_push[lane]) begin
+        load[lane] <= load[lane] + 8'(deal_load[lane]);
         cells[lane] <= cells[lane] + 6'd1;
       end
     end
@@ -343,23 +347,39 @@ module part_planner #(
       logic [4:0]  target;
       logic [15:0] match;
       target = 5'(lane_rank[lane]) + group_base;
-      push_row[lane] = '0;
-      push_column[lane] = '0;
-      push_mask[lane] = '0;
-      push_energy[lane] = '0;
-      chosen_weight[lane] = '0;
+      deal_row[lane] = '0;
+      deal_column[lane] = '0;
+      deal_energy[lane] = '0;
+      deal_load[lane] = '0;
       for (int position = 0; position < 16; position++) begin
         match[position] = deal_touched[position] && (5'(deal_rank[position]) == target);
         if (match[position]) begin
-          push_row[lane] = push_row[lane] | {deal_tile[5:3], 2'(position / 4)};
-          push_column[lane] = push_column[lane] | {deal_tile[2:0], 2'(position % 4)};
-          push_mask[lane] = push_mask[lane] | deal_cover[position];
-          push_energy[lane] = push_energy[lane] | captured[position / 4][16 * (position % 4) +: 16];
-          chosen_weight[lane] = chosen_weight[lane] | deal_weight[position];
+          deal_row[lane] = deal_row[lane] | {deal_tile[5:3], 2'(position / 4)};
+          deal_column[lane] = deal_column[lane] | {deal_tile[2:0], 2'(position % 4)};
+          deal_energy[lane] = deal_energy[lane] | captured[position / 4][16 * (position % 4) +: 16];
+          deal_load[lane] = deal_load[lane] | deal_weight[position];
         end
       end
-      push[lane] = deal_valid & (|match);
+      deal_push[lane] = deal_valid & (|match);
     end
+  end
+
+  // PUSH REGISTERS
+  // The pending count covers a group until it leaves these registers, so the lanes' room stays exact.
+  always_ff @(posedge clk) begin
+    if (reset | start) begin
+      push_valid <= 1'b0;
+      push <= '0;
+    end else begin
+      push_valid <= deal_valid;
+      push <= deal_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_row <= deal_row;
+    push_column <= deal_column;
+    push_energy <= deal_energy;
   end
 
   // COMPLETION
@@ -368,7 +388,7 @@ module part_planner #(
       done <= 1'b0;
     end else begin
       done <= running & (tile_map == 64'd0) & ~pick_valid & ~cover_valid & ~issue_valid & ~pin_valid
-        & ~access_valid & ~deal_valid;
+        & ~access_valid & ~deal_valid & ~push_valid;
     end
   end
 

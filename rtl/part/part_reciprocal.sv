@@ -1,22 +1,18 @@
-// Pipelined energy-over-prediction weight: table seed, one Newton step, scale and saturation.
-module part_reciprocal #(
-  parameter int TAG_BITS = 3
-) (
-  input  logic                clk,
-  input  logic                reset,
+// Auxiliary multiplier of a lane, with the weight steps of the share pass around it.
+module part_reciprocal (
+  input  logic        clk,
+  input  logic        reset,
 
-  input  logic                in_valid,
-  input  logic [28:0]         in_power,
-  input  logic [15:0]         in_energy,
-  input  logic [TAG_BITS-1:0] in_tag,
+  input  logic [15:0] energy,
+  input  logic [15:0] template_value,
+  output logic [31:0] energy_product,  // two cycles after its operands
 
-  output logic                out_valid,
-  output logic [23:0]         out_weight,
-  output logic                out_saturated,
-  output logic [TAG_BITS-1:0] out_tag
+  input  logic        start,           // the scratch read of a weight's word was issued
+  input  logic [45:0] capture,         // that word, in the third cycle after start
+  output logic        out_valid,
+  output logic [23:0] out_weight,
+  output logic        out_saturated
 );
-
-  localparam int STAGES = 9;
 
   function automatic logic [63:0][16:0] build_table();
     logic [63:0][16:0] entries;
@@ -28,39 +24,32 @@ module part_reciprocal #(
 
   localparam logic [63:0][16:0] RECIP_TABLE = build_table();
 
-  // SIDE PIPELINE
-  logic [STAGES:1]               valid;
-  logic [STAGES:1][TAG_BITS-1:0] tag;
-  logic [8:1]                    zero;
-  logic [8:1][4:0]               exponent;
-  logic [6:1][15:0]              energy;
+  // STEP TRACKING
+  // step[k] marks a weight started k cycles ago. Starts are at least two cycles apart, so each holding
+  // register below keeps its weight's value until the step that reads it.
+  logic [12:1] step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid <= '0;
+      step <= '0;
     end else begin
-      valid <= {valid[STAGES-1:1], in_valid};
+      step <= {step[11:1], start};
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag <= {tag[STAGES-1:1], in_tag};
-    zero <= {zero[7:1], in_power == 29'd0};
-    energy <= {energy[5:1], in_energy};
-    exponent[8:2] <= exponent[7:1];
-  end
-
   // LEADING ONE
+  logic [28:0] power;
   logic [28:0] highest;
   logic [4:0]  leading;
-  logic [28:0] power_1;
+
+  assign power = capture[28:0];
 
   always_comb begin
     logic above;
     above = 1'b0;
     for (int position = 28; position >= 0; position--) begin
-      highest[position] = in_power[position] & ~above;
-      above = above | in_power[position];
+      highest[position] = power[position] & ~above;
+      above = above | power[position];
     end
     leading = '0;
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
@@ -72,126 +61,181 @@ module part_reciprocal #(
     end
   end
 
+  // The word is taken whole in the third cycle, because the scratch loop may read again right behind it.
+  logic [28:0]      power_held;
+  logic [4:0][4:0]  exponent;
+  logic [4:0]       zero;
+  logic [3:0][15:0] held_energy;
+
   always_ff @(posedge clk) begin
-    exponent[1] <= leading;
-    power_1 <= in_power;
+    if (step[3]) begin
+      power_held <= power;
+      exponent[0] <= leading;
+      zero[0] <= power == 29'd0;
+    end
+    for (int hold = 1; hold < 5; hold++) begin
+      if (step[2 * hold + 3]) begin
+        exponent[hold] <= exponent[hold-1];
+        zero[hold] <= zero[hold-1];
+      end
+    end
+    if (step[3]) begin
+      held_energy[0] <= capture[45:30];
+    end
+    for (int hold = 1; hold < 4; hold++) begin
+      if (step[2 * hold + 3]) begin
+        held_energy[hold] <= held_energy[hold-1];
+      end
+    end
   end
 
   // NORMALIZE AND TABLE SEED
   logic [43:0] normalized;
-  logic [15:0] mantissa_2;
-  logic [16:0] seed_2;
+  logic [15:0] mantissa;
+  logic [16:0] seed;
+  logic [16:0] seed_held;
 
-  assign normalized = {power_1, 15'd0} >> exponent[1];
-
-  always_ff @(posedge clk) begin
-    mantissa_2 <= normalized[15:0];
-    seed_2 <= RECIP_TABLE[normalized[14:9]];
-  end
-
-  // FIRST NEWTON PRODUCT
-  logic [15:0][32:0] scale_rows;
-  logic [32:0]       scale_sum;
-  logic [32:0]       scale_carry;
-  logic [32:0]       scale_sum_3;
-  logic [32:0]       scale_carry_3;
-  logic [16:0]       seed_3;
-  logic [32:0]       remainder_4;
-  logic [17:0]       correction_4;
-  logic [16:0]       seed_4;
-
-  for (genvar row = 0; row < 16; row++) begin : g_scale_row
-    assign scale_rows[row] = mantissa_2[row] ? (33'(seed_2) << row) : '0;
-  end
-
-  part_csa_tree #(
-    .ROWS  (16),
-    .WIDTH (33)
-  ) u_scale (
-    .rows  (scale_rows),
-    .sum   (scale_sum),
-    .carry (scale_carry)
-  );
-
-  // The product stays below 2^33, so 2^33 minus it is the two's complement of the carry-save pair.
-  assign remainder_4 = ~scale_sum_3 + ~scale_carry_3 + 33'd2;
-  assign correction_4 = {1'b0, remainder_4[32:16]};
+  assign normalized = {power_held, 15'd0} >> exponent[0];
 
   always_ff @(posedge clk) begin
-    scale_sum_3 <= scale_sum;
-    scale_carry_3 <= scale_carry;
-    seed_3 <= seed_2;
+    if (step[4]) begin
+      mantissa <= normalized[15:0];
+      seed <= RECIP_TABLE[normalized[14:9]];
+    end
+    if (step[6]) begin
+      seed_held <= seed;
+    end
   end
 
-  logic [17:0] correction_q;
+  // OPERANDS
+  // The first Newton product is taken as t - 1 so that its complement gives 2^33 - t directly.
+  logic [34:0] result;
+  logic [17:0] refined;
+  logic [17:0] multiplicand;
+  logic [16:0] multiplier;
 
-  always_ff @(posedge clk) begin
-    correction_q <= correction_4;
-    seed_4 <= seed_3;
+  always_comb begin
+    if (step[5]) begin
+      multiplicand = {1'b0, seed};
+      multiplier = {1'b0, mantissa};
+    end else if (step[10]) begin
+      multiplicand = refined;
+      multiplier = {1'b0, held_energy[3]};
+    end else begin
+      multiplicand = {2'd0, energy};
+      multiplier = {1'b0, template_value};
+    end
   end
 
-  // SECOND NEWTON PRODUCT
-  logic [16:0][34:0] refine_rows;
-  logic [34:0]       refine_sum;
-  logic [34:0]       refine_carry;
-  logic [34:0]       refine_sum_5;
-  logic [34:0]       refine_carry_5;
-  logic [34:0]       refined_6;
-  logic [17:0]       inverse_6;
+  // AUXILIARY MULTIPLIER
+  logic [16:0][34:0] rows;
+  logic [34:0]       row_sum;
+  logic [34:0]       row_carry;
+  logic [34:0]       sum_q;
+  logic [34:0]       carry_q;
+  logic [34:0]       left;
+  logic [34:0]       right;
 
-  for (genvar row = 0; row < 17; row++) begin : g_refine_row
-    assign refine_rows[row] = seed_4[row] ? (35'(correction_q) << row) : '0;
+  for (genvar row = 0; row < 17; row++) begin : g_row
+    assign rows[row] = multiplier[row] ? (35'(multiplicand) << row) : '0;
   end
 
   part_csa_tree #(
     .ROWS  (17),
     .WIDTH (35)
-  ) u_refine (
-    .rows  (refine_rows),
-    .sum   (refine_sum),
-    .carry (refine_carry)
+  ) u_tree (
+    .rows  (rows),
+    .sum   (row_sum),
+    .carry (row_carry)
   );
 
-  assign refined_6 = refine_sum_5 + refine_carry_5;
-
   always_ff @(posedge clk) begin
-    refine_sum_5 <= refine_sum;
-    refine_carry_5 <= refine_carry;
-    inverse_6 <= (refined_6[34:33] != 2'd0) ? 18'h20000 : {1'b0, refined_6[32:16]};
+    sum_q <= row_sum;
+    carry_q <= row_carry;
   end
 
-  // ENERGY PRODUCT
-  logic [33:0] weighted_8;
-
-  part_multiplier #(
-    .A_WIDTH (18),
-    .B_WIDTH (16)
-  ) u_energy (
-    .clk     (clk),
-    .a       (inverse_6),
-    .b       (energy[6]),
-    .product (weighted_8)
-  );
-
-  // SCALE AND SATURATE
-  logic [38:0] scaled_weight;
-
-  assign scaled_weight = {weighted_8, 5'd0} >> exponent[8];
+  // Adding all ones through one carry-save level subtracts one.
+  assign left = step[6] ? ~(sum_q ^ carry_q) : sum_q;
+  assign right = step[6] ? {sum_q[33:0] | carry_q[33:0], 1'b0} : carry_q;
 
   always_ff @(posedge clk) begin
-    if (zero[8]) begin
-      out_weight <= '0;
-      out_saturated <= 1'b0;
-    end else if (scaled_weight[38:24] != 15'd0) begin
-      out_weight <= 24'hFFFFFF;
-      out_saturated <= 1'b1;
-    end else begin
-      out_weight <= scaled_weight[23:0];
-      out_saturated <= 1'b0;
+    result <= left + right;
+  end
+
+  assign energy_product = result[31:0];
+
+  // CORRECTION PRODUCT
+  // The correction u = 2^33 - t lies within 2^16 - 506 and 2^16 + 508 for every mantissa (checked over all
+  // 2^15 of them), so bits 15:10 of u copy the inverse of bit 16, and y0 x u needs only eleven rows.
+  logic [11:0][34:0] fine_rows;
+  logic [34:0]       fine_sum;
+  logic [34:0]       fine_carry;
+  logic [34:0]       fine_sum_q;
+  logic [34:0]       fine_carry_q;
+  logic              fine_below;
+  logic              fine_below_q;
+  logic [34:0]       fine_total;
+  logic [9:0]        correction_low;
+  logic [16:0]       correction;
+
+  assign correction = ~result[32:16];
+  assign correction_low = correction[9:0];
+  assign fine_below = result[32];
+  assign fine_rows[0] = 35'(seed_held) << 16;
+  for (genvar row = 0; row < 10; row++) begin : g_fine_row
+    assign fine_rows[row+1] = correction_low[row] ? (35'(seed_held) << row) : '0;
+  end
+  assign fine_rows[11] = fine_below ? ~(35'(seed_held) << 10) : '0;
+
+  part_csa_tree #(
+    .ROWS  (12),
+    .WIDTH (35)
+  ) u_fine (
+    .rows  (fine_rows),
+    .sum   (fine_sum),
+    .carry (fine_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    fine_sum_q <= fine_sum;
+    fine_carry_q <= fine_carry;
+    fine_below_q <= fine_below;
+  end
+
+  assign fine_total = fine_sum_q + fine_carry_q + 35'(fine_below_q);
+
+  always_ff @(posedge clk) begin
+    if (step[8]) begin
+      refined <= (fine_total[34:33] != 2'd0) ? 18'h20000 : {1'b0, fine_total[32:16]};
     end
   end
 
-  assign out_valid = valid[STAGES];
-  assign out_tag = tag[STAGES];
+  // The narrow product above is exact only while u stays within 2^16 - 508 and 2^16 + 508. A zero
+  // prediction has no mantissa, and its weight is forced to zero.
+  always_ff @(posedge clk) begin
+    if (!reset && step[7] && !zero[1]) begin
+      assert (result[34:33] == 2'd0 && correction >= 17'd65028 && correction <= 17'd66044);
+    end
+  end
+
+  // SCALE AND SATURATE
+  logic [38:0] scaled;
+
+  assign scaled = {result[33:0], 5'd0} >> exponent[4];
+
+  assign out_valid = step[12];
+
+  always_comb begin
+    if (zero[4]) begin
+      out_weight = '0;
+      out_saturated = 1'b0;
+    end else if (scaled[38:24] != 15'd0) begin
+      out_weight = 24'hFFFFFF;
+      out_saturated = 1'b1;
+    end else begin
+      out_weight = scaled[23:0];
+      out_saturated = 1'b0;
+    end
+  end
 
 endmodule

@@ -54,9 +54,21 @@ module part_seed_tables (
     end
   end
 
-  assign valid = table_valid[fit_parity];
-  assign row = table_row[fit_parity];
-  assign column = table_column[fit_parity];
+  // FIT COPY
+  // The fit reads a registered copy of its table, which lags a write or a parity change by one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= '0;
+    end else begin
+      valid <= table_valid[fit_parity];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row <= table_row[fit_parity];
+    column <= table_column[fit_parity];
+  end
+
   assign energy = table_energy[fit_parity];
   assign output_valid = table_valid[output_parity];
   assign output_row = table_row[output_parity];

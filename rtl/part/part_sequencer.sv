@@ -55,6 +55,7 @@ module part_sequencer (
   logic [2:0]    step;
   logic [2:0]    output_step;
   logic          event_ready;
+  logic          event_settled;
   logic          pass_finished;
   logic          handover;
 
@@ -63,7 +64,17 @@ module part_sequencer (
   assign pass_finished = (state == PASS) & (settle == 2'd0) & lanes_done & (planner_done | pass != 3'd1)
     & ((output_state == OUTPUT_IDLE) | (pass != 3'd5));
   assign handover = (output_state == OUTPUT_IDLE)
-    & (((state == SHARE) & shares_done) | ((state == IDLE) & event_ready & (seed_valid == 8'd0)));
+    & (((state == SHARE) & shares_done) | ((state == IDLE) & event_settled & (seed_valid == 8'd0)));
+
+  // The seed inputs are a registered copy of the fit table, so an event starts a cycle after it is ready
+  // and never in the cycle after a handover.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_settled <= 1'b0;
+    end else begin
+      event_settled <= event_ready & ~handover;
+    end
+  end
 
   // EVENT BUFFERS
   always_ff @(posedge clk) begin
@@ -105,12 +116,27 @@ module part_sequencer (
     end
   end
 
+  // The order is settled in two steps, the key compares and then the ranks. It is read only at the
+  // first drain, long after the seeds are in.
+  logic [7:0][7:0] earlier;  // earlier[seed][other], kept for other < seed only
+
+  always_ff @(posedge clk) begin
+    for (int seed = 1; seed < 8; seed++) begin
+      for (int other = 0; other < seed; other++) begin
+        earlier[seed][other] <= order_key[other] <= order_key[seed];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int seed = 0; seed < 8; seed++) begin
       logic [2:0] rank;
       rank = '0;
       for (int other = 0; other < 8; other++) begin
-        if (other != seed && (order_key[other] < order_key[seed] || (order_key[other] == order_key[seed] && other < seed))) begin
+        if (other < seed && earlier[seed][other]) begin
+          rank = rank + 3'd1;
+        end
+        if (other > seed && !earlier[other][seed]) begin
           rank = rank + 3'd1;
         end
       end
@@ -134,7 +160,7 @@ module part_sequencer (
       end
       case (state)
         IDLE: begin
-          if (event_ready && seed_valid != 8'd0) begin
+          if (event_settled && seed_valid != 8'd0) begin
             pass <= 3'd1;
             settle <= 2'd2;
             pass_start <= 1'b1;

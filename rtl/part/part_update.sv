@@ -97,16 +97,16 @@ module part_update (
 
   // PRODUCT
   logic [48:0]         product;
-  logic [2:0]          product_valid;
-  purpose_t [2:0]      product_purpose;
-  logic [2:0][2:0]     product_index;
-  logic [2:0]          product_saturated;
-  logic [2:0][35:0]    product_divisor;
+  logic [1:0]          product_valid;
+  purpose_t [1:0]      product_purpose;
+  logic [1:0][2:0]     product_index;
+  logic [1:0]          product_saturated;
+  logic [1:0][35:0]    product_divisor;
 
   part_multiplier #(
     .A_WIDTH (29),
     .B_WIDTH (20),
-    .GROUPS  (2)
+    .GROUPS  (1)
   ) u_product (
     .clk     (clk),
     .a       (operand_factor),
@@ -118,20 +118,20 @@ module part_update (
     if (reset) begin
       product_valid <= '0;
     end else begin
-      product_valid <= {product_valid[1:0], operand_valid};
+      product_valid <= {product_valid[0], operand_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    product_purpose <= {product_purpose[1:0], operand_purpose};
-    product_index <= {product_index[1:0], operand_index};
-    product_saturated <= {product_saturated[1:0], operand_saturated};
-    product_divisor <= {product_divisor[1:0], operand_divisor};
+    product_purpose <= {product_purpose[0], operand_purpose};
+    product_index <= {product_index[0], operand_index};
+    product_saturated <= {product_saturated[0], operand_saturated};
+    product_divisor <= {product_divisor[0], operand_divisor};
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid[2] && product_purpose[2] == STORE) begin
-      prepared[product_index[2]] <= product;
+    if (product_valid[1] && product_purpose[1] == STORE) begin
+      prepared[product_index[1]] <= product;
     end
   end
 
@@ -145,7 +145,7 @@ module part_update (
   logic        product_divide;
 
   assign drain_divide = drain_valid & (drain_pass == 3'd2 || drain_pass == 3'd3 || drain_pass == 3'd4);
-  assign product_divide = product_valid[2] & (product_purpose[2] == DIVIDE);
+  assign product_divide = product_valid[1] & (product_purpose[1] == DIVIDE);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -163,9 +163,9 @@ module part_update (
       divide_index <= drain_index;
     end else begin
       divide_dividend <= product;
-      divide_divisor <= product_divisor[2];
-      divide_triple <= {2'd0, product_divisor[2]} + {1'd0, product_divisor[2], 1'b0};
-      divide_index <= product_index[2];
+      divide_divisor <= product_divisor[1];
+      divide_triple <= {2'd0, product_divisor[1]} + {1'd0, product_divisor[1], 1'b0};
+      divide_index <= product_index[1];
     end
   end
 
@@ -189,7 +189,7 @@ module part_update (
   logic       share_clipped;
   logic [3:0] share_count;
 
-  assign share_write = product_valid[2] & (product_purpose[2] == SHARE);
+  assign share_write = product_valid[1] & (product_purpose[1] == SHARE);
   assign share_clipped = product[48:16] > 33'h1FFFFF;
 
   always_ff @(posedge clk) begin
@@ -234,10 +234,10 @@ module part_update (
   // CLUSTER REGISTERS
   always_ff @(posedge clk) begin
     if (share_write) begin
-      out_share[product_index[2]] <= share_clipped ? 21'h1FFFFF : product[36:16];
-      out_share_saturated[product_index[2]] <= share_clipped | product_saturated[2];
-      out_amplitude[product_index[2]] <= amplitude[product_index[2]];
-      out_amplitude_saturated[product_index[2]] <= amplitude_saturated[product_index[2]];
+      out_share[product_index[1]] <= share_clipped ? 21'h1FFFFF : product[36:16];
+      out_share_saturated[product_index[1]] <= share_clipped | product_saturated[1];
+      out_amplitude[product_index[1]] <= amplitude[product_index[1]];
+      out_amplitude_saturated[product_index[1]] <= amplitude_saturated[product_index[1]];
     end
   end
 
