@@ -5,7 +5,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
     {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
@@ -24,9 +24,9 @@
       "+test=errors +case=errors",
       "+test=bist",
       "+test=bist_traffic +case=mixed",
-      "+test=reset_core +case=workload",
-      "+test=reset_reg +case=workload",
-      "+test=reset_both +case=workload",
+      "+test=reset_core +case=pileup",
+      "+test=reset_reg +case=mixed",
+      "+test=reset_both +case=borders",
       "+test=registers +case=templates2"
     ]
   },

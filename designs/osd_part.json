@@ -20,9 +20,9 @@
       "+test=errors +case=errors",
       "+test=bist",
       "+test=bist_traffic +case=mixed",
-      "+test=reset_core +case=workload",
-      "+test=reset_reg +case=workload",
-      "+test=reset_both +case=workload",
+      "+test=reset_core +case=pileup",
+      "+test=reset_reg +case=mixed",
+      "+test=reset_both +case=borders",
       "+test=registers +case=templates2"
     ]
   },

@@ -206,8 +206,10 @@ module gemshorn (
   logic [3:0][7:0]       rows_finished;
 
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
+    logic             emit_valid;
+    logic [5:0]       emit_row;
+    logic [2:0]       emit_word;
     logic             next_load;
-    logic [2:0]       next_word;
     logic [63:0]      word_cur;
     logic [63:0]      word_above;
     logic [5:0]       word_row;
@@ -240,6 +242,9 @@ module gemshorn (
       .part_last    (part_cell_last[q]),
       .beat_row     (beat_row[q]),
       .beat_word    (beat_word[q]),
+      .emit_valid   (emit_valid),
+      .emit_row     (emit_row),
+      .emit_word    (emit_word),
       .short_event  (short_event[q]),
       .long_event   (long_event[q]),
       .event_done   (event_done[q]),
@@ -259,13 +264,15 @@ module gemshorn (
       .beat_data    (part_cell_data[q]),
       .beat_row     (beat_row[q]),
       .beat_word    (beat_word[q]),
+      .next_valid   (emit_valid),
+      .next_row     (emit_row),
+      .next_word    (emit_word),
       .bist_mode    (rowbuf_bist_mode),
       .bist_clear   (rowbuf_bist_clear),
       .bist_cmd     (rowbuf_bist_cmd),
       .bist_inject  (rowbuf_inject[q]),
       .bist_fail    (rowbuf_bist_fail[q]),
       .next_load    (next_load),
-      .next_word    (next_word),
       .word_cur     (word_cur),
       .word_above   (word_above),
       .word_row     (word_row),
@@ -281,7 +288,6 @@ module gemshorn (
       .restart         (bist_restart),
       .seed_threshold  (seed_threshold),
       .next_load       (next_load),
-      .next_word       (next_word),
       .word_cur        (word_cur),
       .word_above      (word_above),
       .word_row        (word_row),

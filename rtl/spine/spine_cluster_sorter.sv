@@ -20,8 +20,19 @@ module spine_cluster_sorter (
 );
 
   logic clear;
+  logic restart_q;
 
-  assign clear = core_reset | restart;
+  // The restart reaches the sorter one cycle late, to shorten the wire from the BIST controller. The sorter
+  // is empty at the end of a run and no beat can reach it within that cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      restart_q <= 1'b0;
+    end else begin
+      restart_q <= restart;
+    end
+  end
+
+  assign clear = core_reset | restart_q;
 
   // BANKS
   // Entry 32b + 8q + k of bank b holds partition q's cluster of seed index k, so the index
@@ -98,15 +109,36 @@ module spine_cluster_sorter (
     end
   end
 
-  // A partition samples its stall before its next burst, so the stall also covers the
-  // burst in progress and stays up until the collecting bank can take another event.
+  // STALL
+  // A partition may begin a burst in any cycle its stall is low, and a burst begun then is
+  // seen here only after the port registers on both sides. The stall therefore drops for
+  // one cycle at a time, and only when the collecting bank can take this partition's
+  // event; it stays up for HOLD_OFF cycles after each drop, longer than the round trip, so
+  // one drop lets at most one burst through.
+  localparam int HOLD_OFF = 8;
+
+  logic [3:0]      may_send;
+  logic [3:0][3:0] hold_off;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      may_send[q] = ~collected[q] & ~receiving[q] & ~clu_valid[q] & ~clu_last[q]
+                  & ~bank_full[collect_bank] & (hold_off[q] == 4'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      clu_stall <= '0;
+      clu_stall <= '1;
+      hold_off  <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        clu_stall[q] <= clu_valid[q] | receiving[q] | (collected[q] & ~clu_valid[q] & ~clu_last[q])
-                      | clu_last[q] | bank_full[collect_bank];
+        clu_stall[q] <= ~may_send[q];
+        if (may_send[q]) begin
+          hold_off[q] <= 4'(HOLD_OFF);
+        end else if (hold_off[q] != 4'd0) begin
+          hold_off[q] <= hold_off[q] - 4'd1;
+        end
       end
     end
   end
@@ -125,7 +157,11 @@ module spine_cluster_sorter (
 
   assign drain_valid = drain_bank ? entry_valid[63:32] : entry_valid[31:0];
 
-  // Group read, then the compare tree of the group a cycle later
+  // Group read, then the compare tree of the group a cycle later. In the commit cycle the
+  // same read fetches the winner's group for the output beat.
+  logic             scan_final;
+  logic [4:0]       best_entry;
+  logic [2:0]       read_select;
   logic [3:0]       group_valid;
   logic [3:0][32:0] group_key;
   logic [3:0][52:0] group_data;
@@ -140,10 +176,12 @@ module spine_cluster_sorter (
   logic [32:0]      group_best_key;
   logic [4:0]       group_best_entry;
 
+  assign read_select = scan_final ? best_entry[4:2] : scan_count[2:0];
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       group_valid[i] = drain_valid[4 * scan_count[2:0] + i];
-      group_data[i]  = entry_data[{drain_bank, scan_count[2:0], 2'(i)}];
+      group_data[i]  = entry_data[{drain_bank, read_select, 2'(i)}];
       group_key[i]   = sort_key(group_data[i][40:20], scan_count[2:1], group_data[i][50:46], group_data[i][45:41]);
     end
   end
@@ -191,7 +229,6 @@ module spine_cluster_sorter (
   logic [4:0]  staged_entry;
   logic        best_valid;
   logic [32:0] best_key;
-  logic [4:0]  best_entry;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -228,7 +265,6 @@ module spine_cluster_sorter (
   logic [63:0] ready_beat_data;
   logic        ready_beat_last;
   logic        beat_slot_free;
-  logic        scan_final;
   logic [52:0] best_data;
   logic        best_is_last;
 
@@ -236,7 +272,7 @@ module spine_cluster_sorter (
   assign scan_final     = scanning & (scan_count == 4'd10);
   assign commit         = scan_final & beat_slot_free & best_valid;
   assign commit_entry   = best_entry;
-  assign best_data      = entry_data[{drain_bank, best_entry}];
+  assign best_data      = group_data[best_entry[1:0]];
   assign best_is_last   = ((drain_valid & ~(32'd1 << best_entry)) == 32'd0);
   assign drain_done     = scan_final & beat_slot_free & (~best_valid | best_is_last);
 
@@ -301,13 +337,19 @@ module spine_cluster_sorter (
     end
   end
 
+  // The cluster count takes a second flop, so that the last one can be placed at the
+  // counter's adder.
+  logic cluster_sent;
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      event_out   <= 1'b0;
-      cluster_out <= 1'b0;
+      event_out    <= 1'b0;
+      cluster_sent <= 1'b0;
+      cluster_out  <= 1'b0;
     end else begin
-      event_out   <= clus_valid & clus_ready & clus_last;
-      cluster_out <= clus_valid & clus_ready & ~clus_data[63];
+      event_out    <= clus_valid & clus_ready & clus_last;
+      cluster_sent <= clus_valid & clus_ready & ~clus_data[63];
+      cluster_out  <= cluster_sent;
     end
   end
 

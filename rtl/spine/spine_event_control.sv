@@ -34,26 +34,27 @@ module spine_event_control (
 
   // SKEW RULE
   // A quadrant has finished a row when both of its borders have, and a stream may start
-  // row r when its own quadrant and both neighbours have finished row r-6.
+  // row r when its own quadrant and both neighbours have finished row r-6. A quadrant and
+  // its two neighbours touch all four borders, so every stream has the same limit, and
+  // quadrants 0 and 2 between them cover the four borders. Each step is registered; a late
+  // limit only holds a stream back longer.
   logic [3:0][7:0] finished;
+  logic [7:0]      limit;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      finished[q] = earlier(border_rows_done[(q + 3) % 4], border_rows_done[q]);
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      finished <= '0;
+      limit    <= 8'd5;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        finished[q] <= earlier(border_rows_done[(q + 3) % 4], border_rows_done[q]);
+      end
+      limit <= earlier(finished[0], finished[2]) + 8'd5;
     end
   end
 
   assign rows_finished = finished;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      row_limit <= {4{8'd5}};
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        row_limit[q] <= earlier(earlier(finished[(q + 3) % 4], finished[q]), finished[(q + 1) % 4]) + 8'd5;
-      end
-    end
-  end
+  assign row_limit     = {4{limit}};
 
   // BIST DRAIN
   // New events stop at once when the run is requested. Two cycles later every beat taken
@@ -92,7 +93,9 @@ module spine_event_control (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_pending && !bist_armed && settle == 2'd2) begin
+    if (clear) begin
+      bist_target <= '0;
+    end else if (bist_pending && !bist_armed && settle == 2'd2) begin
       bist_target <= target_next;
     end
   end

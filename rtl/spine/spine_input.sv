@@ -22,6 +22,9 @@ module spine_input (
   output logic        part_last,
   output logic [5:0]  beat_row,        // row of the registered beat, event parity in bit 5
   output logic [2:0]  beat_word,
+  output logic        emit_valid,      // the beat that these registers take at the next edge
+  output logic [5:0]  emit_row,
+  output logic [2:0]  emit_word,
 
   output logic        short_event,
   output logic        long_event,
@@ -61,9 +64,13 @@ module spine_input (
   logic [7:0] row;                     // global row of the next beat
   logic [1:0] credits;
 
-  // Beats at position 8k start a row and need the skew rule.
-  function automatic logic row_open(input logic [7:0] next_row);
-    return 8'(row_limit - next_row) < 8'd128;
+  // Beats at position 8k start a row and need the skew rule. The limit compares for this
+  // row and the next are registered, so they lag the limit by a cycle; the limit only
+  // grows, so the lag can only hold a row back.
+  logic [1:0] row_open;                // rows row and row + 1 may start
+
+  function automatic logic limit_allows(input logic [7:0] candidate);
+    return 8'(row_limit - candidate) < 8'd128;
   endfunction
 
   function automatic logic may_begin(input logic [2:0] begun);
@@ -72,7 +79,7 @@ module spine_input (
 
   // Whether a beat may be taken in the state given.
   function automatic logic accept(input logic [1:0] state_mode, input logic [7:0] state_position,
-                                  input logic [7:0] state_row, input logic [1:0] state_credits,
+                                  input logic state_open, input logic [1:0] state_credits,
                                   input logic [2:0] state_started);
     logic fresh_event;
     logic row_start;
@@ -85,7 +92,7 @@ module spine_input (
       return 1'b0;
     end
     return (~fresh_event | ((state_credits != 2'd0) & may_begin(state_started)))
-         & (~row_start | row_open(state_row));
+         & (~row_start | state_open);
   endfunction
 
   // NEXT STATE
@@ -95,6 +102,7 @@ module spine_input (
   logic [1:0] next_credits;
   logic [2:0] next_started;
   logic       emit;
+  logic       row_step;
   logic       emit_zero;
   logic       emit_last;
   logic       begin_event;
@@ -119,7 +127,7 @@ module spine_input (
         end
       end
       PAD: begin
-        emit      = (position[2:0] != 3'd0) | row_open(row);
+        emit      = (position[2:0] != 3'd0) | row_open[0];
         emit_zero = 1'b1;
         if (emit && position == 8'd255) begin
           next_mode = NORMAL;
@@ -134,8 +142,9 @@ module spine_input (
 
     emit_last     = emit & (position == 8'd255);
     begin_event   = emit & ~emit_zero & (position == 8'd0);
+    row_step      = emit & (position[2:0] == 3'd7);
     next_position = emit ? position + 8'd1 : position;
-    next_row      = (emit && position[2:0] == 3'd7) ? row + 8'd1 : row;
+    next_row      = row_step ? row + 8'd1 : row;
     next_started  = started + {2'd0, begin_event};
     next_credits  = credits - {1'b0, begin_event} + {1'b0, evt_free};
   end
@@ -147,7 +156,9 @@ module spine_input (
   logic       ready_after_beat;
   logic       ready_after_last;
   logic [7:0] after_position;
-  logic [7:0] after_row;
+  logic       after_step;
+  logic       next_open;
+  logic       after_open;
   logic [1:0] after_credits;
   logic [2:0] after_started;
   logic       after_begin;
@@ -156,20 +167,22 @@ module spine_input (
   always_comb begin
     after_begin    = (next_position == 8'd0);
     after_position = next_position + 8'd1;
-    after_row      = (next_position[2:0] == 3'd7) ? next_row + 8'd1 : next_row;
+    after_step     = (next_position[2:0] == 3'd7);
     after_credits  = next_credits - {1'b0, after_begin};
     after_started  = next_started + {2'd0, after_begin};
+    next_open      = row_step ? row_open[1] : row_open[0];
+    after_open     = (row_step | after_step) ? row_open[1] : row_open[0];
 
-    ready_idle = accept(next_mode, next_position, next_row, next_credits, next_started);
+    ready_idle = accept(next_mode, next_position, next_open, next_credits, next_started);
 
     if (next_mode == DISCARD) begin
       ready_after_beat = 1'b1;
-      ready_after_last = accept(NORMAL, 8'd0, next_row, next_credits, next_started);
+      ready_after_last = accept(NORMAL, 8'd0, next_open, next_credits, next_started);
     end else if (next_position == 8'd255) begin
       ready_after_beat = 1'b1;
-      ready_after_last = accept(NORMAL, 8'd0, after_row, after_credits, after_started);
+      ready_after_last = accept(NORMAL, 8'd0, after_open, after_credits, after_started);
     end else begin
-      ready_after_beat = accept(NORMAL, after_position, after_row, after_credits, after_started);
+      ready_after_beat = accept(NORMAL, after_position, after_open, after_credits, after_started);
       ready_after_last = 1'b0;
     end
 
@@ -187,6 +200,7 @@ module spine_input (
       row        <= '0;
       credits    <= 2'd2;
       started    <= '0;
+      row_open   <= 2'b11;
       cell_ready <= 1'b0;
     end else begin
       mode       <= next_mode;
@@ -194,6 +208,7 @@ module spine_input (
       row        <= next_row;
       credits    <= next_credits;
       started    <= next_started;
+      row_open   <= {limit_allows(next_row + 8'd1), limit_allows(next_row)};
       cell_ready <= ready_next & core_ready & ~bist_active;
     end
   end
@@ -205,13 +220,11 @@ module spine_input (
       part_last   <= 1'b0;
       short_event <= 1'b0;
       long_event  <= 1'b0;
-      event_done  <= 1'b0;
     end else begin
       part_valid  <= emit;
       part_last   <= emit_last;
       short_event <= short_found;
       long_event  <= long_found;
-      event_done  <= emit_last;
     end
   end
 
@@ -223,7 +236,12 @@ module spine_input (
     end
   end
 
+  assign emit_valid = emit;
+  assign emit_row   = row[5:0];
+  assign emit_word  = position[2:0];
+
   // STATUS
+  assign event_done   = part_last;
   assign boundary     = (mode == NORMAL) & (position == 8'd0) & ~port_valid;
   assign credits_full = (credits == 2'd2);
   assign pending_work = port_valid | (mode == PAD);

@@ -48,7 +48,7 @@ module spine_part_port (
     if (core_reset) begin
       seed_valid <= 1'b0;
       seed_last  <= 1'b0;
-      clu_stall  <= 1'b0;
+      clu_stall  <= 1'b1;
       tpl_we     <= 1'b0;
       bist_mode  <= 1'b0;
       bist_clear <= 1'b0;

@@ -260,10 +260,13 @@ module spine_regs (
   assign template_refused  = write_template & ~template_accepted;
 
   // Handshake answer
+  // A core reset keeps the toggle and clears it in the ready window after the release. The
+  // register side can take three clk_reg cycles to see the reset, so a toggle that fell at the
+  // assertion could reach it first and pass for an acknowledge.
   always_ff @(posedge clk_core) begin
-    if (core_hold) begin
+    if (reg_reset_seen || (!core_reset && !core_ready)) begin
       acknowledge_toggle <= 1'b0;
-    end else if (access_valid) begin
+    end else if (!core_reset && access_valid) begin
       acknowledge_toggle <= ~acknowledge_toggle;
     end
   end

@@ -8,6 +8,9 @@ module spine_row_buffer (
   input  logic [63:0]       beat_data,
   input  logic [5:0]        beat_row,
   input  logic [2:0]        beat_word,
+  input  logic              next_valid,     // the beat one stage ahead, for the read
+  input  logic [5:0]        next_row,
+  input  logic [2:0]        next_word,
 
   input  logic              bist_mode,
   input  logic              bist_clear,
@@ -15,8 +18,7 @@ module spine_row_buffer (
   input  logic              bist_inject,
   output logic              bist_fail,
 
-  output logic              next_load,      // a word enters the finder window at the next edge
-  output logic [2:0]        next_word,
+  output logic              next_load,      // a word enters the output registers at the next edge
   output logic [63:0]       word_cur,       // row r, zero for the closing pass of row 31
   output logic [63:0]       word_above,     // row r-1, the capture register
   output logic [5:0]        word_row,       // row of word_above, event parity in bit 5
@@ -34,15 +36,18 @@ module spine_row_buffer (
   // CLOSING PASS
   // After word 7 of row 31 the finder reads row 31 once more and compares it against zeros.
   // Row 0 of the next event needs no reads, so these eight reads never meet a beat's read.
+  logic       flush_start;
   logic       flush_active;
   logic [2:0] flush_word;
   logic [5:0] flush_row;
+
+  assign flush_start = next_valid & (next_row[4:0] == 5'd31) & (next_word == 3'd7);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       flush_active <= 1'b0;
       flush_word   <= '0;
-    end else if (beat_valid && beat_row[4:0] == 5'd31 && beat_word == 3'd7) begin
+    end else if (flush_start) begin
       flush_active <= 1'b1;
       flush_word   <= '0;
     end else if (flush_active) begin
@@ -52,19 +57,21 @@ module spine_row_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_row[4:0] == 5'd31 && beat_word == 3'd7) begin
-      flush_row <= beat_row;
+    if (flush_start) begin
+      flush_row <= next_row;
     end
   end
 
   // FUNCTIONAL PINS
+  // The read of word (r-1, b) leaves with the beat (r, b) still one stage ahead of the
+  // write, so the word read and the beat written meet the window together.
   logic       read_beat;
   logic       function_read;
   logic [5:0] function_read_address;
 
-  assign read_beat             = beat_valid & (beat_row[4:0] != 5'd0);
+  assign read_beat             = next_valid & (next_row[4:0] != 5'd0);
   assign function_read         = read_beat | flush_active;
-  assign function_read_address = flush_active ? {3'd7, flush_word} : {beat_row[2:0] - 3'd1, beat_word};
+  assign function_read_address = flush_active ? {3'd7, flush_word} : {next_row[2:0] - 3'd1, next_word};
 
   // BIST MUX AND PIN REGISTERS
   logic        pin_write_enable;
@@ -114,8 +121,8 @@ module spine_row_buffer (
   );
 
   // WORD PIPELINE
-  // Stage 0 lines up with the pin registers, stage 1 with the macro access; the window word
-  // and the capture register load together.
+  // Stage 0 lines up with the read pin registers, stage 1 with the macro access; the window
+  // word (from the write pin register) and the capture register load together.
   logic       stage0_valid;
   logic       stage0_flush;
   logic [5:0] stage0_row;
@@ -124,7 +131,6 @@ module spine_row_buffer (
   logic       stage1_flush;
   logic [5:0] stage1_row;
   logic [2:0] stage1_word;
-  logic [63:0] stage1_cur;
   logic       read_returning;
 
   always_ff @(posedge clk) begin
@@ -147,16 +153,14 @@ module spine_row_buffer (
 
   always_ff @(posedge clk) begin
     stage0_flush <= flush_active;
-    stage0_row   <= flush_active ? flush_row : beat_row - 6'd1;
-    stage0_word  <= flush_active ? flush_word : beat_word;
+    stage0_row   <= flush_active ? flush_row : next_row - 6'd1;
+    stage0_word  <= flush_active ? flush_word : next_word;
     stage1_flush <= stage0_flush;
     stage1_row   <= stage0_row;
     stage1_word  <= stage0_word;
-    stage1_cur   <= stage0_flush ? 64'd0 : pin_write_data;
   end
 
   assign next_load = stage1_valid;
-  assign next_word = stage1_word;
 
   always_ff @(posedge clk) begin
     if (read_returning) begin
@@ -166,7 +170,7 @@ module spine_row_buffer (
 
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
-      word_cur   <= stage1_cur;
+      word_cur   <= stage1_flush ? 64'd0 : pin_write_data;
       word_row   <= stage1_row;
       word_index <= stage1_word;
       word_flush <= stage1_flush;

@@ -28,79 +28,104 @@ module spine_seed_border #(
   assign clear = core_reset | restart;
 
   // ROW SELECT
-  logic [7:0] row;
-  logic [7:0] west_margin;
-  logic [7:0] east_margin;
-  logic       ready;
-  logic [2:0] slot;
-  logic [2:0] slot_up;
-  logic [2:0] slot_down;
-  logic       top;
-  logic       bottom;
+  // One read a side: row r+1 while deciding row r, and it is row r's value at the next
+  // step. Row 32 of an event is not there when row 31 is decided, so the first row of each
+  // event takes a cycle of its own to load.
+  logic [7:0]  row;
+  logic [7:0]  west_margin;
+  logic [7:0]  east_margin;
+  logic        ready;
+  logic        primed;             // west and east hold the values of row
+  logic        load;
+  logic        decide;
+  logic [2:0]  slot;
+  logic [2:0]  read_slot;
+  logic        bottom;
+  logic [15:0] west_read;
+  logic [15:0] east_read;
 
   assign west_margin = west_rows_done - row;
   assign east_margin = east_rows_done - row;
   assign ready       = ~west_margin[7] & (west_margin != 8'd0)
                      & ~east_margin[7] & (east_margin != 8'd0)
                      & ~seed_valid;
+  assign load        = ready & ~primed;
+  assign decide      = ready & primed;
   assign slot        = row[2:0];
-  assign slot_up     = row[2:0] - 3'd1;
-  assign slot_down   = row[2:0] + 3'd1;
-  assign top         = (row[4:0] == 5'd0);
+  assign read_slot   = primed ? row[2:0] + 3'd1 : row[2:0];
   assign bottom      = (row[4:0] == 5'd31);
+  assign west_read   = west_column[read_slot];
+  assign east_read   = east_column[read_slot];
 
   // RULE
   // Rows above come first in scan order and rows below after; in the same row the lower
-  // quadrant number comes first, so on the wrap border quadrant 0's cell precedes.
+  // quadrant number comes first, so on the wrap border quadrant 0's cell precedes. Each
+  // compare between a row and the row below also decides the next row against this one,
+  // so those two results are kept. A seed exceeds the threshold, so against the zeros
+  // above row 0 it always wins.
   logic [15:0] west;
-  logic [15:0] west_up;
-  logic [15:0] west_down;
   logic [15:0] east;
-  logic [15:0] east_up;
+  logic [15:0] west_down;
   logic [15:0] east_down;
-  logic        west_beats_east;
-  logic        east_beats_west;
+  logic        west_first;
+  logic        west_holds_down;
+  logic        east_holds_down;
+  logic        west_over_up;       // west cell of this row against the east cell above
+  logic        east_over_up;
   logic        west_seed;
   logic        east_seed;
 
   always_comb begin
-    west      = west_column[slot];
-    east      = east_column[slot];
-    west_up   = top ? 16'd0 : west_column[slot_up];
-    east_up   = top ? 16'd0 : east_column[slot_up];
-    west_down = bottom ? 16'd0 : west_column[slot_down];
-    east_down = bottom ? 16'd0 : east_column[slot_down];
+    west_down = bottom ? 16'd0 : west_read;
+    east_down = bottom ? 16'd0 : east_read;
 
-    west_beats_east = WRAP ? (west > east) : (west >= east);
-    east_beats_west = WRAP ? (east >= west) : (east > west);
+    west_first      = WRAP ? (west > east) : (west >= east);
+    west_holds_down = west >= east_down;
+    east_holds_down = east >= west_down;
 
-    west_seed = west_partial[slot] & (west > east_up) & (west >= east_down) & west_beats_east;
-    east_seed = east_partial[slot] & (east > west_up) & (east >= west_down) & east_beats_west;
+    west_seed = west_partial[slot] & west_over_up & west_holds_down & west_first;
+    east_seed = east_partial[slot] & east_over_up & east_holds_down & ~west_first;
   end
 
   // PROGRESS
   always_ff @(posedge clk) begin
     if (clear) begin
-      row        <= '0;
-      rows_done  <= '0;
-      seed_valid <= 1'b0;
+      row          <= '0;
+      primed       <= 1'b0;
+      rows_done    <= '0;
+      seed_valid   <= 1'b0;
+      west_over_up <= 1'b1;
+      east_over_up <= 1'b1;
     end else begin
-      if (ready) begin
-        row <= row + 8'd1;
+      if (load) begin
+        primed <= 1'b1;
       end
-      if (ready && (west_seed || east_seed)) begin
+      if (decide) begin
+        row          <= row + 8'd1;
+        primed       <= ~bottom;
+        west_over_up <= bottom | ~east_holds_down;
+        east_over_up <= bottom | ~west_holds_down;
+      end
+      if (decide && (west_seed || east_seed)) begin
         seed_valid <= 1'b1;
       end else if (seed_taken) begin
         seed_valid <= 1'b0;
       end
-      if ((ready && !west_seed && !east_seed) || (seed_valid && seed_taken)) begin
+      if ((decide && !west_seed && !east_seed) || (seed_valid && seed_taken)) begin
         rows_done <= rows_done + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ready) begin
+    if (load || decide) begin
+      west <= west_read;
+      east <= east_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
       seed_east   <= east_seed;
       seed_energy <= east_seed ? east : west;
       seed_row    <= row[4:0];

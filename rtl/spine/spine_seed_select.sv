@@ -50,8 +50,7 @@ module spine_seed_select (
 
   // CANDIDATES
   // Interior seeds never wait. A border seed takes a free slot of the same event and
-  // otherwise waits, which only delays the end of its border row. The chosen pair is
-  // registered with the better seed first.
+  // otherwise waits, which only delays the end of its border row.
   seed_t [1:0] interior;
   seed_t       first;
   seed_t       last;
@@ -97,10 +96,6 @@ module spine_seed_select (
 
   seed_t [1:0] held;
   logic        held_target;
-  logic        swap;
-  seed_t       better;
-  seed_t       worse;
-  logic        pair_target;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -122,181 +117,93 @@ module spine_seed_select (
     end
   end
 
-  assign swap = beats(held[1], held[0]);
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      better.valid <= 1'b0;
-      worse.valid  <= 1'b0;
-    end else begin
-      better.valid <= held[0].valid;
-      worse.valid  <= held[1].valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (held[0].valid) begin
-      better.energy <= swap ? held[1].energy : held[0].energy;
-      better.index  <= swap ? held[1].index : held[0].index;
-      worse.energy  <= swap ? held[0].energy : held[1].energy;
-      worse.index   <= swap ? held[0].index : held[1].index;
-      pair_target   <= held_target;
-    end
-  end
-
   // LISTS
   // One list for each event parity, because the border rows of one event can still be
-  // open while the next event's first rows find seeds. A pair is compared in one cycle and
-  // written in the next: entry k keeps its seed, takes the better or the worse seed, or
-  // the seed one or two above. The compare looks through the write in progress, so a pair
-  // can follow a pair into the same list on every cycle.
+  // open while the next event's first rows find seeds. The held pair is merged into its
+  // list in one cycle. Entry k keeps its seed, takes the seed one or two above, or takes
+  // one of the pair; the pair is not sorted first, so each candidate's place follows from
+  // its compares against the list and the compare between the two.
   seed_t [1:0][7:0] list;
   seed_t [7:0]      current_list;
   seed_t [7:0]      merged;
-  seed_t            write_better;
-  seed_t            write_worse;
-  logic             write_target;
-  logic [7:0]       ahead_worse_used;
-  logic [7:0]       keep;
-  logic [7:0]       take_better;
-  logic [7:0]       shift_one;
-  logic [7:0]       take_worse;
-  logic [7:0]       forward;
-  logic [7:0]       ahead_better;
-  logic [7:0]       ahead_worse;
+  logic [7:0]       over_first;
+  logic [7:0]       over_second;
+  logic             first_wins;
   logic             sending;
   logic [3:0]       send_index;
   logic             send_parity;
   logic             send_end;
 
-  // Write stage selects
-  // Each entry's source is registered one-hot, with the list folded in, so the write is
-  // a plain AND-OR: own entry, better, one above, worse, two above, each from list 0 or 1.
-  logic [7:0][7:0] source;
-  logic [7:0][7:0] source_next;
-
   always_comb begin
+    current_list = list[held_target];
     for (int k = 0; k < 8; k++) begin
-      keep[k]        = source[k][0] | source[k][1];
-      take_better[k] = source[k][2];
-      shift_one[k]   = source[k][3] | source[k][4];
-      take_worse[k]  = source[k][5];
+      over_first[k]  = beats(held[0], current_list[k]);
+      over_second[k] = beats(held[1], current_list[k]);
     end
+    first_wins = beats(held[0], held[1]);
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      merged[k] = ({27{source[k][0]}} & list[0][k])
-                | ({27{source[k][1]}} & list[1][k])
-                | ({27{source[k][2]}} & write_better)
-                | ({27{source[k][3]}} & list[0][(k + 7) % 8])
-                | ({27{source[k][4]}} & list[1][(k + 7) % 8])
-                | ({27{source[k][5]}} & write_worse)
-                | ({27{source[k][6]}} & list[0][(k + 6) % 8])
-                | ({27{source[k][7]}} & list[1][(k + 6) % 8]);
+      logic first_above;
+      logic first_two_above;
+      logic second_above;
+      logic second_two_above;
+      logic take_own;
+      logic take_one_above;
+      logic take_two_above;
+      logic take_first;
+      logic take_second;
+      first_above      = (k >= 1) ? over_first[(k + 7) % 8] : 1'b0;
+      first_two_above  = (k >= 2) ? over_first[(k + 6) % 8] : 1'b0;
+      second_above     = (k >= 1) ? over_second[(k + 7) % 8] : 1'b0;
+      second_two_above = (k >= 2) ? over_second[(k + 6) % 8] : 1'b0;
+      take_own       = ~over_first[k] & ~over_second[k];
+      take_one_above = first_above ^ second_above;
+      take_two_above = first_two_above & second_two_above;
+      take_first     = first_wins ? (over_first[k] & ~first_above) : (first_above & ~first_two_above);
+      take_second    = first_wins ? (second_above & ~second_two_above) : (over_second[k] & ~second_above);
+      merged[k] = ({27{take_own}} & current_list[k])
+                | ({27{take_one_above}} & current_list[(k + 7) % 8])
+                | ({27{take_two_above}} & current_list[(k + 6) % 8])
+                | ({27{take_first}} & held[0])
+                | ({27{take_second}} & held[1]);
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      source_next[k] = '0;
-      if (!ahead_better[k]) begin
-        source_next[k][pair_target ? 1 : 0] = 1'b1;
-      end else if (k == 0 || !ahead_better[(k + 7) % 8]) begin
-        source_next[k][2] = 1'b1;
-      end else if (!ahead_worse_used[(k + 7) % 8]) begin
-        source_next[k][pair_target ? 4 : 3] = 1'b1;
-      end else if (k == 1 || !ahead_worse_used[(k + 6) % 8]) begin
-        source_next[k][5] = 1'b1;
-      end else begin
-        source_next[k][pair_target ? 7 : 6] = 1'b1;
-      end
-    end
-  end
-
-  // Compare stage
-  function automatic logic [7:0] ahead(input seed_t candidate, input seed_t [7:0] entries);
-    logic [7:0] plain;
-    logic       over_better;
-    logic       over_worse;
-    logic [7:0] result;
-    for (int k = 0; k < 8; k++) begin
-      plain[k] = beats(candidate, entries[k]);
-    end
-    over_better = beats(candidate, write_better);
-    over_worse  = beats(candidate, write_worse);
-    for (int k = 0; k < 8; k++) begin
-      if (!forward[k] || keep[k]) begin
-        result[k] = plain[k];
-      end else if (take_better[k]) begin
-        result[k] = over_better;
-      end else if (shift_one[k]) begin
-        result[k] = plain[(k + 7) % 8];
-      end else if (take_worse[k]) begin
-        result[k] = over_worse;
-      end else begin
-        result[k] = plain[(k + 6) % 8];
-      end
-    end
-    return result;
-  endfunction
-
-  always_comb begin
-    current_list = list[pair_target];
-    forward      = {8{write_better.valid & (write_target == pair_target)}};
-    ahead_better = ahead(better, current_list);
-    ahead_worse  = ahead(worse, current_list);
-    ahead_worse_used = worse.valid ? ahead_worse : 8'd0;
-  end
-
+  // Only the valid flags are cleared; the other fields follow the next write.
   always_ff @(posedge clk) begin
-    if (clear) begin
-      write_better.valid <= 1'b0;
-      write_worse.valid  <= 1'b0;
-    end else begin
-      write_better.valid <= better.valid;
-      write_worse.valid  <= worse.valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (better.valid) begin
-      write_better.energy <= better.energy;
-      write_better.index  <= better.index;
-      write_worse.energy  <= worse.energy;
-      write_worse.index   <= worse.index;
-      write_target        <= pair_target;
-      source              <= source_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      list <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (write_better.valid && write_target == 1'(p)) begin
-          list[p] <= merged;
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (clear) begin
+          list[p][k].valid <= 1'b0;
+        end else if (held[0].valid && held_target == 1'(p)) begin
+          list[p][k].valid <= merged[k].valid;
         end else if (send_end && send_parity == 1'(p)) begin
-          list[p] <= '0;
+          list[p][k].valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (held[0].valid && held_target == 1'(p)) begin
+        for (int k = 0; k < 8; k++) begin
+          list[p][k].energy <= merged[k].energy;
+          list[p][k].index  <= merged[k].index;
         end
       end
     end
   end
 
   // SEND
-  logic [7:0] send_row;
+  // The list is sent once its rows are finished and no seed of its event is still held.
   seed_t      current;
+  logic [7:0] send_row;
 
-  assign current     = list[send_parity][send_index[2:0]];
-  assign send_end    = sending & (send_index[3] | ~current.valid);
-
-  // The list is sent once no pair of its event is still on the way in.
-  logic in_flight;
-
-  assign in_flight = (held[0].valid & (held_target == send_parity))
-                   | (better.valid & (pair_target == send_parity))
-                   | (write_better.valid & (write_target == send_parity));
+  assign current  = list[send_parity][send_index[2:0]];
+  assign send_end = sending & (send_index[3] | ~current.valid);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -310,7 +217,7 @@ module spine_seed_select (
         sending     <= 1'b0;
         send_parity <= ~send_parity;
       end
-    end else if (8'(rows_finished - send_row) < 8'd128 && !in_flight) begin
+    end else if (8'(rows_finished - send_row) < 8'd128 && !(held[0].valid && held_target == send_parity)) begin
       sending    <= 1'b1;
       send_index <= '0;
       send_row   <= send_row + 8'd32;
