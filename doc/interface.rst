@@ -306,11 +306,11 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - ``rst_core_n``
      - 40 ns (at least 4 ``clk_reg`` and 16 ``clk_core`` cycles), both clocks running
      - every core register: events, credits, row state, registers, counters, BIST state and fail flags, templates, partitions
-     - The register side stops acknowledging until core ready returns. A request held through the reset is carried out once after it.
+     - The register side stops acknowledging until core ready returns. An access that the core carried out before the reset may still be acknowledged, with its own read data, up to three ``clk_reg`` cycles into the reset. A request held through the reset is carried out once after it.
    * - ``rst_reg_n``
      - 40 ns (at least 4 ``clk_reg`` cycles), both clocks running
      - the register-port side of the handshake
-     - The core side drops any request it has not taken yet. A request that the core had taken before the reset is not repeated. Core registers, events and BIST keep running.
+     - The core side drops any request it has not taken yet. A request that the core had taken before the reset is carried out once and not repeated, and its acknowledge is lost. The host drops ``reg_req`` during its own reset; a request still held after it is a new request. Core registers, events and BIST keep running.
 
 After ``rst_core_n`` is released, ``cellN_ready`` rises no earlier than 16 ``clk_core`` cycles later, and a beat offered in that first cycle is taken. After ``rst_reg_n`` is released, a request in the third ``clk_reg`` cycle or later is taken. Both resets together act as each alone.
 

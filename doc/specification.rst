@@ -118,9 +118,9 @@ Spine
 - Input stage, one per stream: the port register, the beat counter that enforces 256 beats an event (padding and discarding as the interface note states), the credit counter (two per partition) and the ready logic.
 - Row buffer, one ``fakeregfile_64x64`` per quadrant holding the last eight rows, word (row mod 8) x 8 + beat. Each arriving beat (r, b) writes its word and reads word (r-1, b), so a beat costs one read. The word pair serves both comparisons: row r against the row above and row r-1 against the row below. Each cell's partial result against the row above is kept in flops until its row below arrives. Columns 0 and 31 of the buffered rows are also kept in flop arrays, so a neighbouring quadrant's finder never reads this quadrant's macro. After row 31 of an event the finder runs row 31 against zeros.
 - Skew rule: a stream may write row r (counted across events) only when the seed finders of its own quadrant and both neighbours have finished row r-6. With eight rows buffered this keeps every row that a finder still needs.
-- Seed finder: four cells a beat, one beat behind the stream so that the cell right of the word is present. The flags against earlier and later neighbours follow the scan order above.
+- Seed finder: four cells a beat, one cell behind the stream (the window is cells 4b-2 to 4b+3), so that the cell right of each tested cell is present. The flags against earlier and later neighbours follow the scan order above, and the border units apply the cross-border part of the rule.
 - Seed selection: a sorted insertion list of eight per quadrant. After row 31 the list goes to the partition, one seed a cycle, then ``seed_last``.
-- Cluster sorter: collects the clusters of an event from all four partitions, sorts them and sends them. It holds two events: one being collected while the previous one drains. ``clu_stall`` is raised to a partition while the collecting buffer is full.
+- Cluster sorter: collects the clusters of an event from all four partitions, sorts them and sends them. It holds two events: one being collected while the previous one drains. ``clu_stall`` is high except for single-cycle grants. It drops for one cycle only when the collecting buffer can take that partition's next event, then stays high for 8 cycles. The round trip through the port registers on both sides is 5 cycles, so one grant lets exactly one burst through, provided the partition starts its burst within 2 cycles of seeing the stall low (the partition does).
 - Register block: the register-port side on ``clk_reg``, the registers on ``clk_core``, a toggle handshake between them (below).
 - BIST controller: March C- on all 52 macros at once (section "Memory test").
 - Clocking and resets: the two clock muxes, four root clock gates for the partition branches, the reset synchronizers and the reset distribution.
@@ -211,18 +211,86 @@ Latency to the bank write
 
 Four cycles against the limit of five. No logic sits between a macro pin register and the macro's pins; hold buffers may.
 
+Size
+----
+
+The plan estimated 25,000 cells per partition and 15,000 in the spine, about 115,000 placed cells in all. The design as built is larger. Figures are from the synthesis of the commits named in the run records (runs P3 and T3), with clock gates inferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - registers
+     - cell area (um2)
+     - planned
+   * - ``osd_part`` (each of four)
+     - 96,563
+     - 22,840
+     - 17,355
+     - 25,000 in the plan; 50,000 in the sign-off limits
+   * - spine (top level's own logic)
+     - 32,197
+     - 10,765
+     -
+     - 15,000 in the plan; 30,000 in the sign-off limits
+   * - whole design
+     - 418,449
+     -
+     -
+     - about 115,000
+
+Most of the partition is in its eight lanes: each has two multipliers, an accumulator per seed for D, N and S, the reciprocal unit and its queues (run record "partition_area"). The sign-off check allows 1.5 times the planned size, 75,000 cells for the partition, so the partition misses it; the miss is listed in ``signoff/pending`` with its figure. The spine's size is dominated by state that the plan fixes: the cluster sorter's two events of 32 clusters (3,392 bits) and two seed lists per quadrant, which the skew rule needs because an event's last border rows can still be open while the next event finds seeds.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline is set from synthesis. The cell area, with each flop counted at its scan twin's size, over the starting utilization of 53% gives 32,566 um2 of rows; the macro strip and its halos come on top, and the aspect is held at 1.6:1. The result is 149.2 x 238.7 um, with the long west edge facing the spine (R0) and carrying all 253 signal pins. The four cell banks (8.36 x 33.6 um each) stand in a column flush with the east edge, 134.4 um tall and centred vertically. The eight scratch banks (6.08 x 16.8 um) stand in a second column west of them, also 134.4 um tall, with a 5 um pin channel between the columns. Every macro is R0, so its pins face west toward the lanes, and the cell banks' pins reach the logic on M5 and M6 over the scratch column. Halos are 2.5 um beside and 2 um above and below each column. Placed utilization is 54.8%.
+
+The partition grid has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), with M5 straps crossing the macros' M4 supply bars. Supply pins are the M6 straps. Signals use M1 to M6.
+
+Top
+~~~
+
+The spine is a vertical strip 30 um wide in the middle, set by two row buffers (8.36 um each) back to back with room for their pin registers on each side. The west partitions ``u_part0`` (north) and ``u_part1`` (south) are mirrored (MY), the east ones ``u_part2`` and ``u_part3`` are R0, so every partition's pin edge faces the spine. With a 2 um margin:
+
+- width = 2 x (2 + 149.2) + 30 = 332.4 um;
+- height = 2 x (2 + 238.7) + 8.15 = 489.5 um, rounded to whole rows, with an 8.15 um channel between the two partitions of a side (limit 12 um).
+
+Each quadrant's row buffer stands in the spine beside the middle of its partition. Top pins enter at the spine's north and south ends. The channels carry no pins, because they have no rows for buffers and a 149 um wire across them breaks the slew limit.
+
+The top grid has M1/M2 rails and an M5/M6 mesh in the spine, M7 straps (0.544 um at 10.8 um) over the whole die that reach the partitions' M6 straps through vias, and an M8/M9 mesh (1.6 um at 20 um) for the bump current. Bumps stand at most 40 um apart on each rail (117 VDD and 108 VSS on the current die); sign-off takes each as points along 16 um of its M9 strap. Signals use M1 to M7. The M6-M7 vias use a cut pitch of 0.078 um and the M8-M9 vias 0.114 um, because the default arrays break the deck's via spacing.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is a flop near its pin, and the spine's partition-port registers stand beside the partition's pin edge across at most the 30 um spine. A port path outside the partition is then a clock-to-output, a buffer and at most 30 um of wire, about 150 ps at SS. We give each side 35% of the period (329 ps) outside the partition, as input and output delays in the partition's constraints, which leaves room for the clock skew between the spine's tree and the partition's gated branch.
+
 Register handshake and resets
 -----------------------------
 
 The register side holds a request toggle and the access fields; the core side synchronizes the toggle through two flops, compares it with its last-seen copy, carries out the access and answers with its own toggle, which the register side synchronizes and compares in turn. The fields stay stable while a toggle crosses.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, then registered once more before functional use and distributed as a synchronous reset. Only the synchronizer flops use the asynchronous clear; they are bypassed in ``test_mode`` and stay off the scan chains. Each synchronized reset also crosses into the other domain through a plain two-flop synchronizer.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, then registered once more before functional use and distributed as a synchronous reset. Only the synchronizer flops use the asynchronous clear; they are bypassed in ``test_mode`` and stay off the scan chains. Each synchronized reset also crosses into the other domain through a plain two-flop synchronizer. The rules below assume Tr >= 4 Tc, where Tc and Tr are the ``clk_core`` and ``clk_reg`` periods, that a level crosses a synchronizer in two or three receiving edges, and that each reset lasts at least 4 ``clk_reg`` and 16 ``clk_core`` cycles.
 
-- While a side is in reset, or sees the other side in reset, its handshake flops are held at 0 and its detection of a new toggle is off.
-- Detection is turned back on only after the other side's reset is seen released and both toggle copies are 0. The core side needs 3 ``clk_core`` cycles to see a register-side reset, and the register side clears its toggle no earlier than 2 ``clk_reg`` cycles after the reset is asserted, so the core stops detecting before the toggle falls. With ``clk_reg`` at most a quarter of ``clk_core`` this order always holds.
-- The register side acknowledges nothing while the synchronized core-ready level is low. Core ready rises 16 ``clk_core`` cycles after the core reset is released.
+Register-side reset alone:
 
-These rules give the outcomes listed in the interface note.
+1. ``reg_reset`` rises at ``clk_reg`` edge A1. The request toggle, pending flag, acknowledge copy, re-arm flag and access fields clear at A2 = A1 + Tr.
+2. The core sees the register reset at most three core edges after A1. Its detection is off in that cycle, and its request copy, re-arm flag and acknowledge toggle clear on the next edge. The toggle's fall reaches the core no earlier than A2 + 2 Tc, and the last field capture is by A1 + 4 Tc, which is no later than A2. Nothing is detected that was not requested, and the fields are stable whenever they are captured.
+3. On release the earliest new launch is one ``clk_reg`` cycle after the third edge of the release; the core has re-armed by then, because its copy and the synchronized toggle have long been 0.
+4. A request that the core had not detected is dropped. One that it had detected completes once and is not repeated; its acknowledge is lost. A host that still holds ``reg_req`` after the reset launches it again, so the host drops its request during its own reset.
+
+Core reset alone:
+
+1. ``core_reset`` rises: the core's pipeline and request copy clear, detection goes off and core ready falls. The acknowledge toggle and the read data keep their values, because clearing the toggle here could reach the register side a cycle apart from core ready and look like an acknowledge.
+2. Within three ``clk_reg`` edges the register side sees the core reset and abandons its request. Before that it may still complete an acknowledge for an access that the core carried out before the reset, with the read data of that access.
+3. The core clears its acknowledge toggle in the ready window after the release. Each side re-arms only when its own copy and the synchronized toggle are both 0, so a stale toggle is waited out, never taken.
+4. The register side launches again only when it sees core ready high, 16 core cycles after the release plus the synchronizer delay. A request held through the reset is then carried out once and acknowledged once.
+
+Both resets together act as a register reset with the host dropping its request, and the read data clears as well. A core reset too short for ``clk_reg`` to sample leaves the handshake waiting until the register reset; the minimum lengths above exclude it.
 
 Clocking and modes
 ------------------
@@ -256,7 +324,7 @@ The BIST controller runs March C- on every macro at once: {w0}; up(r0, w1); up(r
 
 The commands reach the partitions on a registered bus that carries the cell-bank class and the scratch class side by side. The BIST muxes sit ahead of the macro pin registers. Each macro's read data goes to its functional capture register unchanged, and the compare against the expected background follows that register. Each macro has a sticky fail flag. A run begins only when the block is drained (interface note), and the event state restarts empty after it. One macro's BIST write data can be corrupted on purpose (BIST_CONTROL inject), so that the test of the test sees a flag rise.
 
-The BIST run prints ``FIGURE bist_cycles N`` in the testbench, read from BIST_CYCLES. The limit is 1,999.
+A run takes 4 lead-in cycles (the partition clock gates open before the first command), the 1,280 March cycles and 16 drain cycles for the last compare to return: 1,300 cycles. BIST_CYCLES counts from the run's begin (pending to active) to done. The fail flags are cleared at the run's begin and loaded at its end, so they read 0 during a run. The w0 and r0 elements run in ascending order. The BIST run prints ``FIGURE bist_cycles N`` in the testbench, read from BIST_CYCLES. The limit is 1,999.
 
 Scan
 ----

@@ -1,0 +1,92 @@
+Runs
+====
+
+One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) with ideal clocks, 5% derates and 28 ps of setup uncertainty, after legalization and scan stitching, and without timing repair. Hold, overflow and DRC are not meaningful before the clock tree and routing; they are shown as "n/a" until those stages exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - outline (um)
+     - record
+   * - P1
+     - osd_part
+     - 53074bf
+     - placed, stitched
+     - 152,722
+     - -54.9
+     - -1,704.5
+     - n/a
+     - n/a
+     - n/a
+     - 177.3 x 283.8
+     - first_synthesis
+   * - T1
+     - gemshorn
+     - 53074bf
+     - placed, stitched
+     - 53,548
+     - -102.5
+     - -1,344.3
+     - n/a
+     - n/a
+     - n/a
+     - 390.6 x 582.9
+     - first_synthesis
+   * - P2
+     - osd_part
+     - 6dca165
+     - placed, stitched
+     - 121,646
+     - -25.5
+     - -436.9
+     - n/a
+     - n/a
+     - n/a
+     - 169.9 x 271.9
+     - clock_gating
+   * - P3
+     - osd_part
+     - f594f3a
+     - placed, stitched
+     - 96,563
+     - -24.1
+     - -112.2
+     - n/a
+     - n/a
+     - n/a
+     - 149.2 x 238.7
+     - partition_area
+   * - T2
+     - gemshorn
+     - 70119fe less its two last spine fixes
+     - placed, stitched
+     - 32,197
+     - -52.1
+     - -52.1
+     - n/a
+     - n/a
+     - n/a
+     - 332.4 x 489.5
+     - top_placement
+   * - T3
+     - gemshorn
+     - 70119fe
+     - placed, stitched
+     - 32,197
+     - +10.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 332.4 x 489.5
+     - top_placement
