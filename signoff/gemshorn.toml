@@ -6,6 +6,41 @@ synth = "build/gemshorn/synth/gemshorn.v"
 def = "build/gemshorn/final.def"
 gds = "build/gemshorn/final.gds"
 
+# Budgets of the test ports in the functional modes (scan ports timed to clk_core like the partition ports),
+# of the clocks and resets, and of every port in the shift mode (30% of the scan period outside the block).
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.329]
+output_ns = [0.0, 0.329]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+optional = true
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gemshorn.func.sdc"]
