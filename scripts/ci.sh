@@ -3,56 +3,46 @@
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
+# A step writes its log and then its verdict file; the summary reads the verdicts.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass  $name ($((SECONDS - start)) s)"
+        echo "pass  $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), log $out/$name.log"
+        echo "FAIL  $name ($((SECONDS - start)) s), log $out/$name.log" | tee "$out/$name.verdict"
         tail -15 "$out/$name.log" | sed 's/^/      /'
     fi
 }
 
-# A sign-off run passes here when its verdict is PARTIAL or OPEN: every miss it shows is listed as pending.
-signoff_step() {
-    local log=$1
-    shift
-    signoff run "$@" > "$log.run" 2>&1
-    local code=$?
-    cat "$log.run"
-    [ $code -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log.run"
-}
+# signoff exits 0 on PASS, OPEN (every miss listed as pending) and PARTIAL (checks left out by --only or
+# --early), and 1 on FAIL, so its exit code is the step's verdict.
 
 # MODEL
 step model_checks python3 model/test_model.py
 step cases_current bash -c 'python3 model/gen_cases.py --out build/ci/cases && diff -r -q build/ci/cases tests/cases'
 
-# FUNCTION
-step osd_part_function signoff_step build/ci/osd_part_function signoff/osd_part.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_osd_part_function
-step gemshorn_function signoff_step build/ci/gemshorn_function signoff/gemshorn.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_gemshorn_function
+# FUNCTION, beside the flow
+step osd_part_function signoff run signoff/osd_part.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_osd_part_function &
+step gemshorn_function signoff run signoff/gemshorn.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_gemshorn_function &
 
 # PARTITION FLOW THROUGH PLACEMENT
 step osd_part_place make place-osd_part
 step osd_part_floorplan_check make check-floorplan-osd_part
 step osd_part_equivalence make equivalence-osd_part
-step osd_part_early signoff_step build/ci/osd_part_early signoff/osd_part.toml --early build/osd_part/5_scan_stitch.def --out build/ci/signoff_osd_part_early
 
-# TOP
+# TOP PLACEMENT, then both early sign-off runs
 step gemshorn_place make gemshorn-report
-step gemshorn_early signoff_step build/ci/gemshorn_early signoff/gemshorn.toml --early build/gemshorn/5_scan_stitch.def --out build/ci/signoff_gemshorn_early
+step osd_part_early signoff run signoff/osd_part.toml --early build/osd_part/5_scan_stitch.def -j 4 --out build/ci/signoff_osd_part_early &
+step gemshorn_early signoff run signoff/gemshorn.toml --early build/gemshorn/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_early &
+wait
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
+passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
+failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)
+grep -h '^FAIL' "$out"/*.verdict
 echo "ci: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
