@@ -1,8 +1,9 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part equivalence-osd_part \
+	cts-osd_part route-osd_part final-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn
 
 all: place-osd_part check-floorplan-osd_part
@@ -10,6 +11,10 @@ all: place-osd_part check-floorplan-osd_part
 # The test command of continuous integration.
 ci:
 	scripts/ci.sh
+
+# Unit benches of the spine's BIST controller and register handshake.
+unit-control:
+	tests/unit/control/run.sh
 
 # Each stage keeps the sums of its inputs in a file that is rewritten only when they change, so a stage is
 # redone when the content of its inputs changes, not their dates.
@@ -25,6 +30,8 @@ PART_SOURCES ?= $(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv)
 PART_FLOW := flow/common.tcl
 PART_SDC := $(wildcard constraints/osd_part.*.sdc)
 PART_ENV := BUILD_DIR=$(PART) NETLIST=$(PART)/synth/osd_part.v
+PART_CORNERS := flow/corners.tcl
+KLAYOUT ?= klayout
 
 synth-osd_part: $(PART)/synth/osd_part.v
 floorplan-osd_part: $(PART)/1_floorplan.odb
@@ -33,6 +40,9 @@ scan-swap-osd_part: $(PART)/3_scan_swap.odb
 stitch-osd_part: $(PART)/5_scan_stitch.odb
 report-osd_part: $(PART)/6_report.func.paths.txt $(PART)/6_report.bist.paths.txt $(PART)/6_report.shift.paths.txt
 place-osd_part: $(PART)/4_place.odb report-osd_part
+cts-osd_part: $(PART)/7_cts.odb
+route-osd_part: $(PART)/final.odb
+final-osd_part: $(PART)/final.gds
 
 $(PART)/synth.sums: $(PART_SOURCES) tools/synth.tcl $(PART_SDC) FORCE
 	$(sums)
@@ -72,6 +82,25 @@ $(PART)/report.sums: $(PART)/5_scan_stitch.def flow/osd_part/report.tcl $(PART_F
 $(PART)/6_report.%.paths.txt: $(PART)/report.sums
 	MODE=$* $(PART_ENV) $(call layout,flow/osd_part/report.tcl,$(PART)/6_report.$*.log)
 	@head -1 $@
+
+$(PART)/cts.sums: $(PART)/5_scan_stitch.def flow/osd_part/cts.tcl $(PART_FLOW) $(PART_CORNERS) $(PART_SDC) FORCE
+	$(sums)
+$(PART)/7_cts.odb: $(PART)/cts.sums
+	$(PART_ENV) $(call layout,flow/osd_part/cts.tcl,$(PART)/7_cts.log)
+	@grep -E '^(slow|fast) ' $(PART)/7_cts.log | tail -4
+
+$(PART)/route.sums: $(PART)/7_cts.def flow/osd_part/route.tcl $(PART_FLOW) $(PART_CORNERS) $(PART_SDC) FORCE
+	$(sums)
+$(PART)/final.odb: $(PART)/route.sums
+	$(PART_ENV) $(call layout,flow/osd_part/route.tcl,$(PART)/8_route.log)
+	@grep -E '^(slow|fast) |^overflow|^router violations' $(PART)/8_route.log | tail -8
+
+# The register files have no layout of their own, so their cells stay empty in the stream.
+$(PART)/gds.sums: $(PART)/final.def flow/stream_gds.py FORCE
+	$(sums)
+$(PART)/final.gds: $(PART)/gds.sums
+	$(KLAYOUT) -zz -rd def_file=$(PART)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd empty='fakeregfile_.*' \
+		-r flow/stream_gds.py > $(PART)/9_gds.log 2>&1 || { tail -8 $(PART)/9_gds.log; exit 1; }
 
 # A stage writes its DEF beside its database.
 $(PART)/%.def: $(PART)/%.odb ;

@@ -27,6 +27,7 @@ step model_checks python3 model/test_model.py
 step cases_current bash -c 'python3 model/gen_cases.py --out build/ci/cases && diff -r -q build/ci/cases tests/cases'
 
 # FUNCTION, beside the flow
+step control_units make unit-control &
 step osd_part_function signoff run signoff/osd_part.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_osd_part_function &
 step gemshorn_function signoff run signoff/gemshorn.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_gemshorn_function &
 
