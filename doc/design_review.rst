@@ -86,7 +86,7 @@ The plan was reviewed twice against the requirements by reviewers who had no par
      - Overlapping the read of a with the write of a-1 is not March C-: a coupling fault from a-1 into a is hidden by the next write.
      - high
      - Two cycles per address in the four read-write elements; the next address is read only after the write. About 1,300 cycles.
-     - ``bist`` (cycle count); the BIST controller's unit test with a coupling fault
+     - ``bist`` (cycle count); the BIST bench of the control unit benches (six coupling faults)
    * - R16
      - One multiplier per lane cannot do T x a, T x E and T x P in the first pass, nor the Newton step and E/P in the share pass, within the budget.
      - high
@@ -101,7 +101,7 @@ The plan was reviewed twice against the requirements by reviewers who had no par
      - A register-side reset alone could repeat a held write in the core when the cleared toggle and the cleared last-seen copy crossed at different times.
      - high
      - Detection on the receiving side is turned off before the sending toggle can clear, and on again only once both copies are 0; resets pass two plain flops before use.
-     - ``reset_reg``; the register block's unit test
+     - ``reset_reg``; the register bench of the control unit benches (each reset in every phase of a transfer, randomized synchronizer delay)
    * - R19
      - A misplaced last flag hung the ring or shifted every later event.
      - high
