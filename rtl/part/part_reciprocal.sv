@@ -212,8 +212,18 @@ module part_reciprocal (
 
   // The narrow product above is exact only while u stays within 2^16 - 508 and 2^16 + 508. A zero
   // prediction has no mantissa, and its weight is forced to zero.
+  // The check waits for the first reset, because step and the holding registers are random until then.
+  // A reset flop would start random as well, so the flag takes a start value and feeds only the assertion.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && step[7] && !zero[1]) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && step[7] && !zero[1]) begin
       assert (result[34:33] == 2'd0 && correction >= 17'd65028 && correction <= 17'd66044);
     end
   end

@@ -106,13 +106,19 @@ module part_sequencer (
 
   logic [7:0][16:0] order_key;
 
+  // The table entry of an unused seed may never have been written, so its key is a constant. An unknown
+  // key would leave the ranks, and with them the drain order of the valid seeds, unknown.
   always_comb begin
     for (int seed = 0; seed < 8; seed++) begin
       logic [4:0] row_low;
       logic [4:0] column_low;
       row_low = (seed_row[seed] < 5'd2) ? 5'd0 : seed_row[seed] - 5'd2;
       column_low = (seed_column[seed] < 5'd2) ? 5'd0 : seed_column[seed] - 5'd2;
-      order_key[seed] = {~seed_valid[seed], row_low[4:2], column_low[4:2], seed_row[seed], seed_column[seed]};
+      if (seed_valid[seed]) begin
+        order_key[seed] = {1'b0, row_low[4:2], column_low[4:2], seed_row[seed], seed_column[seed]};
+      end else begin
+        order_key[seed] = {1'b1, 16'd0};
+      end
     end
   end
 
