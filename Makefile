@@ -4,7 +4,7 @@ include tools/tools.mk
 .PHONY: FORCE all ci unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part \
-	synth-gemshorn place-gemshorn report-gemshorn
+	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn
 
 all: place-osd_part check-floorplan-osd_part
 
@@ -87,13 +87,13 @@ $(PART)/cts.sums: $(PART)/5_scan_stitch.def flow/osd_part/cts.tcl $(PART_FLOW) $
 	$(sums)
 $(PART)/7_cts.odb: $(PART)/cts.sums
 	$(PART_ENV) $(call layout,flow/osd_part/cts.tcl,$(PART)/7_cts.log)
-	@grep -E '^(slow|fast) ' $(PART)/7_cts.log | tail -4
+	@grep -E '^(slow|fast) |^cells' $(PART)/7_cts.log | tail -5
 
 $(PART)/route.sums: $(PART)/7_cts.def flow/osd_part/route.tcl $(PART_FLOW) $(PART_CORNERS) $(PART_SDC) FORCE
 	$(sums)
 $(PART)/final.odb: $(PART)/route.sums
 	$(PART_ENV) $(call layout,flow/osd_part/route.tcl,$(PART)/8_route.log)
-	@grep -E '^(slow|fast) |^overflow|^router violations' $(PART)/8_route.log | tail -8
+	@grep -E '^(slow|fast) |^overflow|^router violations|^cells' $(PART)/8_route.log | tail -12
 
 # The register files have no layout of their own, so their cells stay empty in the stream.
 $(PART)/gds.sums: $(PART)/final.def flow/stream_gds.py FORCE
@@ -119,3 +119,8 @@ include flow/gemshorn/gemshorn.mk
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place
 report-gemshorn: gemshorn-report
+
+check-floorplan-gemshorn: gemshorn-place
+	BUILD_DIR=$(GEMSHORN_BUILD) PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef \
+		$(call layout,scripts/check_top_floorplan.tcl,$(GEMSHORN_BUILD)/check_top_floorplan.log)
+	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GEMSHORN_BUILD)/check_top_floorplan.log

@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine rails on M1 and M2 and the M5/M6 mesh, as in the partition. M7 runs over the partitions down to their
 # M6 straps, and the M8/M9 mesh carries the bump current across the die. The M6-M7 and M8-M9 via arrays need
 # wider cut pitches than pdngen picks, or V6 spacing and the M9 wires fail the deck.
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -45,6 +45,27 @@ add_pdn_connect -grid row_buffers -layers {M4 M5}
 add_pdn_connect -grid row_buffers -layers {M5 M6}
 
 pdngen
+
+# Straps that end on the die edge come out as pin shapes on every layer; the top's supply pins keep only
+# their M9 straps, where the bumps land.
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set kept {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M9"} {
+                lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    if {![llength $kept]} { error "$net has no M9 strap to make its pin from" }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+        odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+}
 check_supplies
 
 # BUMPS
