@@ -38,12 +38,14 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants) at both levels, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`.
+It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants) at both levels and the unit benches of the BIST controller and register handshake, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`. On this machine it takes about 20 minutes.
 
 Other targets:
 
     make place-osd_part check-floorplan-osd_part   # partition: synthesis to stitched placement
-    make gemshorn-report                           # top: partition views, synthesis, placement, per-mode timing
+    make gemshorn-report check-floorplan-gemshorn  # top: partition views, synthesis, placement, per-mode timing
+    make unit-control                              # unit benches of the BIST controller and register handshake
+    python3 model/test_model.py                    # the reference model's self-checks
     signoff run signoff/osd_part.toml              # sign-off of a level (after routing)
 
 `build/` should be a link to a folder outside the checkout. Each stage saves its database and DEF there and reruns only when the content of its inputs changes.
