@@ -188,6 +188,8 @@ Throughput is measured by the testbench's workload run as ``FIGURE event_cycles 
      - 437
      - not run
 
+The limit is 477, and the design is held to a tighter target of its own: the workload and pile-up runs take at most 440 cycles (the 437 measured above plus three). A planner that balances the bank loads worse, or a drain taken out of footprint order, costs more than that, so the testbench holds both runs to 440 and such a fault shows as a failure even though the event would still fit in 477 cycles.
+
 LANES = 7 would meet the limit by 1.5% on the partition bench, before the spine's own stages, and would leave the eighth scratch bank without a lane (or drop it, against the plan's 52 macros). Six lanes cannot hold 200 cells in 6 x 32 scratch words. LANES is therefore 8, the smallest value that meets throughput with the planned memories. The partition is larger than planned at every legal value (section "Size").
 
 Latency to the bank write

@@ -182,6 +182,43 @@ def workload():
     return threshold, FIRST_SET, events
 
 
+# SPREAD
+
+# One seed high in the quadrant and far right, the others low and left of it, so that the
+# footprint order of the seeds differs from both their energy order and their column order.
+SPREAD_LAYOUTS = [
+    [(3, 28), (19, 2), (19, 8), (19, 14), (19, 20), (25, 4), (25, 12), (25, 24)],
+    [(2, 27), (20, 3), (20, 9), (20, 15), (20, 21), (26, 3), (26, 9), (26, 15)],
+    [(6, 28), (22, 2), (22, 8), (22, 14), (22, 20), (28, 4), (28, 12), (28, 24)],
+    [(5, 28), (21, 2), (21, 8), (21, 14), (21, 20), (28, 3), (28, 10), (28, 17)],
+]
+
+
+def spread():
+    threshold = 0x40
+    rng = random.Random(1007)
+
+    def build(rng):
+        builder = Builder(rng, FIRST_SET)
+        builder.noise(40)
+        for quadrant in range(4):
+            for row, column in SPREAD_LAYOUTS[number]:
+                builder.seed(row, ring(quadrant, column), log_uniform(rng, 150, 30000), spread=0.1)
+        return builder
+
+    events = []
+    for number in range(len(SPREAD_LAYOUTS)):
+        events.append(checked(build, rng, threshold))
+    for event in events:
+        for seeds in model.find_all_seeds(event, threshold):
+            assert len(seeds) == 8
+            assert pairs_in_quadrant(seeds) == 200
+            windows = [(row + row_step, column + column_step) for row, column, _ in seeds
+                       for row_step in range(-2, 3) for column_step in range(-2, 3)]
+            assert len(set(windows)) == 200
+    return threshold, FIRST_SET, events
+
+
 # PILEUP
 
 PILEUP_PATTERNS = [
@@ -328,6 +365,44 @@ def borders():
     event = checked(build, rng, threshold)
     events.append(event)
     expected.append(None)
+
+    # diagonal pairs across every border in rows 29 and 30, the smaller cell first in scan order
+    for smaller_west in (True, False):
+        builder = Builder(rng, FIRST_SET)
+        builder.noise(30)
+        spots = []
+        for west in range(4):
+            east = (west + 1) % 4
+            small = (west, 29, 31) if smaller_west else (east, 29, 0)
+            large = (east, 30, 0) if smaller_west else (west, 30, 31)
+            peak = 2000 + 600 * west
+            builder.shower(small[1], ring(small[0], small[2]), peak, merge="max")
+            builder.shower(large[1], ring(large[0], large[2]), peak + 700, merge="max")
+            builder.set(small[1], ring(small[0], small[2]), peak)
+            builder.set(large[1], ring(large[0], large[2]), peak + 700)
+            spots.append(large)
+        events.append(builder.event())
+        expected.append(set(spots))
+
+    # row 31 seeds on both sides of the borders, larger cells eight rows up on the other side
+    builder = Builder(rng, FIRST_SET)
+    builder.noise(30)
+    spots = [(1, 31, 31, 2400), (2, 24, 0, 5200), (2, 31, 31, 2800), (3, 24, 0, 6000),
+             (0, 31, 0, 3300), (3, 24, 31, 4500), (0, 10, 16, 3000), (2, 12, 9, 2600)]
+    for quadrant, row, column, peak in spots:
+        builder.seed(row, ring(quadrant, column), peak, spread=0.1)
+    events.append(builder.event())
+    expected.append({(quadrant, row, column) for quadrant, row, column, _ in spots})
+
+    # single-cell seeds in rows 1 and 3 of quadrant 1, one or two in each window of four cells
+    builder = Builder(rng, FIRST_SET)
+    builder.noise(30)
+    spikes = [(1, row, column, 300 + 40 * column + row) for row in (1, 3) for column in range(2, 31, 3)]
+    spikes += [(0, 15, 12, 900), (2, 6, 20, 1100), (3, 20, 7, 1300)]
+    for quadrant, row, column, peak in spikes:
+        builder.set(row, ring(quadrant, column), peak)
+    events.append(builder.event())
+    expected.append({(quadrant, row, column) for quadrant, row, column, _ in spikes})
 
     for event, promise in zip(events, expected):
         found = {(quadrant, row, column)
@@ -532,8 +607,9 @@ stream length errors.
 
 DESCRIPTIONS = {
     "workload": "eight isolated seeds with full 5x5 windows in every quadrant, events back to back",
+    "spread": "eight isolated seeds in every quadrant, one high and far right and the rest low and left, back to back",
     "pileup": "eight seeds two cells apart in every quadrant, full windows",
-    "borders": "seeds on columns 0 and 31, equal energies across the borders (quadrants 3 and 0 included), plateaus, seeds in rows 0, 1, 30 and 31, ties at the cut to eight",
+    "borders": "seeds on columns 0 and 31, equal energies across the borders (quadrants 3 and 0 included), plateaus, seeds in rows 0, 1, 30 and 31, ties at the cut to eight, smaller and larger cells paired diagonally across every border in rows 29 and 30, seeds in row 31 followed by an event with seeds in rows 1 and 3",
     "mixed": "0 to 12 seeds per quadrant, an event with no seed, full-scale energies, seeds just above the threshold, saturated amplitudes and shares",
     "errors": "a short event on stream 1 and a long event on stream 2, then correct events",
     "templates2": "a second template set and threshold, loaded while idle",
@@ -595,14 +671,14 @@ def main():
         assert len(templates) == 48 and all(0 <= value <= 0xFFFF for value in templates)
 
     summary = []
-    for name, make in (("workload", workload), ("pileup", pileup), ("borders", borders),
+    for name, make in (("workload", workload), ("spread", spread), ("pileup", pileup), ("borders", borders),
                        ("mixed", mixed), ("templates2", templates2)):
         threshold, templates, events = make()
         summary.append((name, write_case(name, threshold, templates, events=events)))
     threshold, templates, wire = errors_case()
     summary.append(("errors", write_case("errors", threshold, templates, wire=wire)))
 
-    order = ["workload", "pileup", "borders", "mixed", "errors", "templates2"]
+    order = ["workload", "spread", "pileup", "borders", "mixed", "errors", "templates2"]
     summary.sort(key=lambda item: order.index(item[0]))
     rows = []
     for name, info in summary:

@@ -34,6 +34,6 @@ Placed at SS (P3)::
 
 The partition is still 96,563 cells against the specification's planned 50,000 (sign-off ceiling 75,000). Where the area is now (a run with hierarchy kept, 102.8k): lane logic 29.8k, reciprocal units 15.0k, carry-save trees 12.6k, accumulators 12.0k, multipliers 7.4k, planner 6.4k, divider 6.3k. The miss is listed in signoff/pending.
 
-LANES = 7, synthesized the same way, gives the figure in lanes.rst; its throughput is too close to the limit.
+LANES = 7, synthesized the same way, is in the run record "Choice of LANES"; its throughput is too close to the limit.
 
 Not checked in this run: hold (no clock tree), routing, and the 13 slew violations of the placed report, which repair after placement would take.

@@ -9,6 +9,7 @@ module gemshorn_tb;
   localparam int MAX_EVENTS     = 64;
   localparam int ERROR_LIMIT    = 10;
   localparam int EVENT_LIMIT    = 477;
+  localparam int EVENT_BOUND    = 440;  // 437 recorded for the workload run, plus three
   localparam int BIST_LIMIT     = 2000;
   localparam int BIST_MARCH     = 1280;
 
@@ -869,13 +870,23 @@ module gemshorn_tb;
     reg_expect(ADDR_STATUS, STATUS_READY | STATUS_IDLE, STATUS_MASK & ~(STATUS_DONE | STATUS_PASS), {"STATUS ", when});
   endtask
 
+  // The pile-up run sends the spread case ahead of its own events, with the same configuration. The spread
+  // events come first because the interval from the second to the third event holds a whole fit.
   task automatic run_throughput(input bit figure);
     longint worst;
     int     worst_stream;
     int     worst_event;
     load_case(0, case_name);
+    if (!figure) begin
+      load_case(1, "spread");
+      for (int i = 0; i < 49; i++)
+        if (config_mem[64 + i] !== config_mem[i])
+          fail($sformatf("cases %s and spread differ in configuration word %0d", case_name, i));
+    end
     bench_start(100.0);
     configure(0);
+    if (!figure)
+      offer_events(1, 0, case_events[1]);
     offer_events(0, 0, case_events[0]);
     expect_errors = info_mem[6];
     finish_case("at the end");
@@ -889,13 +900,12 @@ module gemshorn_tb;
     if (worst > EVENT_LIMIT)
       fail($sformatf("%0d core cycles between the first beats of events %0d and %0d on stream %0d, limit %0d", worst,
                      worst_event - 1, worst_event, worst_stream, EVENT_LIMIT));
+    else if (worst > EVENT_BOUND)
+      fail($sformatf("%0d core cycles between the first beats of events %0d and %0d on stream %0d, more than %0d",
+                     worst, worst_event - 1, worst_event, worst_stream, EVENT_BOUND));
   endtask
 
   task automatic run_borders();
-    int stop_beat;
-    int row;
-    int ceiling;
-    int settled [4];
     load_case(0, case_name);
     bench_start(100.0);
     configure(0);
@@ -919,7 +929,22 @@ module gemshorn_tb;
     wait_core(300);
     stream_stop_at[2] = -1;
 
-    stop_beat = 256 + 12 * 8 + 3;
+    hold_stream_two(256 + 12 * 8 + 3, 2500);
+
+    // A short wait in row 31 of event 8 lets quadrant 1 run into event 9, so that its seed at (31, 31) of
+    // event 8 is decided by the border unit while its own finder gives the first seeds of event 9.
+    stream_stop_at[2] = 8 * 256 + 31 * 8 + 3;
+    while (beats_taken[2] != stream_stop_at[2])
+      @(negedge clk_core);
+    wait_core(12);
+    stream_stop_at[2] = -1;
+    finish_case("at the end");
+  endtask
+
+  task automatic hold_stream_two(input int stop_beat, input int cycles);
+    int row;
+    int ceiling;
+    int settled [4];
     row = stop_beat / 8;
     stream_stop_at[2] = stop_beat;
     while (beats_taken[2] != stop_beat)
@@ -927,7 +952,7 @@ module gemshorn_tb;
     // A neighbour may start row r only once quadrant 2 has finished row r - 6, and quadrant 2 cannot finish
     // row - 1 before its own row is complete.
     ceiling = (row + 5) * 8;
-    for (int cycle = 0; cycle < 2500; cycle++) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk_core);
       if (beats_taken[1] > ceiling || beats_taken[3] > ceiling)
         fail($sformatf("skew: streams 1 and 3 took %0d and %0d beats while stream 2 waits in row %0d (limit %0d)",
@@ -945,7 +970,6 @@ module gemshorn_tb;
       fail($sformatf("skew: streams 1 and 3 stopped at beats %0d and %0d while row %0d of quadrant 2 is finished (%0d expected)",
                      settled[1], settled[3], row - 2, ceiling));
     stream_stop_at[2] = -1;
-    finish_case("at the end");
   endtask
 
   task automatic run_backpressure();
