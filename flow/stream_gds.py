@@ -1,0 +1,66 @@
+import os
+import re
+import sys
+
+import pya
+
+# Given on the command line (klayout -rd): def_file, gds_file, platform and empty, a pattern of the cells that
+# have no layout.
+lef_dir = os.path.join(platform, "lef")
+gds_dir = os.path.join(platform, "gds")
+
+# The technology's LEF path counts from the DEF's folder, and a DEF read from elsewhere would lose its vias
+# with only a warning, so every LEF is named by its full path.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [
+    os.path.join(lef_dir, name)
+    for name in (
+        "asap7_tech_1x_201209.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef",
+        "fakeregfile_128x64.lef",
+        "fakeregfile_64x64.lef",
+        "fakeregfile_32x46.lef",
+    )
+]
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# CELL LAYOUTS
+# The standard cells that the DEF made from their LEF views are emptied and filled again from the cell
+# libraries; the via cells keep their geometry, and the register files stay as the LEF left them until the
+# check below.
+libraries = [os.path.join(gds_dir, name) for name in ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds")]
+library_cells = set()
+for path in libraries:
+    library = pya.Layout()
+    library.read(path)
+    library_cells.update(cell.name for cell in library.each_cell())
+allowed = re.compile(empty)
+for cell in layout.each_cell():
+    if cell.name in library_cells or allowed.fullmatch(cell.name):
+        cell.clear()
+for path in libraries:
+    layout.read(path)
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+# Any used cell still empty has no layout; only those that match the pattern may stay so.
+missing = []
+left_empty = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() or cell.bbox().empty():
+        (left_empty if allowed.fullmatch(cell.name) else missing).append(cell.name)
+if missing:
+    print("cells without layout: " + ", ".join(sorted(missing)))
+    sys.exit(1)
+print("empty by design: " + ", ".join(sorted(left_empty)))
+
+layout.write(gds_file)
+print("wrote %s: %d cells under %s" % (gds_file, len(top.called_cells()), top.name))
