@@ -260,7 +260,7 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
      - 0
      - template value, bits 15:0; entry = address - 0x040 = 6 x eta class + offset index
 
-STATUS bit 5 (idle) is 1 when no event is between input and output and the sorter is empty. BIST done is cleared by the next start. BIST pass is done with every fail flag clear.
+The counters take an event or a cluster beat into account two core cycles after it happens, so a read that follows the last beat of an event by a register transfer sees it counted. STATUS bit 5 (idle) is 1 when no event is between input and output and the sorter is empty. BIST done is cleared by the next start. BIST pass is done with every fail flag clear.
 
 Template offsets: index 0 is (0,0), 1 is (0,1) and (1,0), 2 is (1,1), 3 is (0,2) and (2,0), 4 is (1,2) and (2,1), 5 is (2,2), where (dr, dc) is the absolute row and column distance from the seed. Values are fractions of 2^16. A template write is carried out only while the block is idle and no BIST run is pending or active. Otherwise it is dropped and ERRORS bit 8 is set. Templates are write-only and read 0.
 

@@ -315,19 +315,30 @@ module spine_regs (
   end
 
   // Counters
+  // The count pulses come from the input stages and the sorter at the far ends of the spine, so each is
+  // registered here before it reaches its adder. A count then lags its event by one cycle.
+  logic        event_in_seen;
+  logic        event_out_seen;
+  logic        cluster_out_seen;
   logic [31:0] events_in_count;
   logic [31:0] events_out_count;
   logic [31:0] clusters_out_count;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
+      event_in_seen      <= 1'b0;
+      event_out_seen     <= 1'b0;
+      cluster_out_seen   <= 1'b0;
       events_in_count    <= '0;
       events_out_count   <= '0;
       clusters_out_count <= '0;
     end else begin
-      events_in_count    <= events_in_count + {31'd0, event_in};
-      events_out_count   <= events_out_count + {31'd0, event_out};
-      clusters_out_count <= clusters_out_count + {31'd0, cluster_out};
+      event_in_seen      <= event_in;
+      event_out_seen     <= event_out;
+      cluster_out_seen   <= cluster_out;
+      events_in_count    <= events_in_count + {31'd0, event_in_seen};
+      events_out_count   <= events_out_count + {31'd0, event_out_seen};
+      clusters_out_count <= clusters_out_count + {31'd0, cluster_out_seen};
     end
   end
 
