@@ -3,7 +3,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part equivalence-osd_part \
-	cts-osd_part route-osd_part final-osd_part \
+	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn
 
 all: place-osd_part check-floorplan-osd_part
@@ -94,6 +94,13 @@ $(PART)/route.sums: $(PART)/7_cts.def flow/osd_part/route.tcl $(PART_FLOW) $(PAR
 $(PART)/final.odb: $(PART)/route.sums
 	$(PART_ENV) $(call layout,flow/osd_part/route.tcl,$(PART)/8_route.log)
 	@grep -E '^(slow|fast) |^overflow|^router violations|^cells' $(PART)/8_route.log | tail -12
+
+# Routed netlist, for simulation and flat timing.
+netlist-osd_part: $(PART)/final.v
+$(PART)/netlist.sums: $(PART)/final.def flow/write_netlist.tcl FORCE
+	$(sums)
+$(PART)/final.v: $(PART)/netlist.sums
+	DB=$(PART)/final.odb OUT=$@ $(PART_ENV) $(call layout,flow/write_netlist.tcl,$(PART)/9_netlist.log)
 
 # The register files have no layout of their own, so their cells stay empty in the stream.
 $(PART)/gds.sums: $(PART)/final.def flow/stream_gds.py FORCE

@@ -41,6 +41,25 @@ proc read_constraints {sdc} {
     set text [read $channel]
     close $channel
     set faults [regexp -all -inline -line {^.*(?:not found|missing|unconstrained|no clock|multiple clocks|loop|not connected).*$} $text]
+
+    # Once the tree is built, the timer lists input ports that drive nothing (the register port's unused write
+    # data bits) as unconstrained endpoints. Those alone are let through, by name; any other endpoint stops.
+    if {[regexp {There are (\d+) unconstrained endpoints\.\n((?:  \S+\n)+)} $text -> count names]} {
+        set real {}
+        foreach name [split [string trim $names] \n] {
+            set name [string trim $name]
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+                ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} continue
+            lappend real $name
+        }
+        set faults [lsearch -all -inline -not -regexp $faults {There are \d+ unconstrained endpoints}]
+        if {[llength $real]} {
+            lappend faults "[llength $real] unconstrained endpoints: [join [lrange $real 0 7] {, }]"
+        } else {
+            puts "note: $count input ports that drive nothing are listed as unconstrained endpoints"
+        }
+    }
     if {[llength $faults]} {
         error "constraints $sdc: [join $faults {; }]"
     }
@@ -117,4 +136,35 @@ proc open_gates_in_test {block} {
         }
     }
     puts "test enable of $opened clock gates on test_mode"
+}
+
+# REGISTER FILE PIN EDGE
+# The register files' M4 supply bars begin 24 nm inside their signal pins and their M4 obstruction 100 nm in,
+# so the router dropped vias from M5 onto the pins and into the gap, against the bars, and its violation count
+# stopped falling near 1,400. An M5 blockage along the pin edge of every register file keeps the vias off the
+# pins, which are then reached on M4 from outside. The strip is taken from the placed pins, so it follows the
+# macro's orientation.
+proc block_register_file_pin_edges {} {
+    set block [ord::get_db_block]
+    set m5 [[ord::get_db_tech] findLayer M5]
+    foreach inst [$block getInsts] {
+        if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
+        set xs {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+        }
+        set low [tcl::mathfunc::min {*}$xs]
+        set high [tcl::mathfunc::max {*}$xs]
+        set box [$inst getBBox]
+        if {$low - [$box xMin] < [$box xMax] - $high} {
+            set x1 [expr {[$box xMin] - 100}]
+            set x2 [expr {$high + 200}]
+        } else {
+            set x1 [expr {$low - 200}]
+            set x2 [expr {[$box xMax] + 100}]
+        }
+        odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
+    }
 }

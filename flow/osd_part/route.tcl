@@ -12,28 +12,7 @@ unset_dont_use {HB*xp67_ASAP7*}
 
 set block [ord::get_db_block]
 
-# REGISTER FILE PIN EDGE
-# The cell banks' M4 supply bars begin 24 nm east of their signal pins and their M4 obstruction 100 nm in, so
-# the router dropped vias from M5 onto the pins and into the gap, against the bars, and its count stopped
-# falling near 1,400. An M5 blockage along the pin edge of every register file keeps the vias off the pins,
-# which are then reached on M4 from the west.
-set m5 [[ord::get_db_tech] findLayer M5]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set pin_edge 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                set pin_edge [expr {max($pin_edge, [$box xMax])}]
-            }
-        }
-    }
-    set box [$inst getBBox]
-    set x [$box xMin]
-    odb::dbObstruction_create $block $m5 [expr {$x - 100}] [$box yMin] [expr {$x + $pin_edge + 200}] [$box yMax]
-}
+block_register_file_pin_edges
 
 # GLOBAL ROUTE
 # M2 keeps a larger reserve for the access to the cells' M1 pins. Above it, a quarter held back left the lanes'
