@@ -36,6 +36,27 @@ module gem_reset_sync (
   );
 
   // TEST BYPASS
-  assign reset = test_mode ? ~async_reset_n : stage2_n;
+  // Built from kit cells like the clock mux: with test_mode held at 0 the pin's arc into the and-or gate
+  // is cut by case analysis, so the functional modes time the pin only into the synchronizer.
+  logic test_mode_n;
+  logic pin_reset;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  INVx1_ASAP7_75t_R u_pin_inverter (
+    .A (async_reset_n),
+    .Y (pin_reset)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (pin_reset),
+    .A2 (test_mode),
+    .B1 (stage2_n),
+    .B2 (test_mode_n),
+    .Y  (reset)
+  );
 
 endmodule
