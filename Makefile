@@ -1,16 +1,20 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
-	stitch-osd_part report-osd_part check-floorplan-osd_part equivalence-osd_part \
+.PHONY: FORCE all ci signoff unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
-	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn
+	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
 
 all: place-osd_part check-floorplan-osd_part
 
 # The test command of continuous integration.
 ci:
 	scripts/ci.sh
+
+# Both levels from RTL to GDS, sign-off of each and the project's own checks on the final netlists.
+signoff:
+	scripts/signoff.sh
 
 # Unit benches of the spine's BIST controller and register handshake.
 unit-control:
@@ -116,6 +120,10 @@ check-floorplan-osd_part: $(PART)/5_scan_stitch.def
 	$(PART_ENV) $(call layout,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
 	@grep -E '^(FAIL|pass|check_floorplan)' $(PART)/check_floorplan.log
 
+check-routed-osd_part: $(PART)/final.def
+	CHECK_DEF=$(PART)/final.def CHECK_ROUTED=1 $(PART_ENV) $(call layout,scripts/check_floorplan.tcl,$(PART)/check_routed.log)
+	@grep -E '^(FAIL|pass|check_floorplan)' $(PART)/check_routed.log
+
 equivalence-osd_part: $(PART)/synth/osd_part.v
 	$(call equivalence,$(PART)/synth,osd_part,clk_core) rst_n=0 4
 
@@ -131,3 +139,8 @@ check-floorplan-gemshorn: gemshorn-place
 	BUILD_DIR=$(GEMSHORN_BUILD) PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef \
 		$(call layout,scripts/check_top_floorplan.tcl,$(GEMSHORN_BUILD)/check_top_floorplan.log)
 	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GEMSHORN_BUILD)/check_top_floorplan.log
+
+check-routed-gemshorn: gemshorn-route
+	CHECK_DEF=$(GEMSHORN_BUILD)/final.def BUILD_DIR=$(GEMSHORN_BUILD) PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef \
+		$(call layout,scripts/check_top_floorplan.tcl,$(GEMSHORN_BUILD)/check_routed.log)
+	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GEMSHORN_BUILD)/check_routed.log

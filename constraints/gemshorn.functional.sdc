@@ -39,6 +39,12 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 329 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# CLK_REG: SCAN PORT OF CHAIN 7
+# Chain 7 begins with the register port's flops, ahead of its lockup latch, so its input is timed on their
+# clock. This replaces the clk_core delays above.
+set_input_delay {*}$register_side -max 329 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[7]}]
+
 # CLK_REG: REGISTER PORT
 set_input_delay {*}$register_side -max 5000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$register_side -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]

@@ -5,7 +5,7 @@ import sys
 import pya
 
 # Given on the command line (klayout -rd): def_file, gds_file, platform and empty, a pattern of the cells that
-# have no layout.
+# have no layout; at a top also blocks, a list of NAME=GDS of hardened blocks, and block_lefs, their LEF views.
 lef_dir = os.path.join(platform, "lef")
 gds_dir = os.path.join(platform, "gds")
 
@@ -25,6 +25,8 @@ options.lefdef_config.lef_files = [
         "fakeregfile_32x46.lef",
     )
 ]
+block_streams = dict(item.split("=", 1) for item in globals().get("blocks", "").split(",") if item)
+options.lefdef_config.lef_files += [os.path.abspath(path) for path in globals().get("block_lefs", "").split(",") if path]
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -46,6 +48,30 @@ for cell in layout.each_cell():
         cell.clear()
 for path in libraries:
     layout.read(path)
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+# HARDENED BLOCKS
+# The abstract that the DEF made of each block is renamed, the block's own stream is read beside it (its
+# standard cells are already here and are skipped), and every instance moves to the streamed cell.
+skip = pya.LoadLayoutOptions()
+skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for name, path in block_streams.items():
+    abstract = layout.cell(name)
+    if abstract is None:
+        print("block %s is not in the layout" % name)
+        sys.exit(1)
+    abstract.name = name + "_abstract"
+    layout.read(path, skip)
+    streamed = layout.cell(name)
+    if streamed is None or streamed.is_empty():
+        print("block %s: %s holds no cell of that name" % (name, path))
+        sys.exit(1)
+    for instance in list(abstract.each_parent_inst()):
+        instance.inst().cell_index = streamed.cell_index()
+    layout.delete_cell(abstract.cell_index())
+    print("block %s streamed from %s" % (name, path))
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/check_common.tcl
 
 if {[info exists ::env(CHECK_DEF)]} {
     set def $::env(CHECK_DEF)
@@ -94,11 +95,14 @@ if {$intrusions} {
 }
 
 # UTILIZATION
-# Standard cells over the row area. The starting target is 53%; where the macro stack alone sets the
-# height, the rows are larger than the cells need and only the upper bound holds.
+# Standard cells over the row area, fill aside. The starting target is 53%; where the macro stack alone sets
+# the height, the rows are larger than the cells need and only the upper bound holds. A routed partition
+# carries its clock tree, repair and hold buffers too, and is held to 70%.
+set most [expr {[info exists ::env(CHECK_ROUTED)] ? 0.70 : 0.60}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
     set cell_area [expr {$cell_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
 }
 set row_area 0.0
@@ -108,8 +112,8 @@ foreach row [$block getRows] {
 set utilization [expr {$cell_area / $row_area}]
 set stack [expr {max(4 * [[[lindex $banks 0] getBBox] getDY], 8 * [[[lindex $scratch 0] getBBox] getDY]) / $dbu}]
 set stack_bound [expr {$height <= $stack + 4.0 + 0.27 + 1e-6}]
-if {$utilization > 0.60} {
-    fail [format "utilization %.1f%%, over 60%%" [expr {100 * $utilization}]]
+if {$utilization > $most} {
+    fail [format "utilization %.1f%%, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $most}]]
 } elseif {$utilization < 0.46 && !$stack_bound} {
     fail [format "utilization %.1f%%, under 46%% with an outline not set by the macro stack" [expr {100 * $utilization}]]
 } else {
@@ -157,12 +161,10 @@ foreach net [$block getNets] {
             if {$name ni $allowed} { lappend high_layers "[$net getName] grid on $name" }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach layer [lsort -unique [regexp -all -inline {M[0-9]+} [$wire getRawWireData]]] {
-            if {$layer ni $allowed} { lappend high_layers "[$net getName] wire on $layer" }
-        }
-    }
+}
+
+foreach layer [def_signal_layers $def] {
+    if {$layer ni $allowed} { lappend high_layers "signal wire on $layer" }
 }
 if {[llength $high_layers]} {
     fail "[llength $high_layers] shapes outside M1 to M6 or supply pins off M6: [join [lrange [lsort -unique $high_layers] 0 5] {, }]"
@@ -175,8 +177,10 @@ if {[llength $high_layers]} {
 # none ending on a synchronizer's first stage.
 proc scan_input_on {net} {
     set found {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [$iterm getInst] }
+    foreach each [buffered_nets $net] {
+        foreach iterm [$each getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [$iterm getInst] }
+        }
     }
     return $found
 }
@@ -199,14 +203,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     if {[llength $next] > 1} { fail "chain $chain forks after [$last getName]"; continue }
 
-    # The last flop reaches its scan_out pin straight or through one buffer.
+    # The last flop reaches its scan_out pin straight or through buffers.
     set ends {}
-    foreach net_bterm [$net getBTerms] { lappend ends [$net_bterm getName] }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            foreach out_bterm [[[$inst findITerm Y] getNet] getBTerms] { lappend ends [$out_bterm getName] }
-        }
+    foreach each [buffered_nets $net] {
+        foreach net_bterm [$each getBTerms] { lappend ends [$net_bterm getName] }
     }
     if {"scan_out\[$chain\]" ni $ends} { fail "chain $chain does not end on scan_out\[$chain\]" }
     if {$last ne "" && [regexp -nocase {sync|(^|\.)stage1([^0-9A-Za-z_]|$)} [$last getName]]} {

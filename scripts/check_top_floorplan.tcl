@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/check_common.tcl
 
 if {[info exists ::env(CHECK_DEF)]} {
     set def $::env(CHECK_DEF)
@@ -115,12 +116,8 @@ if {[llength $misplaced]} {
 # ROUTING LAYERS
 # Signals up to M7; the supply grid up to M9.
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach layer [lsort -unique [regexp -all -inline {M[0-9]+} [$wire getRawWireData]]] {
-        if {$layer ni $signal_layers} { lappend wrong_layers "[$net getName] wire on $layer" }
-    }
+foreach layer [def_signal_layers $def] {
+    if {$layer ni $signal_layers} { lappend wrong_layers "signal wire on $layer" }
 }
 if {[llength $wrong_layers]} {
     fail "[llength $wrong_layers] shapes on wrong layers: [join [lrange [lsort -unique $wrong_layers] 0 5] {, }]"
@@ -132,20 +129,9 @@ if {[llength $wrong_layers]} {
 # Eight spine chains from scan_in[n] to scan_out[n], lengths within one flop, through at most one lockup
 # latch each; chains 8 to 71 pass straight to the partitions' own chains.
 # Repair may put buffers on scan nets, so a net stands for itself and every net behind its buffers.
-proc buffered {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-            lappend nets {*}[buffered [[[$iterm getInst] findITerm Y] getNet]]
-        }
-    }
-    return $nets
-}
-
 proc scan_next {net} {
     set found {}
-    foreach each [buffered $net] {
+    foreach each [buffered_nets $net] {
         foreach iterm [$each getITerms] {
             set pin [[$iterm getMTerm] getName]
             set master [[[$iterm getInst] getMaster] getName]
@@ -156,7 +142,7 @@ proc scan_next {net} {
 }
 
 proc reaches_port {net name} {
-    foreach each [buffered $net] {
+    foreach each [buffered_nets $net] {
         foreach bterm [$each getBTerms] {
             if {[$bterm getName] eq $name} { return 1 }
         }
@@ -206,7 +192,7 @@ foreach q {0 1 2 3} {
         set in_port [$block findBTerm scan_in\[$chain\]]
         set out_net [[$inst findITerm scan_out\[$k\]] getNet]
         set in_ok [expr {$in_port ne "NULL" && [$in_port getNet] ne "NULL" &&
-            [[$inst findITerm scan_in\[$k\]] getNet] in [buffered [$in_port getNet]]}]
+            [[$inst findITerm scan_in\[$k\]] getNet] in [buffered_nets [$in_port getNet]]}]
         set out_ok [expr {$out_net ne "NULL" && [reaches_port $out_net "scan_out\[$chain\]"]}]
         if {$in_ok && $out_ok} {
             incr partition_chains

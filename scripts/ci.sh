@@ -37,8 +37,9 @@ step osd_part_floorplan_check make check-floorplan-osd_part
 step osd_part_equivalence make equivalence-osd_part
 
 # TOP PLACEMENT, then both early sign-off runs
-step gemshorn_place make gemshorn-report
-step gemshorn_floorplan_check make check-floorplan-gemshorn
+placed_partition='GEMSHORN_PARTITION_DB=build/osd_part/5_scan_stitch.odb GEMSHORN_PARTITION_SPEF='
+step gemshorn_place make gemshorn-report $placed_partition
+step gemshorn_floorplan_check make check-floorplan-gemshorn $placed_partition
 step osd_part_early signoff run signoff/osd_part.toml --early build/osd_part/5_scan_stitch.def -j 4 --out build/ci/signoff_osd_part_early &
 step gemshorn_early signoff run signoff/gemshorn.toml --early build/gemshorn/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_early &
 wait

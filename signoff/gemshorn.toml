@@ -1,4 +1,5 @@
-include = "signoff/gemshorn.limits.toml"
+# The bump feed points are written by the layout's power grid stage from the die it built.
+include = ["signoff/gemshorn.limits.toml", "build/gemshorn/power_sources.toml"]
 design = "design.json"
 
 [files]

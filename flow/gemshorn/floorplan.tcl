@@ -149,16 +149,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # PINS
-# Over a partition the top has only M7, which runs north-south, so pins enter at the spine's two ends and,
-# while the partitions are narrow, through the two channels. The channels hold no rows, so a pin there is an
-# unbuffered wire of a partition's width: past 100 um that breaks the slew limit from the ports' BUFx2
-# drivers, and the channels then stay closed to pins.
-set excluded [list top:0-$spine_west top:$spine_east-$width bottom:0-$spine_west bottom:$spine_east-$width]
-if {$part_width > 100.0} {
-    lappend excluded left:* right:*
-} else {
-    lappend excluded left:0-$channel_south left:$channel_north-$height right:0-$channel_south right:$channel_north-$height
-}
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0 {*}[concat {*}[lmap region $excluded { list -exclude $region }]]
+source flow/gemshorn/pins.tcl
+place_top_pins
 
 save_stage 1_floorplan

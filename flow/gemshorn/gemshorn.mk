@@ -3,12 +3,14 @@
 # of a stage takes in the stamp of the stage before, so a change reaches every later stage.
 GEMSHORN_BUILD ?= build/gemshorn
 GEMSHORN_SDC ?= constraints/gemshorn.func.sdc
-GEMSHORN_PARTITION_DB ?= build/osd_part/5_scan_stitch.odb
+GEMSHORN_PARTITION_DB ?= build/osd_part/final.odb
+GEMSHORN_PARTITION_SPEF ?= build/osd_part/final.spef
 GEMSHORN_VIEWS ?= $(GEMSHORN_BUILD)/views
 GEMSHORN_NETLIST ?= $(GEMSHORN_BUILD)/synth/gemshorn.v
 GEMSHORN_SOURCES ?= $(sort $(wildcard rtl/lib/*.sv rtl/spine/*.sv rtl/part/*.sv))
 GEMSHORN_MODES ?= func bist shift
 GEMSHORN_MODE_SDC ?= constraints/gemshorn.%.sdc
+GEMSHORN_CONSTRAINTS ?= $(wildcard constraints/gemshorn.*.sdc)
 
 # The top runs beside the partition, so it takes four threads on cores of its own.
 GEMSHORN_THREADS ?= 4
@@ -18,10 +20,11 @@ GEMSHORN_CPUS ?= 8-11
 GEMSHORN_SYNTH_STAMP = $(if $(filter $(GEMSHORN_BUILD)/synth/gemshorn.v,$(GEMSHORN_NETLIST)),$(GEMSHORN_BUILD)/synth.stamp)
 
 GEMSHORN_VIEW_FILES := $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIEWS)/osd_part_,ss.lib tt.lib ff.lib)
-GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk
+GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.tcl
 
 GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) \
-	PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef PARTITION_LIB=$(GEMSHORN_VIEWS)/osd_part_ss.lib
+	PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef PARTITION_LIB=$(GEMSHORN_VIEWS)/osd_part_ss.lib \
+	PARTITION_FAST_LIB=$(GEMSHORN_VIEWS)/osd_part_ff.lib
 
 # digest FILES
 gemshorn_digest = cat $(1) | sha256sum | cut -c1-16
@@ -36,11 +39,16 @@ gemshorn_run = @mkdir -p $(dir $(1)); \
 gemshorn_stage = $(call gemshorn_run,$(GEMSHORN_BUILD)/$(1).stamp,$(GEMSHORN_COMMON) flow/gemshorn/$(2) $(3), \
 	$(GEMSHORN_ENV) $(call layout,flow/gemshorn/$(2),$(GEMSHORN_BUILD)/$(1).log))
 
-.PHONY: gemshorn gemshorn-views gemshorn-synth gemshorn-place gemshorn-report gemshorn-force
+.PHONY: gemshorn gemshorn-views gemshorn-synth gemshorn-place gemshorn-report gemshorn-cts gemshorn-route gemshorn-final \
+	gemshorn-netlist gemshorn-force
 gemshorn: gemshorn-report
 gemshorn-views: $(GEMSHORN_VIEWS)/views.stamp
 gemshorn-synth: $(GEMSHORN_BUILD)/synth.stamp
 gemshorn-place: $(GEMSHORN_BUILD)/5_scan_stitch.stamp
+gemshorn-cts: $(GEMSHORN_BUILD)/7_cts.stamp
+gemshorn-route: $(GEMSHORN_BUILD)/8_route.stamp
+gemshorn-final: $(GEMSHORN_BUILD)/final.gds
+gemshorn-netlist: $(GEMSHORN_BUILD)/final.v
 gemshorn-report: $(addprefix $(GEMSHORN_BUILD)/6_report.,$(addsuffix .stamp,$(GEMSHORN_MODES)))
 gemshorn-force:
 
@@ -48,20 +56,20 @@ $(GEMSHORN_BUILD)/% $(GEMSHORN_VIEWS)/%: private FLOW_THREADS = $(GEMSHORN_THREA
 $(GEMSHORN_BUILD)/% $(GEMSHORN_VIEWS)/%: private FLOW_CPUS = $(GEMSHORN_CPUS)
 
 # PARTITION VIEWS
-# One session a corner, from the partition's placed database.
+# One session a corner, from the partition's routed database, or from its placed one with no SPEF given.
 $(GEMSHORN_VIEWS)/views.stamp: gemshorn-force
-	$(call gemshorn_run,$@,$(GEMSHORN_COMMON) flow/gemshorn/abstract.tcl $(GEMSHORN_PARTITION_DB) \
+	$(call gemshorn_run,$@,$(GEMSHORN_COMMON) flow/abstract.tcl $(GEMSHORN_PARTITION_DB) $(GEMSHORN_PARTITION_SPEF) \
 		$(wildcard constraints/osd_part.*.sdc), \
 		for corner in SS TT FF; do \
-		BUILD_DIR=$(GEMSHORN_VIEWS) PARTITION_DB=$(GEMSHORN_PARTITION_DB) CORNER=$$corner \
-		$(call layout,flow/gemshorn/abstract.tcl,$(GEMSHORN_VIEWS)/abstract.$$corner.log); done)
+		BUILD_DIR=$(GEMSHORN_VIEWS) LEVEL=osd_part DB=$(GEMSHORN_PARTITION_DB) SPEF=$(GEMSHORN_PARTITION_SPEF) CORNER=$$corner \
+		$(call layout,flow/abstract.tcl,$(GEMSHORN_VIEWS)/abstract.$$corner.log) || exit 1; done)
 $(GEMSHORN_VIEW_FILES): $(GEMSHORN_VIEWS)/views.stamp
 
 # SYNTHESIS
 # The partition stays a black box, timed by its slow view. A synthesis script that ignores the black box
 # would build the partition into the top, so the rule stops unless the script reads it.
 $(GEMSHORN_BUILD)/synth.stamp: gemshorn-force | $(GEMSHORN_VIEWS)/views.stamp
-	$(call gemshorn_run,$@,$(GEMSHORN_SOURCES) $(GEMSHORN_SDC) tools/synth.tcl $(GEMSHORN_VIEWS)/views.stamp, \
+	$(call gemshorn_run,$@,$(GEMSHORN_SOURCES) $(GEMSHORN_CONSTRAINTS) tools/synth.tcl $(GEMSHORN_VIEWS)/views.stamp, \
 		grep -q SYNTH_BLACKBOXES tools/synth.tcl || { echo "tools/synth.tcl reads no SYNTH_BLACKBOXES"; exit 1; }; \
 		mkdir -p $(GEMSHORN_BUILD)/synth && SYNTH_LIBERTY=$(GEMSHORN_VIEWS)/osd_part_ss.lib SYNTH_BLACKBOXES=osd_part \
 		$(call synthesize,gemshorn,$(GEMSHORN_SDC),$(GEMSHORN_BUILD)/synth,$(GEMSHORN_SOURCES)))
@@ -69,7 +77,7 @@ $(GEMSHORN_NETLIST): $(GEMSHORN_BUILD)/synth.stamp
 
 # LAYOUT STAGES
 $(GEMSHORN_BUILD)/1_floorplan.stamp: gemshorn-force | $(GEMSHORN_SYNTH_STAMP) $(GEMSHORN_VIEWS)/views.stamp
-	$(call gemshorn_stage,1_floorplan,floorplan.tcl,$(GEMSHORN_NETLIST) $(GEMSHORN_SDC) $(GEMSHORN_VIEWS)/views.stamp)
+	$(call gemshorn_stage,1_floorplan,floorplan.tcl,$(GEMSHORN_NETLIST) $(GEMSHORN_CONSTRAINTS) $(GEMSHORN_VIEWS)/views.stamp)
 
 $(GEMSHORN_BUILD)/2_pdn.stamp: gemshorn-force | $(GEMSHORN_BUILD)/1_floorplan.stamp
 	$(call gemshorn_stage,2_pdn,pdn.tcl,$(GEMSHORN_BUILD)/1_floorplan.stamp)
@@ -86,7 +94,59 @@ $(GEMSHORN_BUILD)/5_scan_stitch.stamp: gemshorn-force | $(GEMSHORN_BUILD)/4_plac
 # PLACED TIMING
 # One report a mode, each with its own constraints.
 $(GEMSHORN_BUILD)/6_report.%.stamp: gemshorn-force | $(GEMSHORN_BUILD)/5_scan_stitch.stamp
-	$(call gemshorn_run,$@,$(GEMSHORN_COMMON) flow/gemshorn/report.tcl $(subst %,$*,$(GEMSHORN_MODE_SDC)) \
+	$(call gemshorn_run,$@,$(GEMSHORN_COMMON) flow/gemshorn/report.tcl $(GEMSHORN_CONSTRAINTS) \
 		$(GEMSHORN_BUILD)/5_scan_stitch.stamp, \
 		$(GEMSHORN_ENV) MODE=$* MODE_SDC=$(subst %,$*,$(GEMSHORN_MODE_SDC)) \
 		$(call layout,flow/gemshorn/report.tcl,$(GEMSHORN_BUILD)/6_report.$*.log))
+
+# CLOCK TREE, ROUTING
+$(GEMSHORN_BUILD)/7_cts.stamp: gemshorn-force | $(GEMSHORN_BUILD)/5_scan_stitch.stamp
+	$(call gemshorn_stage,7_cts,cts.tcl,flow/corners.tcl $(GEMSHORN_CONSTRAINTS) $(GEMSHORN_VIEW_FILES) \
+		$(GEMSHORN_BUILD)/5_scan_stitch.stamp)
+	@grep -E '^(slow|fast) |^cells' $(GEMSHORN_BUILD)/7_cts.log | tail -14
+
+$(GEMSHORN_BUILD)/8_route.stamp: gemshorn-force | $(GEMSHORN_BUILD)/7_cts.stamp
+	$(call gemshorn_stage,8_route,route.tcl,flow/corners.tcl $(GEMSHORN_BUILD)/7_cts.stamp)
+	@grep -E '^(slow|fast) |^overflow|^router violations|^cells' $(GEMSHORN_BUILD)/8_route.log | tail -12
+
+# GDS
+# The partitions' own streams are merged in; the row buffers have no layout of their own and stay empty.
+$(GEMSHORN_BUILD)/final.gds: $(GEMSHORN_BUILD)/8_route.stamp build/osd_part/final.gds flow/stream_gds.py
+	$(KLAYOUT) -zz -rd def_file=$(GEMSHORN_BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd empty='fakeregfile_.*' -rd blocks='osd_part=build/osd_part/final.gds' -rd block_lefs=$(GEMSHORN_VIEWS)/osd_part.lef \
+		-r flow/stream_gds.py > $(GEMSHORN_BUILD)/9_gds.log 2>&1 || { tail -8 $(GEMSHORN_BUILD)/9_gds.log; exit 1; }
+
+# Routed netlist, for simulation and flat timing.
+$(GEMSHORN_BUILD)/final.v: $(GEMSHORN_BUILD)/8_route.stamp flow/write_netlist.tcl
+	DB=$(GEMSHORN_BUILD)/final.odb OUT=$@ PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef BUILD_DIR=$(GEMSHORN_BUILD) \
+		$(call layout,flow/write_netlist.tcl,$(GEMSHORN_BUILD)/9_netlist.log)
+
+# HAND-OFF VIEWS
+# Each level's GDS, LEF, Liberty at the three corners, routed netlist, SPEF and constraints, in one folder a
+# level. The top's own views are written like the partition's, one corner a session.
+HANDOFF ?= build/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/osd_part.stamp $(HANDOFF)/gemshorn.stamp
+
+$(HANDOFF)/osd_part.stamp: build/osd_part/final.gds build/osd_part/final.v $(GEMSHORN_VIEWS)/views.stamp
+	@rm -rf $(HANDOFF)/osd_part && mkdir -p $(HANDOFF)/osd_part
+	cp build/osd_part/final.gds $(HANDOFF)/osd_part/osd_part.gds
+	cp build/osd_part/final.v $(HANDOFF)/osd_part/osd_part.v
+	cp build/osd_part/final.spef $(HANDOFF)/osd_part/osd_part.spef
+	cp $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIEWS)/osd_part_,ss.lib tt.lib ff.lib) $(HANDOFF)/osd_part/
+	cp $(wildcard constraints/osd_part.*.sdc) $(HANDOFF)/osd_part/
+	@touch $@
+
+$(HANDOFF)/gemshorn.stamp: $(GEMSHORN_BUILD)/final.gds $(GEMSHORN_BUILD)/final.v
+	@rm -rf $(HANDOFF)/gemshorn && mkdir -p $(HANDOFF)/gemshorn
+	for corner in SS TT FF; do \
+		lower=$$(echo $$corner | tr A-Z a-z); \
+		BUILD_DIR=$(HANDOFF)/gemshorn LEVEL=gemshorn DB=$(GEMSHORN_BUILD)/final.odb SPEF=$(GEMSHORN_BUILD)/final.spef \
+		CORNER=$$corner BLOCK_LIBS=$(GEMSHORN_VIEWS)/osd_part_$$lower.lib \
+		$(call layout,flow/abstract.tcl,$(HANDOFF)/gemshorn/abstract.$$corner.log) || exit 1; done
+	rm -rf $(HANDOFF)/gemshorn/sdc
+	cp $(GEMSHORN_BUILD)/final.gds $(HANDOFF)/gemshorn/gemshorn.gds
+	cp $(GEMSHORN_BUILD)/final.v $(HANDOFF)/gemshorn/gemshorn.v
+	cp $(GEMSHORN_BUILD)/final.spef $(HANDOFF)/gemshorn/gemshorn.spef
+	cp $(GEMSHORN_CONSTRAINTS) $(HANDOFF)/gemshorn/
+	@touch $@

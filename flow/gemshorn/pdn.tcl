@@ -108,6 +108,7 @@ proc pick_columns {centres pitch start} {
 
 set sources [open $build/power_sources.toml w]
 puts $sources "# Bump feed points of the die grid, written by the layout's power grid stage."
+puts $sources "\[power\]"
 set bumps [open $build/bumps.csv w]
 puts $bumps "net,x_um,y_um"
 foreach net {VDD VSS} shift {0.0 0.5} {

@@ -11,11 +11,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 [[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
 
 # GLOBAL PLACEMENT
-# A first pass with the pins free on their edges, then the pins where their registers went, then the
-# timing-driven pass.
+# A first pass with the pins free on their edges, then the pins where their registers went within their
+# ends of the spine, then the timing-driven pass.
 set density 0.6
 global_placement -skip_io -density $density
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0
+source flow/gemshorn/pins.tcl
+place_top_pins
 global_placement -timing_driven -routability_driven -density $density
 
 # LEGALIZATION

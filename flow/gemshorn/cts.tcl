@@ -1,0 +1,69 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+read_corner_libraries
+read_liberty -corner slow $::env(PARTITION_LIB)
+read_liberty -corner fast $::env(PARTITION_FAST_LIB)
+read_db $build/5_scan_stitch.odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+report_cells
+
+# PORT BUFFERS
+# The register port's upper write data bits reach no register; their buffers would drive nothing and
+# leave unconstrained endpoints, so they go again.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        puts "removed the unloaded port buffer on [$input getName]"
+    }
+}
+detailed_placement
+
+# CLOCK TREE
+# The partitions' views carry their pin-to-register latency as clock tree paths, which the tree builder
+# takes as the sinks' insertion delay: their branches leave the tree that much earlier than the spine's
+# registers, so each partition's port registers are clocked with the spine's. Copies of the clock mux would
+# put a second tree ahead of it, so the mux stays single.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R -max_skew 40 -no_gate_clones
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_corners
+
+# Latest arrival at each partition's clock pin, against the spine registers' mean at the slow corner.
+set mean [mean_clock_arrival clk_core slow]
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+    puts [format "%s clock pin %.1f ps, spine registers %.1f ps" $name [get_property [get_pins $name/clk_core] arrival_max] $mean]
+}
+
+# TIMING REPAIR
+repair_design
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $build/7_cts.setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $build/7_cts.hold.rpt
+report_clock_skew
+report_corners
+report_cells
+
+save_stage 7_cts

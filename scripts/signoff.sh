@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, writes the hand-off views, runs sign-off on each level and then the project's own
+# checks on the final netlists. Keeps going after a failure and ends with one summary line.
+set -u
+cd "$(dirname "$0")/.."
+out=build/signoff_summary
+rm -rf "$out"
+mkdir -p "$out"
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "pass  $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
+    else
+        echo "FAIL  $name ($((SECONDS - start)) s), log $out/$name.log" | tee "$out/$name.verdict"
+        tail -15 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# LAYOUT
+step osd_part_layout make final-osd_part netlist-osd_part
+step gemshorn_layout make gemshorn-final gemshorn-netlist
+step handoff make handoff
+step osd_part_floorplan_check make check-floorplan-osd_part
+step gemshorn_floorplan_check make check-floorplan-gemshorn
+step osd_part_routed_check make check-routed-osd_part
+step gemshorn_routed_check make check-routed-gemshorn
+
+# SIGN-OFF
+# One whole run at a time; the top's levels check reads the partition's run.
+step osd_part_signoff signoff run signoff/osd_part.toml -j 3 --out build/signoff/osd_part
+step gemshorn_signoff signoff run signoff/gemshorn.toml -j 3 --out build/signoff/gemshorn
+
+# OWN CHECKS ON THE FINAL NETLISTS
+step scan_shift tests/netlist/scan/run.sh
+step four_state_reset tests/netlist/reset/run.sh
+step bist_netlist tests/netlist/bist/run.sh
+step idle_power tests/netlist/power/run.sh
+step flat_timing make -f scripts/checks.mk flat-timing
+step slvt_share make -f scripts/checks.mk slvt-share
+step bank_write_latency make -f scripts/checks.mk bank-latency
+
+passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
+failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)
+grep -h '^FAIL' "$out"/*.verdict
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
