@@ -1,0 +1,141 @@
+# CHECKS ON THE FINAL NETLISTS
+# Flat timing across both levels, the SLVT share and the latency to the bank write. Run from the repository's
+# root as make -f scripts/checks.mk TARGET, or include it in the Makefile.
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+
+.PHONY: checks flat-timing slvt-share bank-latency checks-selftest flat-timing-selftest slvt-share-selftest \
+	bank-latency-selftest checks-force
+checks-force:
+
+CHECKS_DIR ?= build/checks
+CHECK_CPUS ?= 6
+CHECK_THREADS ?= 1
+
+# Netlists and parasitics come from the layout's own outputs, or with CHECK_SOURCE=signoff from a sign-off run,
+# which extracts each corner apart.
+CHECK_SOURCE ?= layout
+ifeq ($(CHECK_SOURCE),signoff)
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CORNER_SS ?= SS
+SIGNOFF_CORNER_FF ?= FF
+CHECK_TOP_NETLIST ?= $(SIGNOFF_OUT)/gemshorn/layout/final.v
+CHECK_PART_NETLIST ?= $(SIGNOFF_OUT)/osd_part/layout/final.v
+CHECK_TOP_SPEF_SS ?= $(SIGNOFF_OUT)/gemshorn/parasitics/$(SIGNOFF_CORNER_SS).spef
+CHECK_TOP_SPEF_FF ?= $(SIGNOFF_OUT)/gemshorn/parasitics/$(SIGNOFF_CORNER_FF).spef
+CHECK_PART_SPEF_SS ?= $(SIGNOFF_OUT)/osd_part/parasitics/$(SIGNOFF_CORNER_SS).spef
+CHECK_PART_SPEF_FF ?= $(SIGNOFF_OUT)/osd_part/parasitics/$(SIGNOFF_CORNER_FF).spef
+else
+CHECK_TOP_NETLIST ?= build/gemshorn/final.v
+CHECK_PART_NETLIST ?= build/osd_part/final.v
+CHECK_TOP_SPEF ?= build/gemshorn/final.spef
+CHECK_PART_SPEF ?= build/osd_part/final.spef
+CHECK_TOP_SPEF_SS ?= $(CHECK_TOP_SPEF)
+CHECK_TOP_SPEF_FF ?= $(CHECK_TOP_SPEF)
+CHECK_PART_SPEF_SS ?= $(CHECK_PART_SPEF)
+CHECK_PART_SPEF_FF ?= $(CHECK_PART_SPEF)
+endif
+
+# Every check runs, whatever the one before gave.
+checks checks-selftest:
+	@status=0; \
+	for target in $(if $(filter checks,$@),flat-timing slvt-share bank-latency,flat-timing-selftest slvt-share-selftest \
+			bank-latency-selftest); do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || status=1; \
+	done; \
+	exit $$status
+
+# FLAT TIMING
+# One session a mode and corner. A failed session still leaves its summary, and the last step reads all six.
+FLAT_OUT := $(CHECKS_DIR)/flat_timing
+FLAT_MODES ?= func bist shift
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(mode).SS $(mode).FF)
+
+# flat_session RUN, OUT, more variables
+flat_session = MODE=$(basename $(1)) CORNER=$(subst .,,$(suffix $(1))) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	PART_NETLIST=$(CHECK_PART_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(subst .,,$(suffix $(1)))) \
+	PART_SPEF=$(CHECK_PART_SPEF_$(subst .,,$(suffix $(1)))) OUT=$(2) $(3) \
+	$(call layout,scripts/flat_timing.tcl,$(2)/$(1).log)
+
+$(FLAT_OUT)/%.session: private FLOW_CPUS = $(CHECK_CPUS)
+$(FLAT_OUT)/%.session: private FLOW_THREADS = $(CHECK_THREADS)
+$(FLAT_OUT)/%.session: checks-force
+	@mkdir -p $(FLAT_OUT)
+	-@$(call flat_session,$*,$(FLAT_OUT))
+
+flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix .session,$(FLAT_RUNS)))
+	@status=0; \
+	printf '%-6s %-6s %-30s %-30s %-16s %s\n' mode corner 'setup wns / tns ps (ends)' 'hold wns / tns ps (ends)' 'boundary s / h' verdict \
+		| tee $(FLAT_OUT)/summary.txt; \
+	for run in $(FLAT_RUNS); do \
+		file=$(FLAT_OUT)/$$run.summary; \
+		if [ ! -f $$file ]; then echo "FAIL $$run wrote no summary" | tee -a $(FLAT_OUT)/summary.txt; status=1; continue; fi; \
+		awk -v run=$$run '/^setup /{s=sprintf("%.1f / %.1f (%d)", $$3, $$5, $$7)} /^hold /{h=sprintf("%.1f / %.1f (%d)", $$3, $$5, $$7)} \
+			/^setup_boundary /{bs=$$3} /^hold_boundary /{bh=$$3} /^verdict /{v=$$2} \
+			END{split(run, p, "."); printf "%-6s %-6s %-30s %-30s %-16s %s\n", p[1], p[2], s, h, bs " / " bh, v}' $$file \
+			| tee -a $(FLAT_OUT)/summary.txt; \
+		grep '^FAIL' $$file | tee -a $(FLAT_OUT)/summary.txt; \
+		grep -q '^verdict PASS' $$file || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "flat_timing: $$verdict (setup at SS, hold at SS and FF, in $(FLAT_MODES))" | tee -a $(FLAT_OUT)/summary.txt; \
+	exit $$status
+
+# Each bad input must end its session with FAIL for its own reason, which the session on the inputs as they are
+# must not give: a missing SPEF, a clock period 300 ps short, a top SPEF cut to its first 200 nets, and a
+# partition netlist with one cell of a master that no library holds.
+FLAT_BAD := $(FLAT_OUT)/selftest
+
+# flat_bad CASE, REASON, VARIABLES
+flat_bad = mkdir -p $(FLAT_BAD)/$(1); \
+	( $(call flat_session,func.SS,$(FLAT_BAD)/$(1),$(3)) ) > /dev/null 2>&1; \
+	if grep -q '^FAIL.*$(2)' $(FLAT_BAD)/good/func.SS.summary; then \
+		echo "$(1): not shown, as the inputs as they are fail for the same reason"; missed=1; \
+	elif grep -q '^verdict FAIL' $(FLAT_BAD)/$(1)/func.SS.summary 2>/dev/null \
+			&& grep -q '^FAIL.*$(2)' $(FLAT_BAD)/$(1)/func.SS.summary; then \
+		echo "$(1): fails as it must"; \
+	else \
+		echo "$(1): NOT CAUGHT"; missed=1; \
+	fi; \
+	grep '^FAIL' $(FLAT_BAD)/$(1)/func.SS.summary 2>/dev/null | head -3 | sed 's/^/  /'
+
+flat-timing-selftest: private FLOW_CPUS = $(CHECK_CPUS)
+flat-timing-selftest: private FLOW_THREADS = $(CHECK_THREADS)
+flat-timing-selftest:
+	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/constraints
+	@sed 's/-period 941 /-period 641 /' constraints/gemshorn.func.sdc > $(FLAT_BAD)/constraints/gemshorn.func.sdc
+	@cp constraints/gemshorn.functional.sdc $(FLAT_BAD)/constraints/
+	@grep -q -- '-period 641 ' $(FLAT_BAD)/constraints/gemshorn.func.sdc \
+		|| { echo "constraints/gemshorn.func.sdc sets no '-period 941 ' to shorten"; exit 1; }
+	@awk '/^\*D_NET/ && ++nets > 200 {exit} {print}' $(CHECK_TOP_SPEF_SS) > $(FLAT_BAD)/top_cut.spef
+	@sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_UNKNOWN /' $(CHECK_PART_NETLIST) > $(FLAT_BAD)/osd_part_unknown_cell.v
+	@grep -q BUFx2_ASAP7_75t_UNKNOWN $(FLAT_BAD)/osd_part_unknown_cell.v \
+		|| { echo "$(CHECK_PART_NETLIST) has no BUFx2_ASAP7_75t_R to rename"; exit 1; }
+	@mkdir -p $(FLAT_BAD)/good; ( $(call flat_session,func.SS,$(FLAT_BAD)/good) ) > /dev/null 2>&1; \
+	test -f $(FLAT_BAD)/good/func.SS.summary || { echo "the session on the inputs as they are wrote no summary"; exit 1; }; \
+	echo "inputs as they are: $$(grep '^verdict' $(FLAT_BAD)/good/func.SS.summary)"; \
+	missed=0; \
+	$(call flat_bad,missing,missing $(FLAT_BAD)/none.spef,TOP_SPEF=$(FLAT_BAD)/none.spef); \
+	$(call flat_bad,period,setup slack,SDC=$(FLAT_BAD)/constraints/gemshorn.func.sdc); \
+	$(call flat_bad,cut,drivers with loads lack parasitics,TOP_SPEF=$(FLAT_BAD)/top_cut.spef); \
+	$(call flat_bad,unlinked,in no Liberty file,PART_NETLIST=$(FLAT_BAD)/osd_part_unknown_cell.v); \
+	if [ $$missed -eq 0 ]; then echo "flat_timing self-test: PASS"; else echo "flat_timing self-test: FAIL"; fi; \
+	exit $$missed
+
+# SLVT SHARE AND LATENCY
+# check NAME, ARGUMENTS
+check = @mkdir -p $(CHECKS_DIR); \
+	taskset -c $(CHECK_CPUS) python3 scripts/$(1).py --top-netlist $(CHECK_TOP_NETLIST) --partition-netlist $(CHECK_PART_NETLIST) \
+		$(2) > $(CHECKS_DIR)/$(1)$(if $(2),.selftest).log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/$(1)$(if $(2),.selftest).log; exit $$status
+
+slvt-share:
+	$(call check,slvt_share)
+slvt-share-selftest:
+	$(call check,slvt_share,--self-test --work $(CHECKS_DIR)/slvt_share)
+bank-latency:
+	$(call check,bank_latency)
+bank-latency-selftest:
+	$(call check,bank_latency,--self-test --work $(CHECKS_DIR)/bank_latency)
