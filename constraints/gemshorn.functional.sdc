@@ -34,14 +34,15 @@ set_output_delay {*}$core -min 0 [get_ports {clus_data[*] clus_valid clus_last}]
 
 # CLK_CORE: SCAN PORTS
 # Shift is timed in its own mode; here the chains' ends see the functional clock at the partitions' share.
-set_input_delay {*}$core -max 329 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set core_scan_inputs [get_ports -regexp {scan_in\[([0-689]|[1-7][0-9])\]}]
+set_input_delay {*}$core -max 329 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 329 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # CLK_REG: SCAN PORT OF CHAIN 7
 # Chain 7 begins with the register port's flops, ahead of its lockup latch, so its input is timed on their
-# clock. This replaces the clk_core delays above.
+# clock and is left out of the clk_core inputs above.
 set_input_delay {*}$register_side -max 329 [get_ports {scan_in[7]}]
 set_input_delay {*}$register_side -min 0 [get_ports {scan_in[7]}]
 

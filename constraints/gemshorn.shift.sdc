@@ -42,3 +42,8 @@ set_input_delay {*}$scan -max 3000 $other_inputs
 set_input_delay {*}$scan -min 0 $other_inputs
 set_output_delay {*}$scan -max 3000 $other_outputs
 set_output_delay {*}$scan -min 0 $other_outputs
+
+# RESETS
+# The reset pins are held inactive while the chains shift, and the synchronizers are bypassed in test mode,
+# so their release is not checked here.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -168,3 +168,16 @@ proc block_register_file_pin_edges {} {
         odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
     }
 }
+
+# A net and every net behind the buffers, hold cells and inverters that it drives, as repair and port buffering
+# leave them on scan links and at ports.
+proc buffered_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend nets {*}[buffered_nets [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}

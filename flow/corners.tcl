@@ -18,11 +18,13 @@ proc read_corner_libraries {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*}
 }
 
-# Worst slack and total negative slack of setup and hold at each corner, in ps.
+# Worst slack over every path group and total negative slack of setup and hold at each corner, in ps.
 proc report_corners {} {
     foreach corner {slow fast} {
         foreach {check delay} {setup max hold min} {
-            set worst [get_property [lindex [find_timing_paths -scenes $corner -path_delay $delay] 0] slack]
+            set worst [tcl::mathfunc::min {*}[lmap path_end [find_timing_paths -scenes $corner -path_delay $delay] {
+                get_property $path_end slack
+            }]]
             set total 0.0
             foreach path_end [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0] {

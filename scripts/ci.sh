@@ -27,9 +27,10 @@ step model_checks python3 model/test_model.py
 step cases_current bash -c 'python3 model/gen_cases.py --out build/ci/cases && diff -r -q build/ci/cases tests/cases'
 
 # FUNCTION, beside the flow
+# Coverage joined at the RTL freeze; it runs the bench once more with coverage counters, the longest step.
 step control_units make unit-control &
-step osd_part_function signoff run signoff/osd_part.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_osd_part_function &
-step gemshorn_function signoff run signoff/gemshorn.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_gemshorn_function &
+step osd_part_function signoff run signoff/osd_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_function &
+step gemshorn_function signoff run signoff/gemshorn.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_function &
 
 # PARTITION FLOW THROUGH PLACEMENT
 step osd_part_place make place-osd_part
@@ -40,6 +41,7 @@ step osd_part_equivalence make equivalence-osd_part
 placed_partition='GEMSHORN_PARTITION_DB=build/osd_part/5_scan_stitch.odb GEMSHORN_PARTITION_SPEF='
 step gemshorn_place make gemshorn-report $placed_partition
 step gemshorn_floorplan_check make check-floorplan-gemshorn $placed_partition
+step gemshorn_power_sources make check-power-sources $placed_partition
 step osd_part_early signoff run signoff/osd_part.toml --early build/osd_part/5_scan_stitch.def -j 4 --out build/ci/signoff_osd_part_early &
 step gemshorn_early signoff run signoff/gemshorn.toml --early build/gemshorn/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_early &
 wait

@@ -5,6 +5,8 @@ read_corner_libraries
 read_liberty -corner slow $::env(PARTITION_LIB)
 read_liberty -corner fast $::env(PARTITION_FAST_LIB)
 read_db $build/5_scan_stitch.odb
+source flow/gemshorn/modes.tcl
+set_mode func
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -51,7 +53,42 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
     puts [format "%s clock pin %.1f ps, spine registers %.1f ps" $name [get_property [get_pins $name/clk_core] arrival_max] $mean]
 }
 
+# REGISTER PORT TREE
+# In shift both muxes pass clk_scan, so the register port's tree and the core tree carry one clock and every
+# path between them sees the gap in their latencies as skew: 588 ps of hold at SS in a flat run. The
+# crossings all run between the register block's two sides, so buffers go in at the register port tree's
+# root, next to its mux, until its registers' mean arrival comes within 10 ps of that of the register
+# block's core-side registers. In the functional modes the two clocks stay asynchronous and this costs
+# nothing; what spread is left is repaired on the shift constraints at the next stage.
+
+# Mean latency at the slow corner, in ps, of the clock's registers whose names match the pattern, as the
+# constraints' own measure of the tree takes it.
+proc mean_clock_pin_arrival {clock pattern} {
+    set arrivals {}
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
+        if {[string match $pattern [get_full_name $pin]]} { lappend arrivals $latency }
+    }
+    if {![llength $arrivals]} { error "no register of $clock matches $pattern" }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set reg_mux [$block findInst u_clock_reset.u_reg_clock_mux.u_mux]
+set root_net [[$reg_mux findITerm Y] getNet]
+set core_side [mean_clock_pin_arrival clk_core u_regs.*]
+set location [lmap value [$reg_mux getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }]
+for {set count 0} {$count < 80} {incr count} {
+    if {[mean_clock_pin_arrival clk_reg *] >= $core_side - 10.0} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$root_net getName] -location $location \
+        -buffer_name reg_tree_delay_$count -net_name reg_tree_delay_$count
+    estimate_parasitics -placement
+}
+puts [format "register port tree: %d buffers at its root, mean arrival %.1f ps against the register block's core side %.1f ps" \
+    $count [mean_clock_pin_arrival clk_reg *] $core_side]
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
+add_shift_mode
 repair_design
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -setup -hold -hold_margin 5

@@ -20,7 +20,7 @@ GEMSHORN_CPUS ?= 8-11
 GEMSHORN_SYNTH_STAMP = $(if $(filter $(GEMSHORN_BUILD)/synth/gemshorn.v,$(GEMSHORN_NETLIST)),$(GEMSHORN_BUILD)/synth.stamp)
 
 GEMSHORN_VIEW_FILES := $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIEWS)/osd_part_,ss.lib tt.lib ff.lib)
-GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.tcl
+GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.tcl flow/gemshorn/modes.tcl
 
 GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) \
 	PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef PARTITION_LIB=$(GEMSHORN_VIEWS)/osd_part_ss.lib \
@@ -150,3 +150,11 @@ $(HANDOFF)/gemshorn.stamp: $(GEMSHORN_BUILD)/final.gds $(GEMSHORN_BUILD)/final.v
 	cp $(GEMSHORN_BUILD)/final.spef $(HANDOFF)/gemshorn/gemshorn.spef
 	cp $(GEMSHORN_CONSTRAINTS) $(HANDOFF)/gemshorn/
 	@touch $@
+
+# BUMP FEED POINTS
+# The sign-off configuration includes a committed copy of the points that the grid stage writes.
+.PHONY: gemshorn-power-sources check-power-sources
+gemshorn-power-sources: $(GEMSHORN_BUILD)/2_pdn.stamp
+	cp $(GEMSHORN_BUILD)/power_sources.toml signoff/gemshorn.power.toml
+check-power-sources: $(GEMSHORN_BUILD)/2_pdn.stamp
+	@cmp $(GEMSHORN_BUILD)/power_sources.toml signoff/gemshorn.power.toml && echo "bump feed points: signoff/gemshorn.power.toml matches the layout"

@@ -5,9 +5,12 @@ read_corner_libraries
 read_liberty -corner slow $::env(PARTITION_LIB)
 read_liberty -corner fast $::env(PARTITION_FAST_LIB)
 read_db $build/7_cts.odb
+source flow/gemshorn/modes.tcl
+set_mode func
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+add_shift_mode
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 unset_dont_use {HB*xp67_ASAP7*}
