@@ -68,8 +68,13 @@ for name, path in block_streams.items():
     if streamed is None or streamed.is_empty():
         print("block %s: %s holds no cell of that name" % (name, path))
         sys.exit(1)
-    for instance in list(abstract.each_parent_inst()):
-        instance.inst().cell_index = streamed.cell_index()
+    for parent_index in list(abstract.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for instance in [each for each in parent.each_inst() if each.cell_index == abstract.cell_index()]:
+            instance.cell_index = streamed.cell_index()
+    if abstract.parent_cells():
+        print("block %s: instances still on the abstract" % name)
+        sys.exit(1)
     layout.delete_cell(abstract.cell_index())
     print("block %s streamed from %s" % (name, path))
 for cell in list(layout.top_cells()):
