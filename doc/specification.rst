@@ -252,7 +252,9 @@ Partition
 
 The outline is set from synthesis. The cell area, with each flop counted at its scan twin's size, over the starting utilization of 53% gives 32,566 um2 of rows; the macro strip and its halos come on top, and the aspect is held at 1.6:1. The result is 149.2 x 238.7 um, with the long west edge facing the spine (R0) and carrying all 253 signal pins. The four cell banks (8.36 x 33.6 um each) stand in a column flush with the east edge, 134.4 um tall and centred vertically. The eight scratch banks (6.08 x 16.8 um) stand in a second column west of them, also 134.4 um tall, with a 5 um pin channel between the columns. Every macro is R0, so its pins face west toward the lanes, and the cell banks' pins reach the logic on M5 and M6 over the scratch column. Halos are 2.5 um beside and 2 um above and below each column. Placed utilization is 54.8%.
 
-The partition grid has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), with M5 straps crossing the macros' M4 supply bars. Supply pins are the M6 straps. Signals use M1 to M6.
+The partition grid has M1 and M2 rails, M5 straps (0.12 um at 2.7 um) and M6 straps (0.288 um at 5.4 um). Over the register files, M5 straps of 0.216 um at 0.8 um cross the macros' M4 supply bars and meet the M6 straps. Supply pins are the M6 straps. Signals use M1 to M6.
+
+The grid over the register files is sized by the partition's 0.5% share of the static drop. Sign-off takes each register file's power from the workload (about 5.6 mW for a scratch bank and 7.1 mW for a cell bank, the Liberty's internal power plus the specification's macro power) and draws it from one point of the macro's supply pins, so the drop collects in the few M4-M5 vias and the short M5 runs near that point. With 0.12 um macro straps at 1.6 um and core straps at 5.4 um the drop was 0.95% at the centre scratch bank; with the grid above it is 0.28% in a replay of the sign-off analysis on the routed partition (run record "Partition sign-off").
 
 Top
 ~~~
@@ -262,7 +264,7 @@ The spine is a vertical strip 30 um wide in the middle, set by two row buffers (
 - width = 2 x (2 + 149.2) + 30 = 332.4 um;
 - height = 2 x (2 + 238.7) + 8.15 = 489.5 um, rounded to whole rows, with an 8.15 um channel between the two partitions of a side (limit 12 um).
 
-Each quadrant's row buffer stands in the spine beside the middle of its partition. Top pins enter at the spine's north and south ends. The channels carry no pins, because they have no rows for buffers and a 149 um wire across them breaks the slew limit.
+Each quadrant's row buffer stands in the spine beside the middle of its partition. Top pins enter at the spine's north and south ends. The channels carry no pins, because they have no rows for buffers and a 149 um wire across them breaks the slew limit. Each interface keeps to the end nearest the logic behind it: the streams of quadrants 0 and 2 and the cluster stream at the north end, the streams of quadrants 1 and 3, the register port, clocks, resets and test controls at the south end. Each partition's scan ports follow it, and the spine's chains run from scan_in at the south end to scan_out at the north end.
 
 The top grid has M1/M2 rails and an M5/M6 mesh in the spine, M7 straps (0.544 um at 10.8 um) over the whole die that reach the partitions' M6 straps through vias, and an M8/M9 mesh (1.6 um at 20 um) for the bump current. Bumps stand at most 40 um apart on each rail (117 VDD and 108 VSS on the current die); sign-off takes each as points along 16 um of its M9 strap. Signals use M1 to M7. The M6-M7 vias use a cut pitch of 0.078 um and the M8-M9 vias 0.114 um, because the default arrays break the deck's via spacing.
 
@@ -298,6 +300,10 @@ Clocking and modes
 ------------------
 
 ``clk_core`` enters a clock mux (``test_mode`` selects ``clk_scan``), then the root tree. Four root clock gates, one per partition branch, stop a partition's clock when it has no event, seeds, template write or BIST work pending and its ``busy`` is low. Every gate enable is also held on while the core reset is asserted and for 16 cycles after its release, so each partition samples its synchronous reset. ``test_mode`` drives each gate's test enable. ``clk_reg`` has its own mux to ``clk_scan`` and a small tree.
+
+The partitions' timing views carry their pin-to-register latency as clock tree paths (about 415 to 440 ps at SS), and the top's tree builder takes it as the insertion delay of each partition's clock pin. The partition branches therefore leave the tree earlier than the spine's registers, so that the port registers on both sides of the spine edge are clocked close together. Flat timing checks the paths across the edge with both levels' parasitics (run record "Top clock tree, routing and flat timing"). The clock mux is never copied, which would put a second tree ahead of it.
+
+In shift both muxes pass ``clk_scan``, so the ``clk_reg`` tree and the core tree carry one clock, and the register block's crossings, which the functional modes bound only for setup, meet a hold check. Buffers at the root of the ``clk_reg`` tree bring its registers' mean latency to that of the register block's core-side registers, and the top's repair works on the shift constraints beside the functional ones at both corners. The functional modes, where the two clocks are asynchronous, are not affected.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) with ideal clocks, 5% derates and 28 ps of setup uncertainty, after legalization and scan stitching, and without timing repair. Hold, overflow and DRC are not meaningful before the clock tree and routing; they are shown as "n/a" until those stages exist.
+One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) with ideal clocks, 5% derates and 28 ps of setup uncertainty, after legalization and scan stitching, and without timing repair. Routed timing is the router's own extraction, setup at SS and hold at FF, in the functional mode. Overflow counts gcell edges after global routing with repair, before detailed routing; DRC is the detailed router's violation count. Hold, overflow and DRC are "n/a" before those stages.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +90,63 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - n/a
      - 332.4 x 489.5
      - top_placement
+   * - P4
+     - osd_part
+     - 9ac557c
+     - routed, GDS, sign-off of the static drop
+     - 112,526
+     - +15.7
+     - 0
+     - +7.5
+     - 4
+     - 0
+     - 149.7 x 239.5
+     - partition_signoff
+   * - P5
+     - osd_part
+     - 55eec1e
+     - routed, GDS, whole sign-off
+     - 112,655
+     - +23.7
+     - 0
+     - +7.5
+     - 10
+     - 0
+     - 149.7 x 239.5
+     - partition_signoff
+   * - T4
+     - gemshorn
+     - 824446b with the pin placement of 8792c28
+     - placed, stitched
+     - 32,197 (spine)
+     - -71.6
+     - -71.6
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - top_route
+   * - T5
+     - gemshorn
+     - 8792c28
+     - routed, GDS; flat timing failed in shift
+     - 44,554
+     - +11.9 flat
+     - 0
+     - +5.9 flat
+     - 79
+     - 0
+     - 333.4 x 491.1
+     - top_route
+   * - T6
+     - gemshorn
+     - a0f27c3
+     - routed, GDS, flat timing passed
+     - 46,065
+     - +34.4
+     - 0
+     - +8.0
+     - 76
+     - 0
+     - 333.4 x 491.1
+     - top_route
