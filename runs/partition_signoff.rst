@@ -103,10 +103,10 @@ the cell banks' signals use across the scratch column, so P5 keeps M6 at 5.4 um.
      - 10
      - 0
      - 112,655
-     - 0.28% VDD (sign-off)
+     - 0.28% VDD, 0.35% VSS (sign-off)
 
 P5's whole sign-off run (build/signoff/osd_part, 8792c28 with the same layout) is summarized in the run
-table; its excerpts are in the record "Partition sign-off excerpts".
+table; its excerpts are in the record "Sign-off excerpts".
 
 Not done here: the drop of the cell rows alone was not reduced further, and current density is not judged by
 sign-off or by any check of ours.

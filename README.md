@@ -2,11 +2,11 @@
 
 GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimeter trigger. It takes one event every 477 core cycles on four 64-bit cell streams (one per quadrant), finds up to eight 3x3 local-maximum seeds per quadrant across quadrant borders, fits overlapping 5x5 shower templates with four multiplicative NNLS updates, splits each cell's energy among the clusters and sends the sorted clusters on one 64-bit stream. It is built in ASAP7 at 941 ps (1.0625 GHz) as a top level, `gemshorn`, with the spine logic and four instances of one hardened partition, `osd_part`, and 52 SRAM macros. Memory BIST (March C-) and scan run across both levels.
 
-**State: not signed off.** Both levels are synthesized at full size and placed at 941 ps within 5% of the period at the slow corner. Clock trees, routing, GDS and the full sign-off runs are the next work. Every open item is in `signoff/pending`.
+**State: not signed off.** Both levels are routed to GDS at 941 ps, and flat timing across both levels passes in every mode at SS and FF. The partition's whole sign-off run leaves its cell count open and its run record unwritten; the top's whole sign-off run is listed below. Every open item is in `signoff/pending`. RTL freeze: commit 286b9ec; later RTL changes need a reason from a report, a review or a failing test.
 
-<img src="runs/osd_part-placed.png" width="160" alt="osd_part placed"> <img src="runs/gemshorn-placed.png" width="220" alt="gemshorn placed">
+<img src="runs/osd_part-routed.png" width="160" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="200" alt="gemshorn routed">
 
-Placed partition (left, 149.2 x 238.7 um, macro columns on the east edge) and top (right, 332.4 x 489.5 um, spine in the middle, partitions as blocks), runs P3 and T3.
+Routed partition (left, 149.7 x 239.5 um, macro columns on the east edge) and top (right, 333.4 x 491.1 um, spine in the middle, the partitions as blocks), runs P5 and T6.
 
 ## Targets and results
 
@@ -14,23 +14,29 @@ Figures name the run in `runs/runs.rst` and the commit that made them. Every fig
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| core clock, placed, SS, partition | 941 ps | WNS -24.1 ps (within 5%) | P3, f594f3a |
-| core clock, placed, SS, top | 941 ps | WNS +10.3 ps | T3, 70119fe |
-| core clock, signed off with extracted parasitics, SS and FF | 941 ps | not run | |
-| flat timing across both levels | met | not run | |
-| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | sign-off bench, 70119fe |
-| BIST, all 52 macros (RTL bench) | under 2,000 cycles | 1,300 | sign-off bench, 70119fe |
-| BIST shown in netlist simulation | required | not run | |
-| latency, input port to bank write | at most 5 cycles | 4 by design, not measured | |
-| partition cells | 50,000 planned (75,000 ceiling) | 96,563 | P3, f594f3a |
-| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,197 | T3, 70119fe |
-| SLVT share | at most 35% | 0% (no SLVT library in synthesis) | P3, T3 |
-| partition outline | near 1.6:1, 53% start | 1.600, 54.8% placed | P3 |
-| partition routing layers | M1 to M6 | M1 to M6, supply pins on M6 | P3 |
-| channel between partitions | at most 12 um | 8.15 um | T3 |
-| scan chains | 16 per partition, 8 in the spine | 16 of 1,427 to 1,428; 8 of 1,345 to 1,346 | P3, T3 |
-| static IR drop | 0.5% partition, 2.5% top | not run | |
-| idle power | at most 15% of workload | not run | |
+| core clock, partition, sign-off with extracted parasitics | 941 ps, SS setup, FF hold | setup +36.3 ps, hold +6.4 ps; slack 54 of 54 items, all modes | P5 sign-off, 55eec1e |
+| core clock, top, routed | 941 ps | SS setup +34.4 ps, FF hold +8.0 ps (router's extraction) | T6, a0f27c3 |
+| flat timing across both levels, every mode, SS and FF | met | met: func SS +23.7 / +16.2 ps, FF hold +7.5 ps; shift SS hold +16.2 ps | T6, a0f27c3 |
+| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | sign-off bench, 824446b |
+| coverage of the bench, partition | 90% of lines and branches | lines 100%, branches 99.1% | P5 sign-off |
+| mutants caught, partition | sign-off's mutants check | passes: 93.3% caught (control 95.0%); survivors are listed in the testbench's notes | P5 sign-off |
+| BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | sign-off bench, 824446b |
+| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, per-macro flags read back, injected fault caught | netlist run, T6 |
+| scan shift through all 72 chains, routed netlists | every chain | 72 of 72 (partition chains 1,427 to 1,428 flops, spine 1,345 to 1,346) | netlist run, T6 |
+| four-state reset, routed netlists | no control output unknown | none unknown | netlist run, T6 |
+| latency, input port to bank write | at most 5 cycles | 4 (structural count on the routed netlists) | T6 |
+| idle standard-cell power | at most 15% of workload | 5.3% (8.3 of 158.2 mW, TT) | netlist run, T5 layouts |
+| static IR drop, partition | 0.5% | 0.35% (VSS), 0.28% (VDD) | P5 sign-off |
+| static IR drop, top | 2.5% | see the top's sign-off | |
+| partition cells | 50,000 planned (75,000 ceiling) | 98,327 (sign-off count of the synthesized netlist) | P5 sign-off |
+| top-level cells (spine) | 30,000 planned (45,000 ceiling) | about 33,000 synthesized, 46,065 placed with tree and repair | T6 |
+| SLVT share | at most 35% | 0% at each level | T6 |
+| partition outline | near 1.6:1, 53% start | 1.600, 58.3% routed (fill aside) | P5 |
+| partition routing layers | M1 to M6 | M1 to M6, supply pins on M6 | P5 |
+| channel between partitions | at most 12 um | 8.14 um | T6 |
+| top routing layers | signals to M7, supply to M9 | same; bumps at most 40 um apart on each rail | T6 |
+
+Outlines: partition 149.688 x 239.490 um (35,849 um2); top 333.396 x 491.130 um (163,741 um2).
 
 ## Build and test
 
@@ -38,17 +44,32 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants) at both levels and the unit benches of the BIST controller and register handshake, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`. On this machine it takes about 20 minutes.
+It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`.
 
-Other targets:
-
-    make place-osd_part check-floorplan-osd_part   # partition: synthesis to stitched placement
-    make gemshorn-report check-floorplan-gemshorn  # top: partition views, synthesis, placement, per-mode timing
+    make signoff                                   # both levels to GDS, sign-off of each, the checks below
+    make handoff                                   # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of each level
+    make final-osd_part netlist-osd_part           # partition: synthesis to GDS and routed netlist
+    make gemshorn-final gemshorn-netlist           # top: partition views, synthesis to GDS and routed netlist
+    make check-routed-osd_part check-routed-gemshorn
     make unit-control                              # unit benches of the BIST controller and register handshake
-    python3 model/test_model.py                    # the reference model's self-checks
-    signoff run signoff/osd_part.toml              # sign-off of a level (after routing)
+    signoff run signoff/osd_part.toml              # sign-off of a level
 
 `build/` should be a link to a folder outside the checkout. Each stage saves its database and DEF there and reruns only when the content of its inputs changes.
+
+### Checks on the final netlists
+
+The sign-off command does not measure these; the project's own scripts do, on the routed netlists of both levels. Each has a self-test that must fail on broken inputs.
+
+| check | limit | script |
+|---|---|---|
+| flat timing, both levels, every mode, SS and FF | met | `make -f scripts/checks.mk flat-timing` |
+| SLVT cells, each level and total | at most 35% | `make -f scripts/checks.mk slvt-share` |
+| input port to bank write | at most 5 cycles | `make -f scripts/checks.mk bank-latency` |
+| scan shift through all 72 chains | every chain | `tests/netlist/scan/run.sh` |
+| four-state reset | no control output unknown | `tests/netlist/reset/run.sh` |
+| BIST on the netlists | under 2,000 cycles, fault caught | `tests/netlist/bist/run.sh` |
+| idle standard-cell power | at most 15% of workload | `tests/netlist/power/run.sh` |
+| utilization, pin sides, macro orientation, channels, chains | the specification's floorplan | `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
 
 ## Tools
 
