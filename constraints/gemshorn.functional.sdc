@@ -34,7 +34,10 @@ set_output_delay {*}$core -min 0 [get_ports {clus_data[*] clus_valid clus_last}]
 
 # CLK_CORE: SCAN PORTS
 # Shift is timed in its own mode; here the chains' ends see the functional clock at the partitions' share.
-set core_scan_inputs [get_ports -regexp {scan_in\[([0-689]|[1-7][0-9])\]}]
+set core_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+    if {[get_full_name $port] ne "scan_in\[7\]"} { lappend core_scan_inputs $port }
+}
 set_input_delay {*}$core -max 329 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 329 [get_ports {scan_out[*]}]
