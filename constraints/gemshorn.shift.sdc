@@ -44,6 +44,8 @@ set_output_delay {*}$scan -max 3000 $other_outputs
 set_output_delay {*}$scan -min 0 $other_outputs
 
 # RESETS
-# The reset pins are held inactive while the chains shift, and the synchronizers are bypassed in test mode,
-# so their release is not checked here.
+# The reset pins are held inactive while the chains shift, and the synchronizers are bypassed in test mode, so
+# their release is not checked here; as in the functional modes, each pin is only bounded, here to one shift
+# period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -25,7 +25,7 @@ Figures name the run in `runs/runs.rst` and the commit that made them. Every fig
 | scan shift through all 72 chains, routed netlists | every chain | 72 of 72 (partition chains 1,427 to 1,428 flops, spine 1,345 to 1,346) | netlist run, T6 |
 | four-state reset, routed netlists | no control output unknown | none unknown | netlist run, T6 |
 | latency, input port to bank write | at most 5 cycles | 4 (structural count on the routed netlists) | T6 |
-| idle standard-cell power | at most 15% of workload | 5.3% (8.3 of 158.2 mW, TT) | netlist run, T5 layouts |
+| idle standard-cell power | at most 15% of workload | 5.3% (8.32 of 158.27 mW, TT) | netlist run, T6 |
 | static IR drop, partition | 0.5% | 0.35% (VSS), 0.28% (VDD) | P5 sign-off |
 | static IR drop, top | 2.5% | see the top's sign-off | |
 | partition cells | 50,000 planned (75,000 ceiling) | 98,327 (sign-off count of the synthesized netlist) | P5 sign-off |
