@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci signoff unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci signoff pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
@@ -144,3 +144,12 @@ check-routed-gemshorn: gemshorn-route
 	CHECK_DEF=$(GEMSHORN_BUILD)/final.def BUILD_DIR=$(GEMSHORN_BUILD) PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef \
 		$(call layout,scripts/check_top_floorplan.tcl,$(GEMSHORN_BUILD)/check_routed.log)
 	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GEMSHORN_BUILD)/check_routed.log
+
+# LAYOUT PICTURES
+# The routed levels as the README shows them, drawn by OpenROAD's viewer without a display.
+pictures: build/osd_part/final.def build/gemshorn/final.v
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/osd_part/final.def PNG=runs/osd_part-routed.png \
+		RESOLUTION=0.3 openroad -no_splash -exit flow/image.tcl > build/osd_part/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/gemshorn/final.def PNG=runs/gemshorn-routed.png \
+		RESOLUTION=0.6 PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef openroad -no_splash -exit flow/image.tcl \
+		> build/gemshorn/picture.log 2>&1

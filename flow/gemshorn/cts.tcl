@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
         puts "removed the unloaded port buffer on [$input getName]"
     }
 }
+
+# The scan clock is held at 0 by case analysis in the functional modes, so the port buffers leave it out;
+# it gets its buffer here.
+set scan_clock [[$block findBTerm clk_scan] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$scan_clock getName] -buffer_name clk_scan_port_buffer \
+    -net_name clk_scan_buffered
 detailed_placement
 
 # CLOCK TREE

@@ -17,14 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine rails on M1 and M2 and the M5/M6 mesh, as in the partition. M7 runs over the partitions down to their
 # M6 straps, and the M8/M9 mesh carries the bump current across the die. The M6-M7 and M8-M9 via arrays need
 # wider cut pitches than pdngen picks, or V6 spacing and the M9 wires fail the deck.
+# With M8/M9 straps of 1.6 um at 20 um the static drop was 3.7% (VDD) and 4.1% (VSS) at the row buffers,
+# against the top's 2.5% share. Straps of 2 um at 10 um on the two power-only layers, with the denser row
+# buffer straps below, bring it to about 1.8% (VDD) in a replay of the sign-off analysis. Denser M5 and M7 straps
+# did better still but took the spine's north-south tracks: 2,482 gcell edges overflowed.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,8 +43,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # ROW BUFFER GRID
 # The register files' supplies are M4 bars across their width; M5 straps cross them and meet the M6 mesh.
+# Sign-off draws a row buffer's whole workload power (about 7.9 mW) from one point of its bars, so the straps
+# are as dense and wide as the partition's over its register files.
 define_pdn_grid -name row_buffers -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid row_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 -offset 0.4
+add_pdn_stripe -grid row_buffers -layer M5 -width 0.216 -spacing 0.072 -pitch 0.8 -offset 0.2
 add_pdn_connect -grid row_buffers -layers {M4 M5}
 add_pdn_connect -grid row_buffers -layers {M5 M6}
 

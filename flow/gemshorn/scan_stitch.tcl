@@ -199,45 +199,74 @@ proc pin_place {iterm} {
     list $x $y
 }
 
-set scan_enable [net_of_port scan_en]
-$scan_enable setDoNotTouch 0
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-    lappend loads [list $iterm {*}[pin_place $iterm]]
-}
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set level 0
-set limit 24
-while {[llength $loads] > 8} {
-    set next {}
-    set index 0
-    foreach group [split_by_place $loads $limit] {
-        set name scan_en_buffer_${level}_$index
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        [$buffer findITerm Y] connect $net
-        [$buffer findITerm A] connect $scan_enable
-        set x 0
-        set y 0
-        foreach load $group {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $net
-            incr x [lindex $load 1]
-            incr y [lindex $load 2]
+# Both static test controls get such a tree: the scan enable, and test_mode, which reaches every clock
+# gate's test enable and both clock muxes. Constant in every mode, neither is repaired for slew otherwise.
+proc build_static_tree {port} {
+    set root [net_of_port $port]
+    $root setDoNotTouch 0
+
+    # Buffers that placement's repair put on the net go first, so the tree is built over all of its loads.
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach iterm [$root getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} continue
+            set output [[$inst findITerm Y] getNet]
+            if {[llength [$output getBTerms]]} continue
+            foreach load [$output getITerms] {
+                if {[$load getInst] eq $inst} continue
+                $load disconnect
+                $load connect $root
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set removed 1
+            break
         }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr index
     }
-    puts "scan enable level $level: $index buffers"
-    set loads $next
-    set limit 8
-    incr level
+
+    set loads {}
+    foreach iterm [$root getITerms] {
+        lappend loads [list $iterm {*}[pin_place $iterm]]
+    }
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set level 0
+    set limit 24
+    while {[llength $loads] > 8} {
+        set next {}
+        set index 0
+        foreach group [split_by_place $loads $limit] {
+            set name ${port}_buffer_${level}_$index
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm Y] connect $net
+            [$buffer findITerm A] connect $root
+            set x 0
+            set y 0
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $net
+                incr x [lindex $load 1]
+                incr y [lindex $load 2]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+        puts "$port level $level: $index buffers"
+        set loads $next
+        set limit 8
+        incr level
+    }
 }
+build_static_tree scan_en
+build_static_tree test_mode
 
 # ELECTRICAL REPAIR
 # Links to a chain's far port and the lockup latches' links to the other domain are long wires.
