@@ -1,8 +1,8 @@
-Checks on the final netlists (T6)
+Checks on the final netlists (T8)
 =================================
 
-The project's own checks ran on the routed netlists of both levels: the partition of P5 and the top of T6
-(a0f27c3; the later constraint fixes of 54587b5 left the layout unchanged). Each ends with a PASS or FAIL
+The project's own checks ran on the routed netlists of both levels: the partition of P5 and the top of T8
+(dbfa826). The same checks on T6 (a0f27c3) gave the same verdicts and an idle share of 5.3%. Each ends with a PASS or FAIL
 line, and each has a self-test that was seen to fail on broken inputs (listed in the README of its folder).
 
 .. list-table::
@@ -16,20 +16,20 @@ line, and each has a self-test that was seen to fail on broken inputs (listed in
      - every chain passes its pattern, lengths within one flop in the partition
      - PASS; chain lengths and inversions traced from the netlist; one lockup latch (chain 7); no chain ends on a
        synchronizer's first stage
-     - 205 s
+     - 266 s
    * - four-state reset, top with four partitions and the partition alone, from X
      - no control output unknown after reset
      - PASS; core outputs known from 1.9 ns, partition outputs from about 3.8 ns, ``reg_ack`` and ``reg_rdata``
        from 20 ns, all inside the reset
-     - 3 s
+     - 7 s
    * - BIST on the netlists (bench run ``+test=bist``)
      - under 2,000 cycles, per-macro flags, injected fault caught
      - PASS; ``FIGURE bist_cycles 1300``, ``BENCH PASS``
-     - 294 s
+     - 407 s
    * - idle standard-cell power (TT, routed parasitics of both levels)
      - at most 15% of the workload's
-     - PASS; 8.32 mW idle over 4,000 cycles against 158.27 mW in the workload over 2,767 cycles: 5.3%
-     - 492 s
+     - PASS; 8.17 mW idle over 4,000 cycles against 158.05 mW in the workload over 2,767 cycles: 5.2%
+     - 531 s
    * - SLVT share
      - at most 35% at each level and in total
      - PASS; 0% (synthesis maps to RVT and LVT only)
@@ -37,10 +37,11 @@ line, and each has a self-test that was seen to fail on broken inputs (listed in
    * - input port to bank write
      - at most 5 cycles
      - PASS; 4 cycles on all 64 data bits and the write enable of all 16 cell banks (structural count)
-     - 15 s
+     - 19 s
    * - flat timing, every mode, SS and FF
      - met
-     - PASS (run record "Top clock tree, routing and flat timing")
+     - PASS; func SS setup +21.0 ps, hold +16.2 ps; FF hold +7.5 ps; shift SS hold +16.2 ps; through a
+       partition port +61.6 ps setup (SS) and +25.8 ps hold (FF)
      - about 5 min
 
 The register files are left out of the power figures. Their own power from the abstract views, an estimate,

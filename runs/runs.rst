@@ -150,3 +150,27 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - top_route
+   * - T7
+     - gemshorn
+     - ce7d587
+     - routed, GDS, flat timing; sign-off failed ir and electrical
+     - 45,982
+     - +15.7
+     - 0
+     - +8.3
+     - 53
+     - 0
+     - 333.4 x 491.1
+     - top_route
+   * - T8
+     - gemshorn
+     - dbfa826
+     - routed, GDS, flat timing, whole sign-off
+     - 45,850
+     - +21.0
+     - 0
+     - +9.2
+     - 659
+     - 0
+     - 333.4 x 491.1
+     - top_route

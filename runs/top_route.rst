@@ -1,4 +1,4 @@
-Top clock tree, routing and flat timing (T4 to T6)
+Top clock tree, routing and flat timing (T4 to T8)
 ==================================================
 
 The top was taken from placement to GDS with the routed partition's views (T4, T5), and then checked flat
@@ -90,6 +90,75 @@ before detailed routing. Flat timing, both levels' routed netlists and SPEF, one
 The worst setup path flat is inside the partition (``u_update.operand_amplitude`` into the product
 register, +23.7 ps); the worst path through a partition port has +73.1 ps of setup at SS and +25.3 ps of hold
 at FF.
+
+T7 (ce7d587) only bounded the reset pins in shift, which the early sign-off of the top asked for: routed SS
+setup +15.7 ps, FF hold +8.3 ps, 45,982 cells; flat timing passed as above (func SS setup +15.7 ps, hold
++16.2 ps; FF hold +7.5 ps).
+
+Static drop and test controls (T7 to T8)
+----------------------------------------
+
+A whole sign-off run of T7, stopped after its timing, drop and simulation checks once these had failed, reported::
+
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/SS: 43 pins over; worst clockgate$_1304/SE 0.4015 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: clk_scan
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.7326 % (at most 2.5), 26.1 mV at g_quadrant[0].u_row_buffer.u_macro.g_64x64.u_macro (162.518, 369.36)
+           fail drop/VSS: 4.1457 % (at most 2.5), 29 mV at g_quadrant[2].u_row_buffer.u_macro.g_64x64.u_macro (170.878, 369.36)
+
+``test_mode`` reaches 1,521 clock gate test enables and both clock muxes; it is constant in every mode, so the
+tree stage's repair never sees its slew, and placement's repair had left it half buffered. It now gets a
+placed buffer tree like ``scan_en`` (65, 9 and 2 buffers), built over all its loads once placement's buffers
+are taken off. ``clk_scan`` is held by case analysis in the functional modes, so the port buffers left it out;
+it gets its own buffer at the tree stage.
+
+A replay of the sign-off drop analysis on T7 (VDD, same resistances, instance powers and bump points) split
+the 26.1 mV: the row buffers' own current alone gave 22.0 mV, the partitions' 12.9 mV and the spine's cells
+7.0 mV. Sign-off draws each row buffer's workload power, about 7.9 mW, from one point of its supply bars, as in
+the partition. Grid variants on the routed top, same replay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row buffer M5
+     - core M5
+     - M7
+     - M8/M9
+     - worst drop (VDD)
+   * - 0.12 um at 1.6 um (T7)
+     - 5.4 um
+     - 0.544 um at 10.8 um
+     - 1.6 um at 20 um
+     - 3.73%
+   * - 0.216 um at 0.8 um
+     - 2.7 um
+     - 0.544 um at 10.8 um
+     - 1.6 um at 20 um
+     - 3.30%
+   * - 0.216 um at 0.8 um
+     - 2.7 um
+     - 0.544 um at 5.4 um
+     - 1.6 um at 10 um
+     - 1.38%
+   * - 0.216 um at 0.8 um
+     - 5.4 um
+     - 0.544 um at 10.8 um
+     - 1.6 um at 10 um
+     - 1.91%
+   * - 0.216 um at 0.8 um (T8)
+     - 5.4 um
+     - 0.544 um at 10.8 um
+     - 2 um at 10 um
+     - 1.89% VDD, 2.08% VSS on the routed T8
+
+The third grid was laid out in full and overflowed 2,482 gcell edges at global routing with setup at -597 ps:
+the denser core M5 and M7 straps took the spine's north-south tracks. T8 keeps the signal layers as they were
+apart from the row buffers' M5 straps and puts the rest on M8 and M9, which carry no signals. Its global route
+overflowed 659 gcell edges, which detailed routing cleared.
+
+T8 (dbfa826): routed SS setup +21.0 ps, FF hold +9.2 ps, router violations 0, 45,850 cells. Its sign-off and
+checks are in the run table and the record "Sign-off excerpts".
 
 Not done: the shift-mode figures in the route log are the functional corners only; the shift mode is judged
 by the flat timing script and by sign-off.

@@ -6,7 +6,7 @@ GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimet
 
 <img src="runs/osd_part-routed.png" width="160" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="200" alt="gemshorn routed">
 
-Routed partition (left, 149.7 x 239.5 um, macro columns on the east edge) and top (right, 333.4 x 491.1 um, spine in the middle, the partitions as blocks), runs P5 and T6.
+Routed partition (left, 149.7 x 239.5 um, macro columns on the east edge) and top (right, 333.4 x 491.1 um, spine in the middle, the partitions as blocks), runs P5 and T8.
 
 ## Targets and results
 
@@ -15,26 +15,26 @@ Figures name the run in `runs/runs.rst` and the commit that made them. Every fig
 | target | limit | result | run, commit |
 |---|---|---|---|
 | core clock, partition, sign-off with extracted parasitics | 941 ps, SS setup, FF hold | setup +36.3 ps, hold +6.4 ps; slack 54 of 54 items, all modes | P5 sign-off, 55eec1e |
-| core clock, top, routed | 941 ps | SS setup +34.4 ps, FF hold +8.0 ps (router's extraction) | T6, a0f27c3 |
-| flat timing across both levels, every mode, SS and FF | met | met: func SS +23.7 / +16.2 ps, FF hold +7.5 ps; shift SS hold +16.2 ps | T6, a0f27c3 |
+| core clock, top, routed | 941 ps | SS setup +21.0 ps, FF hold +9.2 ps (router's extraction) | T8, dbfa826 |
+| flat timing across both levels, every mode, SS and FF | met | met: func SS setup +21.0 ps, hold +16.2 ps; FF hold +7.5 ps; shift SS hold +16.2 ps | T8, dbfa826 |
 | throughput (`event_cycles`, RTL bench) | at most 477 | 437 | sign-off bench, 824446b |
 | coverage of the bench, partition | 90% of lines and branches | lines 100%, branches 99.1% | P5 sign-off |
 | mutants caught, partition | sign-off's mutants check | passes: 93.3% caught (control 95.0%); survivors are listed in the testbench's notes | P5 sign-off |
 | BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | sign-off bench, 824446b |
-| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, per-macro flags read back, injected fault caught | netlist run, T6 |
-| scan shift through all 72 chains, routed netlists | every chain | 72 of 72 (partition chains 1,427 to 1,428 flops, spine 1,345 to 1,346) | netlist run, T6 |
-| four-state reset, routed netlists | no control output unknown | none unknown | netlist run, T6 |
-| latency, input port to bank write | at most 5 cycles | 4 (structural count on the routed netlists) | T6 |
-| idle standard-cell power | at most 15% of workload | 5.3% (8.32 of 158.27 mW, TT) | netlist run, T6 |
+| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, per-macro flags read back, injected fault caught | netlist run, T8 |
+| scan shift through all 72 chains, routed netlists | every chain | 72 of 72 (partition chains 1,427 to 1,428 flops, spine 1,345 to 1,346) | netlist run, T8 |
+| four-state reset, routed netlists | no control output unknown | none unknown | netlist run, T8 |
+| latency, input port to bank write | at most 5 cycles | 4 (structural count on the routed netlists) | T8 |
+| idle standard-cell power | at most 15% of workload | 5.2% (8.17 of 158.05 mW, TT) | netlist run, T8 |
 | static IR drop, partition | 0.5% | 0.35% (VSS), 0.28% (VDD) | P5 sign-off |
 | static IR drop, top | 2.5% | see the top's sign-off | |
 | partition cells | 50,000 planned (75,000 ceiling) | 98,327 (sign-off count of the synthesized netlist) | P5 sign-off |
-| top-level cells (spine) | 30,000 planned (45,000 ceiling) | about 33,000 synthesized, 46,065 placed with tree and repair | T6 |
-| SLVT share | at most 35% | 0% at each level | T6 |
+| top-level cells (spine) | 30,000 planned (45,000 ceiling) | see the top's sign-off; 45,850 placed with tree and repair | T8 |
+| SLVT share | at most 35% | 0% at each level | T8 |
 | partition outline | near 1.6:1, 53% start | 1.600, 58.3% routed (fill aside) | P5 |
 | partition routing layers | M1 to M6 | M1 to M6, supply pins on M6 | P5 |
-| channel between partitions | at most 12 um | 8.14 um | T6 |
-| top routing layers | signals to M7, supply to M9 | same; bumps at most 40 um apart on each rail | T6 |
+| channel between partitions | at most 12 um | 8.14 um | T8 |
+| top routing layers | signals to M7, supply to M9 | same; bumps at most 40 um apart on each rail | T8 |
 
 Outlines: partition 149.688 x 239.490 um (35,849 um2); top 333.396 x 491.130 um (163,741 um2).
 
