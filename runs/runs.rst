@@ -174,3 +174,27 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - top_route
+   * - T9
+     - gemshorn
+     - dbfa826 with a 4-wide scan_en tree on strong buffers (not kept)
+     - routed; sign-off's electrical check only
+     - 45,687
+     - +5.0
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 333.4 x 491.1
+     - top_route
+   * - T10
+     - gemshorn
+     - dbfa826 with buffers at the test control ports (not kept)
+     - routed
+     - 47,854
+     - -109.1
+     - -109.1
+     - +8.9
+     - n/a
+     - 0
+     - 333.4 x 491.1
+     - top_route

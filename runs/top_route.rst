@@ -160,5 +160,22 @@ overflowed 659 gcell edges, which detailed routing cleared.
 T8 (dbfa826): routed SS setup +21.0 ps, FF hold +9.2 ps, router violations 0, 45,850 cells. Its sign-off and
 checks are in the run table and the record "Sign-off excerpts".
 
+Slew on the test controls (T9, T10, not kept)
+---------------------------------------------
+
+T8's whole sign-off run still failed the electrical check, now on the static controls' trees::
+
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func/SS: 43 pins over; worst scan_en_buffer_0_460/A 0.4512 ns (at most 0.32)
+
+The slews repeat the same values from the first level of each tree down to its leaves (about 451 ps on
+``scan_en``, 400 ps on ``test_mode``), so the edge behind these constant nets is the port's own, driven by the
+port's cell through the tree's whole first level. A tree of four loads a level on strong buffers (T9) made it
+worse, 81 pins at up to 482 ps, by the sign-off electrical check on its own. A strong buffer beside each
+control's pin (T10) took the long first-level wire off the port, but its routed setup missed by 109.1 ps on a
+scan link (``word_cur[60]`` into ``tpl_data[0]/SI``), padded with 730 ps of hold cells by the shift-mode repair
+and timed at the core period in the functional mode. Neither was kept; the miss stays listed with T8's
+figure.
+
 Not done: the shift-mode figures in the route log are the functional corners only; the shift mode is judged
 by the flat timing script and by sign-off.
