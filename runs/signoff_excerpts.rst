@@ -57,3 +57,60 @@ views); static drop 0.35%; router and DRC violations 0.
 
 The size miss is listed in ``signoff/pending``. The record check fails because no run with ``--record`` has
 written the partition's row in ``runs/signoff.csv`` yet.
+
+Top, T8
+-------
+
+Layout of dbfa826 (``signoff run signoff/gemshorn.toml -j 3 --record``), on 12 cores.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  grid         7 of 7 items passed, 115 s
+   PASS  crossings    8 of 8 items passed, 311 s
+   PASS  equiv        6 of 6 items passed, 631 s
+   PASS  rtl          6 of 6 items passed, 859 s
+   PASS  lvs          7 of 7 items passed, 984 s
+   PASS  parasitics   3 of 3 items passed, 1199 s
+   FAIL  electrical   16 of 19 items passed, 1200 s
+           fail slew/func/SS: 43 pins over; worst scan_en_buffer_0_460/A 0.4512 ns (at most 0.32), scan_en_buffer_0_278/A 0.451 ns (at most 0.32)
+           fail slew/bist/SS: 43 pins over; worst scan_en_buffer_0_460/A 0.4512 ns (at most 0.32), scan_en_buffer_0_278/A 0.451 ns (at most 0.32)
+           fail slew/shift/SS: 43 pins over; worst scan_en_buffer_0_460/A 0.4512 ns (at most 0.32), scan_en_buffer_0_278/A 0.451 ns (at most 0.32)
+   PASS  slack        63 of 63 items passed, 1202 s
+   PASS  corners      14 of 14 items passed, 1202 s
+   PASS  coverage     3 of 3 items passed, 1448 s
+   PASS  macros       11 of 11 items passed, 1554 s
+   PASS  routing      6 of 6 items passed, 1594 s
+   PASS  bench        16 of 16 items passed, 1650 s
+   PASS  power        5 of 5 items passed, 1685 s
+   PASS  ir           2 of 2 items passed, 1925 s
+   PASS  gatesim      22 of 22 items passed, 2876 s
+   PASS  exceptions   3 of 3 items passed, 4045 s
+   PASS  constrained  26 of 26 items passed, 4045 s
+   PASS  clocks       21 of 21 items passed, 4045 s
+   PASS  sdc          31 of 31 items passed, 4046 s
+   PASS  mutants      2 of 2 items passed, 4887 s
+   FAIL  drc          3 of 4 items passed, 7105 s
+           fail rule/M4.W.3: 3629 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (323.42, 378.24) in gemshorn, (32
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail osd_part: build/signoff/osd_part/report.json says FAIL [open: the partition's own run is not PASS (its size is open), so the top's lev
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gemshorn (not signed off): 26 passed; failed: drc, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of that run: setup slack +33.6 ps (SS), hold slack +8.8 ps (FF), 63 of 63 slack items; lines 99.7%,
+branches 99.5%, mutants caught 96.7%; clock latency 922 ps, skew 227 ps, port skew 150 ps; power 422.8 mW at TT
+in the workload, the partitions' and register files' included (an estimate from their abstract views); static
+drop 2.07%; router violations 0; 425,311 cells at all levels.
+
+The DRC miss (rule M4.W.3, 3,629 markers, the first near (323.4, 378.2) over ``u_part2``'s cell banks) was not
+diagnosed before this state landed, and the slew miss is in the run record "Top clock tree, routing and flat
+timing". Both are listed in ``signoff/pending``. The run wrote the top's row of ``runs/signoff.csv``.

@@ -2,7 +2,7 @@
 
 GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimeter trigger. It takes one event every 477 core cycles on four 64-bit cell streams (one per quadrant), finds up to eight 3x3 local-maximum seeds per quadrant across quadrant borders, fits overlapping 5x5 shower templates with four multiplicative NNLS updates, splits each cell's energy among the clusters and sends the sorted clusters on one 64-bit stream. It is built in ASAP7 at 941 ps (1.0625 GHz) as a top level, `gemshorn`, with the spine logic and four instances of one hardened partition, `osd_part`, and 52 SRAM macros. Memory BIST (March C-) and scan run across both levels.
 
-**State: not signed off.** Both levels are routed to GDS at 941 ps, and flat timing across both levels passes in every mode at SS and FF. The partition's whole sign-off run leaves its cell count open and its run record unwritten; the top's whole sign-off run is listed below. Every open item is in `signoff/pending`. RTL freeze: commit 286b9ec; later RTL changes need a reason from a report, a review or a failing test.
+**State: not signed off.** Both levels are routed to GDS at 941 ps, and flat timing across both levels passes in every mode at SS and FF. The partition's whole sign-off run leaves its cell count open and its run record unwritten. The top's whole sign-off run of T8 passes 26 checks and fails two: the slew limit on its test-control trees, and DRC rule M4.W.3 (3,629 markers, not yet diagnosed); its levels check follows the partition (run record "Sign-off excerpts"). Every open item is in `signoff/pending`. RTL freeze: commit 286b9ec; later RTL changes need a reason from a report, a review or a failing test.
 
 <img src="runs/osd_part-routed.png" width="160" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="200" alt="gemshorn routed">
 
@@ -15,7 +15,10 @@ Figures name the run in `runs/runs.rst` and the commit that made them. Every fig
 | target | limit | result | run, commit |
 |---|---|---|---|
 | core clock, partition, sign-off with extracted parasitics | 941 ps, SS setup, FF hold | setup +36.3 ps, hold +6.4 ps; slack 54 of 54 items, all modes | P5 sign-off, 55eec1e |
-| core clock, top, routed | 941 ps | SS setup +21.0 ps, FF hold +9.2 ps (router's extraction) | T8, dbfa826 |
+| core clock, top, routed | 941 ps | SS setup +21.0 ps, FF hold +9.2 ps (router's extraction); sign-off slack 63 of 63 items | T8, dbfa826 |
+| slew at the test controls, top | 320 ps at SS | 451 ps on 43 pins of the scan_en and test_mode trees (open) | T8 sign-off |
+| DRC, top stream | no class beyond a stock block's | 3,629 markers of M4.W.3 (open) | T8 sign-off |
+| coverage of the bench, top | 90% of lines and branches | lines 99.7%, branches 99.5% | T8 sign-off |
 | flat timing across both levels, every mode, SS and FF | met | met: func SS setup +21.0 ps, hold +16.2 ps; FF hold +7.5 ps; shift SS hold +16.2 ps | T8, dbfa826 |
 | throughput (`event_cycles`, RTL bench) | at most 477 | 437 | sign-off bench, 824446b |
 | coverage of the bench, partition | 90% of lines and branches | lines 100%, branches 99.1% | P5 sign-off |
@@ -27,9 +30,9 @@ Figures name the run in `runs/runs.rst` and the commit that made them. Every fig
 | latency, input port to bank write | at most 5 cycles | 4 (structural count on the routed netlists) | T8 |
 | idle standard-cell power | at most 15% of workload | 5.2% (8.17 of 158.05 mW, TT) | netlist run, T8 |
 | static IR drop, partition | 0.5% | 0.35% (VSS), 0.28% (VDD) | P5 sign-off |
-| static IR drop, top | 2.5% | see the top's sign-off | |
+| static IR drop, top | 2.5% | 2.07% (VSS), 1.89% (VDD) | T8 sign-off |
 | partition cells | 50,000 planned (75,000 ceiling) | 98,327 (sign-off count of the synthesized netlist) | P5 sign-off |
-| top-level cells (spine) | 30,000 planned (45,000 ceiling) | see the top's sign-off; 45,850 placed with tree and repair | T8 |
+| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,013 synthesized (size check passes); 45,850 placed with tree and repair | T8 sign-off |
 | SLVT share | at most 35% | 0% at each level | T8 |
 | partition outline | near 1.6:1, 53% start | 1.600, 58.3% routed (fill aside) | P5 |
 | partition routing layers | M1 to M6 | M1 to M6, supply pins on M6 | P5 |
