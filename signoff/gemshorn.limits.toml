@@ -62,3 +62,8 @@ max = 477
 [[goal]]
 figure = "bench_bist_cycles"
 max = 1999
+
+# Outline at RTL freeze: the four partitions, 8 um channels and the spine at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 163800
