@@ -181,3 +181,56 @@ proc buffered_nets {net} {
     }
     return $nets
 }
+
+# REGISTER FILE SUPPLY VIAS
+# The register files' M4 supply bars are 96 nm tall, an even multiple of the M4 width that the deck forbids, and
+# the grid's M4-M5 vias take the bar's whole height. Where a register file is drawn as its pins, as at its own
+# level, the bar covers its vias; inside a hardened block at the top it has no layout, and each via's M4 stands
+# alone. Those vias are replaced by one with a single cut row and 72 nm of M4 (three widths), which lies inside
+# the bar and holds on its own. A pad taller than the bar instead would make a shape that is no rectangle.
+proc narrow_register_file_vias {masters} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set half_cut [ord::microns_to_dbu 0.012]
+    set half_pad [ord::microns_to_dbu 0.036]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $masters} { lappend boxes [$inst getBBox] }
+    }
+    set narrow {}
+    set replace {}
+    set replaced 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL" || ![string match via4_5_* [$via getName]]} continue
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                set inside 0
+                foreach box $boxes {
+                    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set inside 1; break }
+                }
+                if {!$inside} continue
+                set half_width [expr {([$sbox xMax] - [$sbox xMin]) / 2}]
+                set name register_file_via4_5_[expr {2 * $half_width}]
+                if {![dict exists $narrow $name]} {
+                    set new [odb::dbVia_create $block $name]
+                    odb::dbBox_create $new [$tech findLayer M4] -$half_width -$half_pad $half_width $half_pad
+                    odb::dbBox_create $new [$tech findLayer V4] -$half_width -$half_cut $half_width $half_cut
+                    odb::dbBox_create $new [$tech findLayer M5] -$half_width -$half_pad $half_width $half_pad
+                    dict set narrow $name $new
+                }
+                lappend replace [list $swire $sbox [dict get $narrow $name] $x $y]
+            }
+        }
+    }
+    foreach item $replace {
+        lassign $item swire sbox via x y
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr replaced
+    }
+    puts "register file supply vias narrowed to one cut row: $replaced"
+}

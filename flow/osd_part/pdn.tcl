@@ -35,6 +35,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+narrow_register_file_vias {fakeregfile_128x64 fakeregfile_32x46}
 
 # Rails and macro straps that end on the die edge come out as pin shapes too; the supply pins keep only their
 # M6 shapes.
