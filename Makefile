@@ -130,6 +130,7 @@ equivalence-osd_part: $(PART)/synth/osd_part.v
 # TOP
 # The top's rules stand in their own file; these names follow the partition's.
 include flow/gemshorn/gemshorn.mk
+include flow/handoff.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place

@@ -121,36 +121,6 @@ $(GEMSHORN_BUILD)/final.v: $(GEMSHORN_BUILD)/8_route.stamp flow/write_netlist.tc
 	DB=$(GEMSHORN_BUILD)/final.odb OUT=$@ PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef BUILD_DIR=$(GEMSHORN_BUILD) \
 		$(call layout,flow/write_netlist.tcl,$(GEMSHORN_BUILD)/9_netlist.log)
 
-# HAND-OFF VIEWS
-# Each level's GDS, LEF, Liberty at the three corners, routed netlist, SPEF and constraints, in one folder a
-# level. The top's own views are written like the partition's, one corner a session.
-HANDOFF ?= build/handoff
-.PHONY: handoff
-handoff: $(HANDOFF)/osd_part.stamp $(HANDOFF)/gemshorn.stamp
-
-$(HANDOFF)/osd_part.stamp: build/osd_part/final.gds build/osd_part/final.v $(GEMSHORN_VIEWS)/views.stamp
-	@rm -rf $(HANDOFF)/osd_part && mkdir -p $(HANDOFF)/osd_part
-	cp build/osd_part/final.gds $(HANDOFF)/osd_part/osd_part.gds
-	cp build/osd_part/final.v $(HANDOFF)/osd_part/osd_part.v
-	cp build/osd_part/final.spef $(HANDOFF)/osd_part/osd_part.spef
-	cp $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIEWS)/osd_part_,ss.lib tt.lib ff.lib) $(HANDOFF)/osd_part/
-	cp $(wildcard constraints/osd_part.*.sdc) $(HANDOFF)/osd_part/
-	@touch $@
-
-$(HANDOFF)/gemshorn.stamp: $(GEMSHORN_BUILD)/final.gds $(GEMSHORN_BUILD)/final.v
-	@rm -rf $(HANDOFF)/gemshorn && mkdir -p $(HANDOFF)/gemshorn
-	for corner in SS TT FF; do \
-		lower=$$(echo $$corner | tr A-Z a-z); \
-		BUILD_DIR=$(HANDOFF)/gemshorn LEVEL=gemshorn DB=$(GEMSHORN_BUILD)/final.odb SPEF=$(GEMSHORN_BUILD)/final.spef \
-		CORNER=$$corner BLOCK_LIBS=$(GEMSHORN_VIEWS)/osd_part_$$lower.lib \
-		$(call layout,flow/abstract.tcl,$(HANDOFF)/gemshorn/abstract.$$corner.log) || exit 1; done
-	rm -rf $(HANDOFF)/gemshorn/sdc
-	cp $(GEMSHORN_BUILD)/final.gds $(HANDOFF)/gemshorn/gemshorn.gds
-	cp $(GEMSHORN_BUILD)/final.v $(HANDOFF)/gemshorn/gemshorn.v
-	cp $(GEMSHORN_BUILD)/final.spef $(HANDOFF)/gemshorn/gemshorn.spef
-	cp $(GEMSHORN_CONSTRAINTS) $(HANDOFF)/gemshorn/
-	@touch $@
-
 # BUMP FEED POINTS
 # The sign-off configuration includes a committed copy of the points that the grid stage writes.
 .PHONY: gemshorn-power-sources check-power-sources
