@@ -259,14 +259,14 @@ The grid over the register files is sized by the partition's 0.5% share of the s
 Top
 ~~~
 
-The spine is a vertical strip 30 um wide in the middle, set by two row buffers (8.36 um each) back to back with room for their pin registers on each side. The west partitions ``u_part0`` (north) and ``u_part1`` (south) are mirrored (MY), the east ones ``u_part2`` and ``u_part3`` are R0, so every partition's pin edge faces the spine. With a 2 um margin:
+The spine is a vertical strip 30 um wide in the middle, set by two row buffers (8.36 um each) side by side with room for their pin registers on each side. The west partitions ``u_part0`` (north) and ``u_part1`` (south) are mirrored (MY), the east ones ``u_part2`` and ``u_part3`` are R0, so every partition's pin edge faces the spine. With a 2 um margin:
 
 - width = 2 x (2 + 149.2) + 30 = 332.4 um;
 - height = 2 x (2 + 238.7) + 8.15 = 489.5 um, rounded to whole rows, with an 8.15 um channel between the two partitions of a side (limit 12 um).
 
-Each quadrant's row buffer stands in the spine beside the middle of its partition. Top pins enter at the spine's north and south ends. The channels carry no pins, because they have no rows for buffers and a 149 um wire across them breaks the slew limit. Each interface keeps to the end nearest the logic behind it: the streams of quadrants 0 and 2 and the cluster stream at the north end, the streams of quadrants 1 and 3, the register port, clocks, resets and test controls at the south end. Each partition's scan ports follow it, and the spine's chains run from scan_in at the south end to scan_out at the north end.
+Each quadrant's row buffer stands in the spine beside the middle of its partition, on its own side of the spine's axis with its pins facing the axis. The two buffers of a pair are staggered, the west one just below the partition's middle and the east one just above, 2 um apart, so that no band of the spine loses more than one buffer's width: back to back they left 13 um of the 30 um to the north-south wires, and global routing overflowed at the south pair, which about 990 nets cross (run record "Closure of the top"). Top pins enter at the spine's north and south ends. The channels carry no pins, because they have no rows for buffers and a 149 um wire across them breaks the slew limit. Each interface keeps to the end nearest the logic behind it: the streams of quadrants 0 and 2 and the cluster stream at the north end, the streams of quadrants 1 and 3, the register port, clocks, resets and test controls at the south end. Each partition's scan ports follow it, and the spine's chains run from scan_in at the south end to scan_out at the north end.
 
-The top grid has M1/M2 rails and an M5/M6 mesh in the spine, M7 straps (0.544 um at 10.8 um) over the whole die that reach the partitions' M6 straps through vias, and an M8/M9 mesh (2 um at 10 um) for the bump current. Over the row buffers, M5 straps of 0.216 um at 0.8 um cross their M4 supply bars, as over the partition's register files. With an M8/M9 mesh of 1.6 um at 20 um and the row buffers' straps at 1.6 um, the top's static drop was 3.73% (VDD) and 4.15% (VSS) at the row buffers, against its 2.5% share (run record "Top clock tree, routing and flat timing"). Bumps stand at most 40 um apart on each rail (117 VDD and 108 VSS on the current die); sign-off takes each as points along 16 um of its M9 strap. Signals use M1 to M7. The M6-M7 vias use a cut pitch of 0.078 um and the M8-M9 vias 0.114 um, because the default arrays break the deck's via spacing.
+The top grid has M1/M2 rails and an M5/M6 mesh in the spine, M7 straps (0.544 um at 10.8 um) over the whole die that reach the partitions' M6 straps through vias, and an M8/M9 mesh (2 um at 10 um) for the bump current. Over the row buffers, M5 straps of 0.216 um at 1.6 um cross their M4 supply bars; the partition's register files have them at 0.8 um. With the buffers staggered, the drop at them fell from 2.01% to 1.50% (VSS) in a replay of the sign-off analysis, and the wider pitch leaves M5 over them to the north-south wires. With an M8/M9 mesh of 1.6 um at 20 um and the row buffers' straps at 1.6 um, the top's static drop was 3.73% (VDD) and 4.15% (VSS) at the row buffers, against its 2.5% share (run record "Top clock tree, routing and flat timing"). Bumps stand at most 40 um apart on each rail (117 VDD and 108 VSS on the current die); sign-off takes each as points along 16 um of its M9 strap. Signals use M1 to M7. The M6-M7 vias use a cut pitch of 0.078 um and the M8-M9 vias 0.114 um, because the default arrays break the deck's via spacing.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ set corner $::env(CORNER)
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz] 0]
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }

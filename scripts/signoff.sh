@@ -37,6 +37,9 @@ step gemshorn_signoff signoff run signoff/gemshorn.toml -j 3 --out build/signoff
 step scan_shift tests/netlist/scan/run.sh
 step four_state_reset tests/netlist/reset/run.sh
 step bist_netlist tests/netlist/bist/run.sh
+step bist_flags tests/netlist/bist/flags.sh
+step bist_structure tests/netlist/structure/run.sh
+step scan_chain_description tests/netlist/scan_chains/run.sh
 step idle_power tests/netlist/power/run.sh
 step flat_timing make -f scripts/checks.mk flat-timing
 step slvt_share make -f scripts/checks.mk slvt-share

@@ -45,6 +45,13 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R -max_skew 40 -no_gate_clones
 detailed_placement
 
+# TEST MODE TREE
+# Built over the clock gates where the tree builder left them.
+source flow/gemshorn/static_tree.tcl
+build_static_tree test_mode
+global_connect
+detailed_placement
+
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

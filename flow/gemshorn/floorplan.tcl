@@ -95,16 +95,22 @@ foreach {name location orientation} $places {
 }
 
 # ROW BUFFER PLACEMENT
-# Each quadrant's row buffer stands beside the middle of its partition, back to back with the other side's
-# across the spine's axis. Their pins face their own partition, where the input stage and seed finder sit.
+# Each quadrant's row buffer stands beside the middle of its partition, on its own side of the spine's axis.
+# The two buffers of a pair are staggered, the west one just below the middle and the east one just above, so
+# that no band of the spine loses more than one buffer's width to the north-south wires: back to back, a pair
+# left 13 um of the 30, and about 990 nets crossing the south pair overflowed global routing there (T8 to T10).
+# Each buffer's pins face the axis, where the band beside it is free for its pin registers.
 set axis [expr {($spine_west + $spine_east) / 2}]
+set gap 2.0
 foreach inst $row_buffers part $partitions {
     set part_box [$part getBBox]
-    set y [expr {([microns [$part_box yMin]] + [microns [$part_box yMax]] - $buffer_height) / 2}]
+    set middle [expr {([microns [$part_box yMin]] + [microns [$part_box yMax]]) / 2}]
     if {[microns [$part_box xMin]] < $axis} {
-        place_macro -macro_name [$inst getName] -location [list [expr {$axis - $buffer_width}] $y] -orientation R0
+        set y [expr {$middle - $gap / 2 - $buffer_height}]
+        place_macro -macro_name [$inst getName] -location [list [expr {$axis - $buffer_width}] $y] -orientation MY
     } else {
-        place_macro -macro_name [$inst getName] -location [list $axis $y] -orientation MY
+        set y [expr {$middle + $gap / 2}]
+        place_macro -macro_name [$inst getName] -location [list $axis $y] -orientation R0
     }
 }
 foreach inst [concat $partitions $row_buffers] {

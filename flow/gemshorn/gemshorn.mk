@@ -5,6 +5,7 @@ GEMSHORN_BUILD ?= build/gemshorn
 GEMSHORN_SDC ?= constraints/gemshorn.func.sdc
 GEMSHORN_PARTITION_DB ?= build/osd_part/final.odb
 GEMSHORN_PARTITION_SPEF ?= build/osd_part/final.spef
+GEMSHORN_PARTITION_GDS ?= build/osd_part/final.gds
 GEMSHORN_VIEWS ?= $(GEMSHORN_BUILD)/views
 GEMSHORN_NETLIST ?= $(GEMSHORN_BUILD)/synth/gemshorn.v
 GEMSHORN_SOURCES ?= $(sort $(wildcard rtl/lib/*.sv rtl/spine/*.sv rtl/part/*.sv))
@@ -20,7 +21,8 @@ GEMSHORN_CPUS ?= 8-11
 GEMSHORN_SYNTH_STAMP = $(if $(filter $(GEMSHORN_BUILD)/synth/gemshorn.v,$(GEMSHORN_NETLIST)),$(GEMSHORN_BUILD)/synth.stamp)
 
 GEMSHORN_VIEW_FILES := $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIEWS)/osd_part_,ss.lib tt.lib ff.lib)
-GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.tcl flow/gemshorn/modes.tcl
+GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.tcl flow/gemshorn/modes.tcl \
+	flow/gemshorn/static_tree.tcl
 
 GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) \
 	PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef PARTITION_LIB=$(GEMSHORN_VIEWS)/osd_part_ss.lib \
@@ -111,9 +113,9 @@ $(GEMSHORN_BUILD)/8_route.stamp: gemshorn-force | $(GEMSHORN_BUILD)/7_cts.stamp
 
 # GDS
 # The partitions' own streams are merged in; the row buffers have no layout of their own and stay empty.
-$(GEMSHORN_BUILD)/final.gds: $(GEMSHORN_BUILD)/8_route.stamp build/osd_part/final.gds flow/stream_gds.py
+$(GEMSHORN_BUILD)/final.gds: $(GEMSHORN_BUILD)/8_route.stamp $(GEMSHORN_PARTITION_GDS) flow/stream_gds.py
 	$(KLAYOUT) -zz -rd def_file=$(GEMSHORN_BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
-		-rd empty='fakeregfile_.*' -rd blocks='osd_part=build/osd_part/final.gds' -rd block_lefs=$(GEMSHORN_VIEWS)/osd_part.lef \
+		-rd empty='fakeregfile_.*' -rd blocks='osd_part=$(GEMSHORN_PARTITION_GDS)' -rd block_lefs=$(GEMSHORN_VIEWS)/osd_part.lef \
 		-r flow/stream_gds.py > $(GEMSHORN_BUILD)/9_gds.log 2>&1 || { tail -8 $(GEMSHORN_BUILD)/9_gds.log; exit 1; }
 
 # Routed netlist, for simulation and flat timing.

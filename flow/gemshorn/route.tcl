@@ -22,6 +22,8 @@ block_register_file_pin_edges
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3-M7 0.15
+# The router writes its congestion report only when an edge overflows, so an empty one stands first.
+close [open $build/8_route.congestion.rpt w]
 global_route -congestion_report_file $build/8_route.congestion.rpt -verbose
 puts "overflow [count_markers $build/8_route.congestion.rpt] gcell edges"
 
@@ -33,6 +35,7 @@ repair_design
 repair_timing -setup -hold -hold_margin 3
 global_route -start_incremental
 detailed_placement
+close [open $build/8_route.congestion.rpt w]
 global_route -end_incremental -congestion_report_file $build/8_route.congestion.rpt
 puts "overflow [count_markers $build/8_route.congestion.rpt] gcell edges"
 estimate_parasitics -global_routing

@@ -8,21 +8,7 @@ source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc net_of_port {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source flow/gemshorn/static_tree.tcl
 
 # The clock root of a flop is the first cell upstream of its clock pin that is neither a buffer, an inverter
 # nor a clock gate: one of the two clock muxes.
@@ -179,94 +165,9 @@ foreach parts $chains {
 }
 
 # SCAN ENABLE TREE
-# Leaf buffers take groups of up to 24 loads split by location, the partitions' scan_en pins among them, and
-# each level above takes up to 8 of the buffers below, until the port drives at most 8.
-proc split_by_place {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]
-}
-
-proc pin_place {iterm} {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} { return [centre $inst] }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { return [centre $inst] }
-    list $x $y
-}
-
-# Both static test controls get such a tree: the scan enable, and test_mode, which reaches every clock
-# gate's test enable and both clock muxes. Constant in every mode, neither is repaired for slew otherwise.
-proc build_static_tree {port} {
-    set root [net_of_port $port]
-    $root setDoNotTouch 0
-
-    # Buffers that placement's repair put on the net go first, so the tree is built over all of its loads.
-    set removed 1
-    while {$removed} {
-        set removed 0
-        foreach iterm [$root getITerms] {
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} continue
-            set output [[$inst findITerm Y] getNet]
-            if {[llength [$output getBTerms]]} continue
-            foreach load [$output getITerms] {
-                if {[$load getInst] eq $inst} continue
-                $load disconnect
-                $load connect $root
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            set removed 1
-            break
-        }
-    }
-
-    set loads {}
-    foreach iterm [$root getITerms] {
-        lappend loads [list $iterm {*}[pin_place $iterm]]
-    }
-    set block [ord::get_db_block]
-    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-    set level 0
-    set limit 24
-    while {[llength $loads] > 8} {
-        set next {}
-        set index 0
-        foreach group [split_by_place $loads $limit] {
-            set name ${port}_buffer_${level}_$index
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set net [odb::dbNet_create $block ${name}_net]
-            [$buffer findITerm Y] connect $net
-            [$buffer findITerm A] connect $root
-            set x 0
-            set y 0
-            foreach load $group {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $net
-                incr x [lindex $load 1]
-                incr y [lindex $load 2]
-            }
-            set x [expr {$x / [llength $group]}]
-            set y [expr {$y / [llength $group]}]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend next [list [$buffer findITerm A] $x $y]
-            incr index
-        }
-        puts "$port level $level: $index buffers"
-        set loads $next
-        set limit 8
-        incr level
-    }
-}
+# test_mode's tree waits for the clock tree stage, because the tree builder moves the clock gates that it
+# reaches.
 build_static_tree scan_en
-build_static_tree test_mode
 
 # ELECTRICAL REPAIR
 # Links to a chain's far port and the lockup latches' links to the other domain are long wires.
