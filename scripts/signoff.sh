@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, writes the hand-off views, runs sign-off on each level and then the project's own
-# checks on the final netlists. Keeps going after a failure and ends with one summary line.
+# Rebuilds both levels to GDS, writes the hand-off views, runs the project's own checks on the final netlists
+# and then sign-off on each level. Keeps going after a failure and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff_summary
@@ -28,11 +28,6 @@ step gemshorn_floorplan_check make check-floorplan-gemshorn
 step osd_part_routed_check make check-routed-osd_part
 step gemshorn_routed_check make check-routed-gemshorn
 
-# SIGN-OFF
-# One whole run at a time; the top's levels check reads the partition's run.
-step osd_part_signoff signoff run signoff/osd_part.toml -j 3 --out build/signoff/osd_part
-step gemshorn_signoff signoff run signoff/gemshorn.toml -j 3 --out build/signoff/gemshorn
-
 # OWN CHECKS ON THE FINAL NETLISTS
 step scan_shift tests/netlist/scan/run.sh
 step four_state_reset tests/netlist/reset/run.sh
@@ -44,6 +39,13 @@ step idle_power tests/netlist/power/run.sh
 step flat_timing make -f scripts/checks.mk flat-timing
 step slvt_share make -f scripts/checks.mk slvt-share
 step bank_write_latency make -f scripts/checks.mk bank-latency
+
+# SIGN-OFF
+# One whole run at a time; the top's levels check reads the partition's run. Each run records its figures in
+# runs/signoff.csv, which is committed with the run's excerpts.
+jobs=${SIGNOFF_JOBS:-5}
+step osd_part_signoff signoff run signoff/osd_part.toml -j "$jobs" --record --out build/signoff/osd_part
+step gemshorn_signoff signoff run signoff/gemshorn.toml -j "$jobs" --record --out build/signoff/gemshorn
 
 passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
 failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)

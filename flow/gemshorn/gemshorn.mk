@@ -13,9 +13,9 @@ GEMSHORN_MODES ?= func bist shift
 GEMSHORN_MODE_SDC ?= constraints/gemshorn.%.sdc
 GEMSHORN_CONSTRAINTS ?= $(wildcard constraints/gemshorn.*.sdc)
 
-# The top runs beside the partition, so it takes four threads on cores of its own.
-GEMSHORN_THREADS ?= 4
-GEMSHORN_CPUS ?= 8-11
+# The top takes eight threads on cores of its own, so that it can run beside the partition.
+GEMSHORN_THREADS ?= 8
+GEMSHORN_CPUS ?= 7-14
 
 # A netlist given from outside skips the top's synthesis.
 GEMSHORN_SYNTH_STAMP = $(if $(filter $(GEMSHORN_BUILD)/synth/gemshorn.v,$(GEMSHORN_NETLIST)),$(GEMSHORN_BUILD)/synth.stamp)

@@ -71,6 +71,10 @@ The sign-off command does not measure these; the project's own scripts do, on th
 | scan shift through all 72 chains | every chain | `tests/netlist/scan/run.sh` |
 | four-state reset | no control output unknown | `tests/netlist/reset/run.sh` |
 | BIST on the netlists | under 2,000 cycles, fault caught | `tests/netlist/bist/run.sh` |
+| every BIST fail flag, set and clear, faults in the macro models | read-back equals the injected set, under 2,000 cycles | `tests/netlist/bist/flags.sh` |
+| no BIST logic on the register files' pin paths, all 52 | buffers (and the scratch loop's forwarding mux) only | `tests/netlist/structure/run.sh` |
+| scan chain description against the netlist trace | every chain and flop | `tests/netlist/scan_chains/run.sh` |
+| hand-off views against layout and flat timing | LEF pins and size, Liberty arcs within 1 or 5 ps, SDC slack | `make handoff` |
 | idle standard-cell power | at most 15% of workload | `tests/netlist/power/run.sh` |
 | utilization, pin sides, macro orientation, channels, chains | the specification's floorplan | `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
 
