@@ -1,13 +1,13 @@
 # CHECKS ON THE FINAL NETLISTS
-# Flat timing across both levels, the SLVT share and the latency to the bank write. Run from the repository's
-# root as make -f scripts/checks.mk TARGET, or include it in the Makefile.
+# Flat timing across both levels, the worst paths at the register files, the SLVT share and the latency to the
+# bank write. Run from the repository's root as make -f scripts/checks.mk TARGET, or include it in the Makefile.
 CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 ifndef PNR_TOOL
 include tools/tools.mk
 endif
 
-.PHONY: checks flat-timing slvt-share bank-latency checks-selftest flat-timing-selftest slvt-share-selftest \
-	bank-latency-selftest checks-force
+.PHONY: checks flat-timing macro-paths slvt-share bank-latency checks-selftest flat-timing-selftest \
+	macro-paths-selftest slvt-share-selftest bank-latency-selftest checks-force
 checks-force:
 
 CHECKS_DIR ?= build/checks
@@ -41,8 +41,8 @@ endif
 # Every check runs, whatever the one before gave.
 checks checks-selftest:
 	@status=0; \
-	for target in $(if $(filter checks,$@),flat-timing slvt-share bank-latency,flat-timing-selftest slvt-share-selftest \
-			bank-latency-selftest); do \
+	for target in $(if $(filter checks,$@),flat-timing macro-paths slvt-share bank-latency,flat-timing-selftest \
+			macro-paths-selftest slvt-share-selftest bank-latency-selftest); do \
 		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || status=1; \
 	done; \
 	exit $$status
@@ -122,6 +122,103 @@ flat-timing-selftest:
 	$(call flat_bad,cut,drivers with loads lack parasitics,TOP_SPEF=$(FLAT_BAD)/top_cut.spef); \
 	$(call flat_bad,unlinked,in no Liberty file,PART_NETLIST=$(FLAT_BAD)/osd_part_unknown_cell.v); \
 	if [ $$missed -eq 0 ]; then echo "flat_timing self-test: PASS"; else echo "flat_timing self-test: FAIL"; fi; \
+	exit $$missed
+
+# MACRO PATHS
+# The worst setup path into and out of each register-file kind, func at SS, each level alone as sign-off times
+# it: the cell and scratch banks in the partition, the row buffers in the top over the partition's view.
+MACRO_OUT := $(CHECKS_DIR)/macro_paths
+MACRO_LEVELS := osd_part gemshorn
+MACRO_KINDS := osd_part:fakeregfile_128x64 osd_part:fakeregfile_32x46 gemshorn:fakeregfile_64x64
+CHECK_PART_VIEW_SS ?= build/gemshorn/views/osd_part_ss.lib
+
+macro_inputs_osd_part = NETLIST=$(CHECK_PART_NETLIST) SPEF=$(CHECK_PART_SPEF_SS)
+macro_inputs_gemshorn = NETLIST=$(CHECK_TOP_NETLIST) SPEF=$(CHECK_TOP_SPEF_SS) PART_LIB=$(CHECK_PART_VIEW_SS)
+
+# macro_session LEVEL, OUT, more variables
+macro_session = LEVEL=$(1) $(macro_inputs_$(1)) OUT=$(2) $(3) $(call layout,scripts/macro_paths.tcl,$(2)/$(1).log)
+
+$(MACRO_OUT)/%.session: private FLOW_CPUS = $(CHECK_CPUS)
+$(MACRO_OUT)/%.session: private FLOW_THREADS = $(CHECK_THREADS)
+$(MACRO_OUT)/%.session: checks-force
+	@mkdir -p $(MACRO_OUT)
+	-@$(call macro_session,$*,$(MACRO_OUT))
+
+# A kind or direction that no summary gives fails, so six figures must be found.
+macro-paths: $(addprefix $(MACRO_OUT)/,$(addsuffix .session,$(MACRO_LEVELS)))
+	@status=0; \
+	for level in $(MACRO_LEVELS); do \
+		file=$(MACRO_OUT)/$$level.summary; \
+		test -f $$file || continue; \
+		grep -E '^(netlist|spef|sdc|partition_view) ' $$file | while read key path; do \
+			echo "$$level $$key $$path sha256 $$(sha256sum $$path 2>/dev/null | cut -c1-8)"; \
+		done; \
+		grep '^clock ' $$file | sed "s/^/$$level /"; \
+	done | tee $(MACRO_OUT)/summary.txt; \
+	printf '%-9s %-19s %-5s %7s %8s %8s %-4s %s\n' level kind path slack arrival required bist 'startpoint -> endpoint' \
+		| tee -a $(MACRO_OUT)/summary.txt; \
+	for level in $(MACRO_LEVELS); do \
+		file=$(MACRO_OUT)/$$level.summary; \
+		if [ ! -f $$file ]; then echo "FAIL $$level wrote no summary" | tee -a $(MACRO_OUT)/summary.txt; status=1; continue; fi; \
+		awk -v level=$$level '/^path /{bist=$$7; sub(/:.*/, "", bist); \
+			printf "%-9s %-19s %-5s %7s %8s %8s %-4s %s -> %s\n", level, $$2, $$3, $$4, $$5, $$6, bist, $$8, $$9; \
+			if ($$7 != "no") printf "  BIST cells: %s\n", substr($$7, 5)}' $$file | tee -a $(MACRO_OUT)/summary.txt; \
+		grep '^FAIL' $$file | tee -a $(MACRO_OUT)/summary.txt; \
+		grep -q '^verdict PASS' $$file || status=1; \
+	done; \
+	for pair in $(MACRO_KINDS); do \
+		for direction in into out; do \
+			grep -q "^path $${pair#*:} $$direction " $(MACRO_OUT)/$${pair%%:*}.summary 2>/dev/null \
+				|| { echo "FAIL no figure $$direction $${pair#*:}" | tee -a $(MACRO_OUT)/summary.txt; status=1; }; \
+		done; \
+	done; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "macro_paths: $$verdict (worst setup into and out of the register files, func at SS)" \
+		| tee -a $(MACRO_OUT)/summary.txt; \
+	exit $$status
+
+# Each bad input must end its session with FAIL for its own reason, which the session on the inputs as they are
+# must not give: a missing SPEF, a clock period 300 ps short, a partition SPEF cut to its first 200 nets, the
+# scratch banks' delay arcs disabled so that no path leaves them, and a missing timing view of the partition.
+MACRO_BAD := $(MACRO_OUT)/selftest
+
+# macro_bad CASE, LEVEL, REASON, VARIABLES
+macro_bad = mkdir -p $(MACRO_BAD)/$(1); \
+	( $(call macro_session,$(2),$(MACRO_BAD)/$(1),$(4)) ) > /dev/null 2>&1; \
+	if grep -q '^FAIL.*$(3)' $(MACRO_BAD)/good/$(2).summary; then \
+		echo "$(1): not shown, as the inputs as they are fail for the same reason"; missed=1; \
+	elif grep -q '^verdict FAIL' $(MACRO_BAD)/$(1)/$(2).summary 2>/dev/null \
+			&& grep -q '^FAIL.*$(3)' $(MACRO_BAD)/$(1)/$(2).summary; then \
+		echo "$(1): fails as it must"; \
+	else \
+		echo "$(1): NOT CAUGHT"; missed=1; \
+	fi; \
+	grep '^FAIL' $(MACRO_BAD)/$(1)/$(2).summary 2>/dev/null | head -3 | sed 's/^/  /'
+
+macro-paths-selftest: private FLOW_CPUS = $(CHECK_CPUS)
+macro-paths-selftest: private FLOW_THREADS = $(CHECK_THREADS)
+macro-paths-selftest:
+	@rm -rf $(MACRO_BAD) && mkdir -p $(MACRO_BAD)/constraints
+	@sed 's/^set period 941$$/set period 641/' constraints/osd_part.func.sdc > $(MACRO_BAD)/constraints/osd_part.short.sdc
+	@grep -q '^set period 641$$' $(MACRO_BAD)/constraints/osd_part.short.sdc \
+		|| { echo "constraints/osd_part.func.sdc sets no 'set period 941' to shorten"; exit 1; }
+	@{ cat constraints/osd_part.func.sdc; echo 'set_disable_timing [get_lib_cells */fakeregfile_32x46]'; } \
+		> $(MACRO_BAD)/constraints/osd_part.disabled.sdc
+	@cp constraints/osd_part.ports.sdc $(MACRO_BAD)/constraints/
+	@awk '/^\*D_NET/ && ++nets > 200 {exit} {print}' $(CHECK_PART_SPEF_SS) > $(MACRO_BAD)/osd_part_cut.spef
+	@mkdir -p $(MACRO_BAD)/good; \
+	for level in $(MACRO_LEVELS); do \
+		( $(call macro_session,$$level,$(MACRO_BAD)/good) ) > /dev/null 2>&1; \
+		test -f $(MACRO_BAD)/good/$$level.summary || { echo "the $$level session on the inputs as they are wrote no summary"; exit 1; }; \
+		echo "inputs as they are, $$level: $$(grep '^verdict' $(MACRO_BAD)/good/$$level.summary)"; \
+	done; \
+	missed=0; \
+	$(call macro_bad,missing,osd_part,missing $(MACRO_BAD)/none.spef,SPEF=$(MACRO_BAD)/none.spef); \
+	$(call macro_bad,period,osd_part,slack -,SDC=$(MACRO_BAD)/constraints/osd_part.short.sdc); \
+	$(call macro_bad,cut,osd_part,without parasitics,SPEF=$(MACRO_BAD)/osd_part_cut.spef); \
+	$(call macro_bad,disabled,osd_part,no setup path out fakeregfile_32x46,SDC=$(MACRO_BAD)/constraints/osd_part.disabled.sdc); \
+	$(call macro_bad,view,gemshorn,missing $(MACRO_BAD)/none.lib,PART_LIB=$(MACRO_BAD)/none.lib); \
+	if [ $$missed -eq 0 ]; then echo "macro_paths self-test: PASS"; else echo "macro_paths self-test: FAIL"; fi; \
 	exit $$missed
 
 # SLVT SHARE AND LATENCY
