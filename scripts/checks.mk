@@ -167,7 +167,7 @@ macro-paths: $(addprefix $(MACRO_OUT)/,$(addsuffix .session,$(MACRO_LEVELS)))
 		grep -q '^verdict PASS' $$file || status=1; \
 	done; \
 	for pair in $(MACRO_KINDS); do \
-		for direction in into out; do \
+		for direction in into register out; do \
 			grep -q "^path $${pair#*:} $$direction " $(MACRO_OUT)/$${pair%%:*}.summary 2>/dev/null \
 				|| { echo "FAIL no figure $$direction $${pair#*:}" | tee -a $(MACRO_OUT)/summary.txt; status=1; }; \
 		done; \

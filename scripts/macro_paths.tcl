@@ -164,8 +164,38 @@ dict for {kind expected} [dict get $kinds $level] {
     set data_inputs [lmap pin $pins { if {[get_property $pin lib_pin_name] in {rclk wclk}} continue; set pin }]
     set read_data [get_pins -quiet -of_objects $macros -filter "direction == output"]
 
-    foreach direction {into out} {
-        if {$direction eq "into"} {
+    foreach direction {into register out} {
+        if {$direction eq "register"} {
+            # The pin registers that drive the macro's inputs through buffers, whose data inputs the BIST muxes
+            # and the lane-to-bank crossbar share.
+            set registers {}
+            foreach pin $data_inputs {
+                if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+                foreach source [get_fanin -to $pin -flat -startpoints_only] {
+                    if {[get_property $source is_port]} continue
+                    dict set registers [get_full_name [get_cells -of_objects $source]] [get_cells -of_objects $source]
+                }
+            }
+            set active {}
+            dict for {name cell} $registers {
+                foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                    if {[get_property $pin is_clock]} continue
+                    if {[get_property $pin lib_pin_name] ni {D}} continue
+                    lappend active $pin
+                }
+            }
+            # The mux selects start at BIST registers; the functional paths through the muxes are the ones asked
+            # for, so paths that start at a BIST register are set aside.
+            set path_ends {}
+            if {[llength $active]} {
+                foreach path_end [find_timing_paths -to $active -path_delay max -group_path_count 1000000 \
+                        -endpoint_path_count 20 -unique_paths_to_endpoint] {
+                    if {![is_bist [object_name [get_property $path_end startpoint]]]} { lappend path_ends $path_end }
+                }
+            }
+            set reached [lmap path_end $path_ends { get_full_name [get_property $path_end endpoint] }]
+            set held 0
+        } elseif {$direction eq "into"} {
             set active [lmap pin $data_inputs { if {[sta::pin_sim_logic_value $pin] in {0 1}} continue; set pin }]
             set path_ends [expr {[llength $active] ? [find_timing_paths -to $active -path_delay max \
                 -group_path_count 1000000 -endpoint_path_count 1] : {}}]
@@ -184,7 +214,9 @@ dict for {kind expected} [dict get $kinds $level] {
         }
         set missed [lmap pin $active { if {[get_full_name $pin] in $reached} continue; get_full_name $pin }]
         lappend results "pins $kind $direction [llength $active] timed [expr {[llength $active] - [llength $missed]}] held $held"
-        if {[llength $missed]} {
+        # A pin register's twenty worst paths may all start at BIST registers; its functional paths are then
+        # further from failing than the worst taken here.
+        if {[llength $missed] && $direction ne "register"} {
             fail "[llength $missed] $direction pins of $kind have no timed path, such as [join [lrange $missed 0 2] {, }]"
         }
         if {![llength $path_ends]} {
