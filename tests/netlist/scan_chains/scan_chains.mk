@@ -6,7 +6,7 @@ endif
 
 .PHONY: scan-chains scan-chains-selftest scan-chains-session
 
-SCAN_CHAINS_CPUS ?= $(FLOW_CPUS)
+SCAN_CHAINS_CPUS ?= 14
 
 scan-chains:
 	tests/netlist/scan_chains/run.sh
