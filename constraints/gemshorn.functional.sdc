@@ -34,16 +34,16 @@ set_output_delay {*}$core -min 0 [get_ports {clus_data[*] clus_valid clus_last}]
 
 # CLK_CORE: SCAN PORTS
 # Shift is timed in its own mode; here the chains' ends see the functional clock, the inputs at the partitions'
-# share. The outputs carry no functional data and are read only while shifting, so they keep the whole cycle:
-# the hold cells that shift puts on them (up to 300 ps at SS behind a partition's chain) then cost no
-# functional budget.
+# share. The outputs carry no functional data and are read only while shifting, so they leave 10% of the cycle
+# outside: the hold cells that shift puts on them behind a partition's chain take up to 300 ps at SS, and the
+# partitions' share failed by 189 ps (T19).
 set core_scan_inputs {}
 foreach port [get_ports {scan_in[*]}] {
     if {[get_full_name $port] ne "scan_in\[7\]"} { lappend core_scan_inputs $port }
 }
 set_input_delay {*}$core -max 329 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 94 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # CLK_REG: SCAN PORT OF CHAIN 7

@@ -113,6 +113,22 @@ foreach inst $row_buffers part $partitions {
         place_macro -macro_name [$inst getName] -location [list $axis $y] -orientation R0
     }
 }
+# Each row buffer's 142 signal pins leave on M4 along its 28 um pin edge; a soft blockage in front of the edge
+# keeps global placement's pin registers from crowding the wires out of it, where the global route overflowed
+# by a track (T20). It is soft because the row ends' fixed cells stand in it.
+set strip 2.0
+foreach inst $row_buffers {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {[$box xMax]}]
+        set x2 [expr {[$box xMax] + round($strip * $dbu)}]
+    } else {
+        set x1 [expr {[$box xMin] - round($strip * $dbu)}]
+        set x2 [expr {[$box xMin]}]
+    }
+    [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]] setSoft
+}
+
 foreach inst [concat $partitions $row_buffers] {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
