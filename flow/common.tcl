@@ -184,10 +184,11 @@ proc buffered_nets {net} {
 
 # REGISTER FILE SUPPLY VIAS
 # The register files' M4 supply bars are 96 nm tall, an even multiple of the M4 width that the deck forbids, and
-# the grid's M4-M5 vias take the bar's whole height. Where a register file is drawn as its pins, as at its own
-# level, the bar covers its vias; inside a hardened block at the top it has no layout, and each via's M4 stands
-# alone. Those vias are replaced by one with a single cut row and 72 nm of M4 (three widths), which lies inside
-# the bar and holds on its own. A pad taller than the bar instead would make a shape that is no rectangle.
+# the grid's M4-M5 vias take the bar's whole height, those of the via rule and the generated VIA45 kind at a
+# scratch bank's pin edge alike. Where a register file is drawn as its pins, as at its own level, the bar covers
+# its vias; inside a hardened block at the top it has no layout, and each via's M4 stands alone. Those vias are
+# replaced by one with a single cut row and 72 nm of M4 (three widths), which lies inside the bar and holds on
+# its own. A pad taller than the bar instead would make a shape that is no rectangle.
 proc narrow_register_file_vias {masters} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -205,7 +206,7 @@ proc narrow_register_file_vias {masters} {
             foreach sbox [$swire getWires] {
                 if {![$sbox isVia]} continue
                 set via [$sbox getBlockVia]
-                if {$via eq "NULL" || ![string match via4_5_* [$via getName]]} continue
+                if {$via eq "NULL" || ![regexp {^(via4_5_|VIA45_)} [$via getName]]} continue
                 set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
                 set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
                 set inside 0
@@ -213,13 +214,30 @@ proc narrow_register_file_vias {masters} {
                     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set inside 1; break }
                 }
                 if {!$inside} continue
-                set half_width [expr {([$sbox xMax] - [$sbox xMin]) / 2}]
-                set name register_file_via4_5_[expr {2 * $half_width}]
+                # A via of the rule has two rows of wide cuts and takes one; a generated one has a single row of
+                # small cuts and keeps them. Either keeps its width, and its metal is cut to the pad's height.
+                set name register_file_[$via getName]
                 if {![dict exists $narrow $name]} {
                     set new [odb::dbVia_create $block $name]
-                    odb::dbBox_create $new [$tech findLayer M4] -$half_width -$half_pad $half_width $half_pad
-                    odb::dbBox_create $new [$tech findLayer V4] -$half_width -$half_cut $half_width $half_cut
-                    odb::dbBox_create $new [$tech findLayer M5] -$half_width -$half_pad $half_width $half_pad
+                    set cut_done 0
+                    foreach box [$via getBoxes] {
+                        set layer [[$box getTechLayer] getName]
+                        if {$layer eq "V4" && [string match via4_5_* [$via getName]]} {
+                            if {!$cut_done} {
+                                set half_width [expr {([$sbox xMax] - [$sbox xMin]) / 2}]
+                                odb::dbBox_create $new [$box getTechLayer] -$half_width -$half_cut $half_width $half_cut
+                                set cut_done 1
+                            }
+                            continue
+                        }
+                        set y1 [$box yMin]
+                        set y2 [$box yMax]
+                        if {$layer in {M4 M5}} {
+                            set y1 [expr {max($y1, -$half_pad)}]
+                            set y2 [expr {min($y2, $half_pad)}]
+                        }
+                        odb::dbBox_create $new [$box getTechLayer] [$box xMin] $y1 [$box xMax] $y2
+                    }
                     dict set narrow $name $new
                 }
                 lappend replace [list $swire $sbox [dict get $narrow $name] $x $y]
@@ -232,5 +250,5 @@ proc narrow_register_file_vias {masters} {
         odb::dbSBox_create $swire $via $x $y STRIPE
         incr replaced
     }
-    puts "register file supply vias narrowed to one cut row: $replaced"
+    puts "register file supply vias narrowed to 72 nm of M4 with one cut row: $replaced"
 }

@@ -29,6 +29,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The reset ports' buffers are kept: their paths are bounded by a maximum delay with much to spare, and the
+# repair's buffer removal took the buffer of rst_core_n out (T21), which left the port on the synchronizer's
+# reset pins.
+foreach port {rst_core_n rst_reg_n} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
+
 # The scan clock is held at 0 by case analysis in the functional modes, so the port buffers leave it out;
 # it gets its buffer here.
 set scan_clock [[$block findBTerm clk_scan] getNet]
