@@ -264,7 +264,7 @@ The spine is a vertical strip 30 um wide in the middle, set by two row buffers (
 - width = 2 x (2 + 149.2) + 30 = 332.4 um;
 - height = 2 x (2 + 238.7) + 8.15 = 489.5 um, rounded to whole rows, with an 8.15 um channel between the two partitions of a side (limit 12 um).
 
-Each quadrant's row buffer stands in the spine beside the middle of its partition, on its own side of the spine's axis with its pins facing the axis. The two buffers of a pair are staggered, the west one just below the partition's middle and the east one just above, 2 um apart, so that no band of the spine loses more than one buffer's width: back to back they left 13 um of the 30 um to the north-south wires, and global routing overflowed at the south pair, which about 990 nets cross (run record "Closure of the top"). Top pins enter at the spine's north and south ends. The channels carry no pins, because they have no rows for buffers and a 149 um wire across them breaks the slew limit. Each interface keeps to the end nearest the logic behind it: the streams of quadrants 0 and 2 and the cluster stream at the north end, the streams of quadrants 1 and 3, the register port, clocks, resets and test controls at the south end. Each partition's scan ports follow it, and the spine's chains run from scan_in at the south end to scan_out at the north end.
+Each quadrant's row buffer stands in the spine beside the middle of its partition, on its own side of the spine's axis with its pins facing the axis. The two buffers of a pair are staggered, the west one just below the partition's middle and the east one just above, 2 um apart, so that no band of the spine loses more than one buffer's width: back to back they left 13 um of the 30 um to the north-south wires, and global routing overflowed at the south pair, which about 990 nets cross (run record "Closure of the top"). A soft placement blockage 2 um deep along each buffer's pin edge leaves room for the wires out of its 142 pins. Top pins enter at the spine's north and south ends. The channels carry no pins, because they have no rows for buffers and a 149 um wire across them breaks the slew limit. Each interface keeps to the end nearest the logic behind it: the streams of quadrants 0 and 2 and the cluster stream at the north end, the streams of quadrants 1 and 3, the register port, clocks, resets and test controls at the south end. Each partition's scan ports follow it, and the spine's chains run from scan_in at the south end to scan_out at the north end.
 
 The top grid has M1/M2 rails and an M5/M6 mesh in the spine, M7 straps (0.544 um at 10.8 um) over the whole die that reach the partitions' M6 straps through vias, and an M8/M9 mesh (2 um at 10 um) for the bump current. Over the row buffers, M5 straps of 0.216 um at 1.6 um cross their M4 supply bars; the partition's register files have them at 0.8 um. With the buffers staggered, the drop at them fell from 2.01% to 1.50% (VSS) in a replay of the sign-off analysis, and the wider pitch leaves M5 over them to the north-south wires. With an M8/M9 mesh of 1.6 um at 20 um and the row buffers' straps at 1.6 um, the top's static drop was 3.73% (VDD) and 4.15% (VSS) at the row buffers, against its 2.5% share (run record "Top clock tree, routing and flat timing"). Bumps stand at most 40 um apart on each rail (117 VDD and 108 VSS on the current die); sign-off takes each as points along 16 um of its M9 strap. Signals use M1 to M7. The M6-M7 vias use a cut pitch of 0.078 um and the M8-M9 vias 0.114 um, because the default arrays break the deck's via spacing.
 
@@ -302,6 +302,8 @@ Clocking and modes
 ``clk_core`` enters a clock mux (``test_mode`` selects ``clk_scan``), then the root tree. Four root clock gates, one per partition branch, stop a partition's clock when it has no event, seeds, template write or BIST work pending and its ``busy`` is low. Every gate enable is also held on while the core reset is asserted and for 16 cycles after its release, so each partition samples its synchronous reset. ``test_mode`` drives each gate's test enable. ``clk_reg`` has its own mux to ``clk_scan`` and a small tree.
 
 The partitions' timing views carry their pin-to-register latency as clock tree paths (about 415 to 440 ps at SS), and the top's tree builder takes it as the insertion delay of each partition's clock pin. The partition branches therefore leave the tree earlier than the spine's registers, so that the port registers on both sides of the spine edge are clocked close together. Flat timing checks the paths across the edge with both levels' parasitics (run record "Top clock tree, routing and flat timing"). The clock mux is never copied, which would put a second tree ahead of it.
+
+The top's latency follows from the floorplan. The clock pins stand at the spine's south end, beside the clock mux, and every register of the spine and every partition pin lies up to 491 um north of them in a strip 30 um wide. A tree of ``BUFx12`` over that strip needs 6 to 16 levels from the root (T21), each 25 to 45 ps at SS with its wire, so the spine's registers are reached about 735 ps after the pin on average and the tree spans 331 to 770 ps. The partitions' clock pins are reached early, at about 340 ps, and the partitions' own trees (415 to 440 ps) bring their registers to the spine's time. The latency at the top's clock pins that the chip sees is given, per corner and from sign-off, in the integration notes.
 
 In shift both muxes pass ``clk_scan``, so the ``clk_reg`` tree and the core tree carry one clock, and the register block's crossings, which the functional modes bound only for setup, meet a hold check. Buffers at the root of the ``clk_reg`` tree bring its registers' mean latency to that of the register block's core-side registers, and the top's repair works on the shift constraints beside the functional ones at both corners. The functional modes, where the two clocks are asynchronous, are not affected.
 

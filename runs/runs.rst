@@ -198,3 +198,171 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - top_route
+   * - P6
+     - osd_part
+     - 78763a2
+     - routed, GDS
+     - 112,876
+     - +21.8
+     - 0
+     - +6.9
+     - 6
+     - 0
+     - 149.7 x 239.5
+     - top_closure
+   * - T11
+     - gemshorn
+     - 78763a2 with static test control trees
+     - routed
+     - 46,985
+     - -128.4
+     - -481.8
+     - +7.5
+     - 995
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T12
+     - gemshorn
+     - T11 with chains ordered by clock gate (not kept)
+     - routed
+     - n/a
+     - +12.9
+     - 0
+     - +8.4
+     - 1,246
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T13
+     - gemshorn
+     - T11 with light straps on the south row buffers (not kept)
+     - routed
+     - 46,237
+     - -3.2
+     - -3.2
+     - +6.7
+     - 715
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T14
+     - gemshorn
+     - T12 and T13 (not kept)
+     - routed
+     - 45,204
+     - -25.1
+     - -64.2
+     - +8.7
+     - 1,223
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T15
+     - gemshorn
+     - T11 with the row buffer pairs staggered
+     - routed
+     - 45,699
+     - +10.4
+     - 0
+     - +10.0
+     - 4
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T16
+     - gemshorn
+     - T15 with test_mode's tree after the clock tree
+     - routed
+     - 45,724
+     - -5.1
+     - -5.1
+     - +9.9
+     - 1
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T17
+     - gemshorn
+     - T16 with the scan outputs' functional budget at the whole cycle
+     - routed
+     - 47,148
+     - +11.9
+     - 0
+     - +6.6
+     - 4
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T18
+     - gemshorn
+     - T17 with the row buffers' pins facing the axis
+     - routed
+     - 45,910
+     - +28.9
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T19
+     - gemshorn
+     - eabf806
+     - routed, GDS
+     - 45,761
+     - +26.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T20
+     - gemshorn
+     - T19 with the scan outputs at 94 ps outside (not kept)
+     - routed, GDS
+     - 44,485
+     - +27.8
+     - 0
+     - +7.7
+     - 2
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T21
+     - gemshorn
+     - 9769b96
+     - routed, GDS
+     - 45,503
+     - +19.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - P7
+     - osd_part
+     - 0585162
+     - routed, GDS
+     - 112,876
+     - +21.8
+     - 0
+     - +6.9
+     - 6
+     - 0
+     - 149.7 x 239.5
+     - top_closure
+   * - S1
+     - both
+     - 9769b96 (P6, T21), make signoff from a clean clone
+     - GDS, own checks, whole sign-off of each level
+     - 112,864; 45,495
+     - +29.7; +32.0 (sign-off, SS)
+     - 0
+     - +6.6; +7.8 (sign-off, FF)
+     - 6; 0
+     - 0; 0
+     - 149.7 x 239.5; 333.4 x 491.1
+     - top_closure, signoff_excerpts

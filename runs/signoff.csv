@@ -1,16 +1,30 @@
 name,figure,value
 gemshorn,bench_bist_cycles,1300
 gemshorn,bench_event_cycles,437
-gemshorn,cell_area_um2,7852.57
+gemshorn,cell_area_um2,7851.17
 gemshorn,core_area_um2,14692.6
 gemshorn,die_area_um2,163741
 gemshorn,excepted_endpoints,304
 gemshorn,exceptions,17
-gemshorn,hold_slack_ns,0.008829
+gemshorn,hold_slack_ns,0.007798
 gemshorn,max_delays_ns,10.941
 gemshorn,period_ns,0.941
-gemshorn,power_mw,422.823
-gemshorn,setup_slack_ns,0.033558
-gemshorn,synth_cells,32013
+gemshorn,power_mw,423.066
+gemshorn,setup_slack_ns,0.031976
+gemshorn,synth_cells,31989
 gemshorn,timed_endpoints,72514
-gemshorn,wire_length_um,440623
+gemshorn,wire_length_um,449304
+osd_part,bench_bist_cycles,1300
+osd_part,bench_event_cycles,437
+osd_part,cell_area_um2,19015.6
+osd_part,core_area_um2,35848.8
+osd_part,die_area_um2,35848.8
+osd_part,excepted_endpoints,0
+osd_part,exceptions,6
+osd_part,hold_slack_ns,0.006603
+osd_part,period_ns,0.941
+osd_part,power_mw,95.0347
+osd_part,setup_slack_ns,0.029723
+osd_part,synth_cells,98448
+osd_part,timed_endpoints,147483
+osd_part,wire_length_um,786660

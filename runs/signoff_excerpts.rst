@@ -4,8 +4,113 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Run S1: make signoff of 9769b96
+-------------------------------
+
+One ``make signoff`` of 9769b96 from a clean clone with an empty build folder, on 15 cores, 126 minutes. Both
+levels were rebuilt to GDS; their DEF files equal those of P6 and T21 byte for byte. The hand-off views and all
+17 of the project's own checks passed (the scan chain description check first failed on a make variable that
+referred to itself, was fixed in 36dda32 and passed on the same build). Each level then had a whole sign-off run
+with ``-j 5 --record``.
+
+Partition (P6), 2,745 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 26 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 57 s
+   PASS  placement    4 of 4 items passed, 106 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  bench        14 of 14 items passed, 120 s
+   PASS  crossings    4 of 4 items passed, 160 s
+   PASS  coverage     3 of 3 items passed, 201 s
+   PASS  lvs          7 of 7 items passed, 351 s
+   PASS  equiv        6 of 6 items passed, 427 s
+   PASS  grid         7 of 7 items passed, 469 s
+   PASS  rtl          6 of 6 items passed, 561 s
+   PASS  parasitics   3 of 3 items passed, 1398 s
+   PASS  electrical   19 of 19 items passed, 1398 s
+   PASS  slack        54 of 54 items passed, 1402 s
+   PASS  corners      14 of 14 items passed, 1402 s
+   PASS  macros       11 of 11 items passed, 1434 s
+   PASS  power        3 of 3 items passed, 1527 s
+   PASS  gatesim      22 of 22 items passed, 2260 s
+   PASS  routing      6 of 6 items passed, 2337 s
+   PASS  ir           2 of 2 items passed, 2494 s
+   PASS  drc          3 of 3 items passed, 2497 s
+   PASS  exceptions   3 of 3 items passed, 2706 s
+   PASS  clocks       15 of 15 items passed, 2707 s
+   PASS  constrained  26 of 26 items passed, 2708 s
+   PASS  sdc          29 of 29 items passed, 2708 s
+   PASS  mutants      2 of 2 items passed, 2734 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS osd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup slack +29.7 ps (SS), hold +6.6 ps (FF), 54 of 54 slack items; lines 100%, branches 99.4%,
+mutants caught 93.3% (control 95.0%); clock latency 393 ps, skew 48 ps, port skew 21 ps at SS; static drop 0.33%
+(VDD) and 0.38% (VSS); power 95.0 mW at TT in the workload, 72.8 mW of it the register files' (an estimate from
+their abstract views); router and DRC violations 0; 98,327 cells.
+
+Top (T21), 3,160 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 19 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  crossings    8 of 8 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 317 s
+   PASS  bench        16 of 16 items passed, 443 s
+   PASS  parasitics   3 of 3 items passed, 538 s
+   FAIL  electrical   18 of 19 items passed, 539 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_core_n
+   PASS  slack        63 of 63 items passed, 541 s
+   PASS  corners      14 of 14 items passed, 541 s
+   PASS  macros       11 of 11 items passed, 554 s
+   PASS  rtl          6 of 6 items passed, 630 s
+   PASS  coverage     3 of 3 items passed, 636 s
+   PASS  lvs          7 of 7 items passed, 658 s
+   PASS  routing      6 of 6 items passed, 742 s
+   PASS  power        5 of 5 items passed, 850 s
+   PASS  ir           2 of 2 items passed, 1019 s
+   PASS  gatesim      22 of 22 items passed, 1265 s
+   PASS  constrained  26 of 26 items passed, 1846 s
+   PASS  exceptions   3 of 3 items passed, 1846 s
+   PASS  clocks       21 of 21 items passed, 1846 s
+   PASS  sdc          31 of 31 items passed, 1846 s
+   PASS  mutants      2 of 2 items passed, 2082 s
+   FAIL  drc          3 of 4 items passed, 3160 s
+           fail rule/M4.W.3: 82 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (21.13, 115.78) in gemshorn, (21.34, 1
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gemshorn (not signed off): 27 passed; failed: drc, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup slack +32.0 ps (SS), hold +7.8 ps (FF), 63 of 63 slack items; worst slew on the test-control trees
+190 ps at SS in every mode; lines 99.7%, branches 99.5%, mutants caught 96.7%; mean clock arrival at the
+registers at SS 736 ps (``clk_core``), 740 ps (``clk_reg``), 843 ps (``clk_scan``, shift), skew 135 ps, port skew
+80 ps; static drop 1.60% (VDD) and 1.88% (VSS); power 423.1 mW at TT in the workload, the partitions' and register
+files' included (an estimate); router violations 0; 425,287 cells at all levels.
+
+The two misses are in the run record "Closure of the top": 82 markers of M4.W.3 on generated vias at the scratch
+banks' pin edges, inside the partitions (3,629 in T8), and ``rst_core_n`` left without its port buffer by the
+repair. Both are fixed in 0585162.
+
+Earlier runs
+------------
+
 Partition, P5
--------------
+~~~~~~~~~~~~~
 
 Layout of 55eec1e, run with the configuration of 8792c28 (``signoff run signoff/osd_part.toml -j 3``), 5,182 s
 on 8 cores.
@@ -59,7 +164,7 @@ The size miss is listed in ``signoff/pending``. The record check fails because n
 written the partition's row in ``runs/signoff.csv`` yet.
 
 Top, T8
--------
+~~~~~~~
 
 Layout of dbfa826 (``signoff run signoff/gemshorn.toml -j 3 --record``), on 12 cores.
 

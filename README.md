@@ -2,44 +2,56 @@
 
 GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimeter trigger. It takes one event every 477 core cycles on four 64-bit cell streams (one per quadrant), finds up to eight 3x3 local-maximum seeds per quadrant across quadrant borders, fits overlapping 5x5 shower templates with four multiplicative NNLS updates, splits each cell's energy among the clusters and sends the sorted clusters on one 64-bit stream. It is built in ASAP7 at 941 ps (1.0625 GHz) as a top level, `gemshorn`, with the spine logic and four instances of one hardened partition, `osd_part`, and 52 SRAM macros. Memory BIST (March C-) and scan run across both levels.
 
-**State: not signed off.** Both levels are routed to GDS at 941 ps, and flat timing across both levels passes in every mode at SS and FF. The partition's whole sign-off run leaves its cell count open and its run record unwritten. The top's whole sign-off run of T8 passes 26 checks and fails two: the slew limit on its test-control trees, and DRC rule M4.W.3 (3,629 markers, not yet diagnosed); its levels check follows the partition (run record "Sign-off excerpts"). Every open item is in `signoff/pending`. RTL freeze: commit 286b9ec; later RTL changes need a reason from a report, a review or a failing test.
+<img src="runs/osd_part-routed.png" width="120" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="160" alt="gemshorn routed">
 
-<img src="runs/osd_part-routed.png" width="160" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="200" alt="gemshorn routed">
+Routed partition (left, 149.7 x 239.5 um) and top (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), runs P6 and T21.
 
-Routed partition (left, 149.7 x 239.5 um, macro columns on the east edge) and top (right, 333.4 x 491.1 um, spine in the middle, the partitions as blocks), runs P5 and T8.
+**State: not signed off yet.** The figures below come from one `make signoff` of commit 9769b96 from a clean clone with an empty build folder (run S1 in `runs/runs.rst`): both levels rebuilt to GDS (identical to P6 and T21), the hand-off views, the project's own checks on the final netlists and a whole sign-off run of each level with `--record`. RTL freeze: commit 286b9ec. The partition passed (SIGNOFF PASS). The top passed 27 of its checks and failed two, DRC (82 markers of M4.W.3) and a missing port buffer, both fixed in 0585162; a second `make signoff` of that commit (run S2) is the one to sign off, and every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` and the commit that made them. Every figure that rests on the SRAM macros comes from their abstract views and is an estimate.
+Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "S1 sign-off" is the sign-off command's report in that run, "S1 check" the project's own check in it.
 
-| target | limit | result | run, commit |
+| target | limit | result | run |
 |---|---|---|---|
-| core clock, partition, sign-off with extracted parasitics | 941 ps, SS setup, FF hold | setup +36.3 ps, hold +6.4 ps; slack 54 of 54 items, all modes | P5 sign-off, 55eec1e |
-| core clock, top, routed | 941 ps | SS setup +21.0 ps, FF hold +9.2 ps (router's extraction); sign-off slack 63 of 63 items | T8, dbfa826 |
-| slew at the test controls, top | 320 ps at SS | 451 ps on 43 pins of the scan_en and test_mode trees (open) | T8 sign-off |
-| DRC, top stream | no class beyond a stock block's | 3,629 markers of M4.W.3 (open) | T8 sign-off |
-| coverage of the bench, top | 90% of lines and branches | lines 99.7%, branches 99.5% | T8 sign-off |
-| flat timing across both levels, every mode, SS and FF | met | met: func SS setup +21.0 ps, hold +16.2 ps; FF hold +7.5 ps; shift SS hold +16.2 ps | T8, dbfa826 |
-| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | sign-off bench, 824446b |
-| coverage of the bench, partition | 90% of lines and branches | lines 100%, branches 99.1% | P5 sign-off |
-| mutants caught, partition | sign-off's mutants check | passes: 93.3% caught (control 95.0%); survivors are listed in the testbench's notes | P5 sign-off |
-| BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | sign-off bench, 824446b |
-| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, per-macro flags read back, injected fault caught | netlist run, T8 |
-| scan shift through all 72 chains, routed netlists | every chain | 72 of 72 (partition chains 1,427 to 1,428 flops, spine 1,345 to 1,346) | netlist run, T8 |
-| four-state reset, routed netlists | no control output unknown | none unknown | netlist run, T8 |
-| latency, input port to bank write | at most 5 cycles | 4 (structural count on the routed netlists) | T8 |
-| idle standard-cell power | at most 15% of workload | 5.2% (8.17 of 158.05 mW, TT) | netlist run, T8 |
-| static IR drop, partition | 0.5% | 0.35% (VSS), 0.28% (VDD) | P5 sign-off |
-| static IR drop, top | 2.5% | 2.07% (VSS), 1.89% (VDD) | T8 sign-off |
-| partition cells | 200,000 limit (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off count of the synthesized netlist) | P5 sign-off |
-| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,013 synthesized (size check passes); 45,850 placed with tree and repair | T8 sign-off |
-| SLVT share | at most 35% | 0% at each level | T8 |
-| partition outline | near 1.6:1, 53% start | 1.600, 58.3% routed (fill aside) | P5 |
-| partition routing layers | M1 to M6 | M1 to M6, supply pins on M6 | P5 |
-| channel between partitions | at most 12 um | 8.14 um | T8 |
-| top routing layers | signals to M7, supply to M9 | same; bumps at most 40 um apart on each rail | T8 |
+| sign-off, partition `osd_part` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | S1 sign-off |
+| sign-off, top `gemshorn` | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; drc and electrical failed (fixed in 0585162, run S2 pending) | S1 sign-off |
+| core clock, partition, extracted parasitics, every mode | 941 ps; setup at SS, hold at FF, 5% OCV | setup +29.7 ps, hold +6.6 ps; 54 of 54 slack items in func, BIST and shift at SS, TT and FF | S1 sign-off |
+| core clock, top, extracted parasitics, every mode | same | setup +32.0 ps, hold +7.8 ps; 63 of 63 slack items; clock arrival at the registers 736 ps (SS) | S1 sign-off |
+| flat timing across both levels, func, BIST and shift, SS and FF | met | func SS setup +11.1 ps, SS hold +19.1 ps, FF hold +6.9 ps; shift FF hold +5.3 ps; across the partition edges setup +74.0 ps, hold +33.9 ps (est.) | S1 check |
+| slew, capacitance, fanout, top | Liberty and 320 ps | slew: worst 190 ps at SS in every mode (T8: 451 ps); capacitance passes; one port (`rst_core_n`) without its buffer (fixed in 0585162) | S1 sign-off |
+| DRC, both streams | no class beyond a stock block's | partition: none beyond the stock classes; top: 82 markers of M4.W.3 (T8: 3,629), fixed in 0585162 | S1 sign-off |
+| static IR drop, partition | 0.5% per rail | 0.33% (VDD), 0.38% (VSS) (est.) | S1 sign-off |
+| static IR drop, top | 2.5% per rail | 1.60% (VDD), 1.88% (VSS) (est.) | S1 sign-off |
+| static IR drop, sum of the levels | 3% per rail | 1.93% (VDD), 2.26% (VSS) (est.) | S1 sign-off |
+| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | S1 sign-off, bench |
+| BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | S1 sign-off, bench |
+| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, injected fault caught | S1 check |
+| every BIST fail flag set and clear, routed netlists | read-back equals the injected set | two runs of 26 faulted macros each: 0x00055555_55555555 and 0x000aaaaa_aaaaaaaa, exact, 1,300 cycles each (est.) | S1 check |
+| no BIST logic on the macros' pin paths | buffers and the forwarding mux only | 52 of 52 macros | S1 check |
+| BIST on the functional SRAM paths, SS | within 941 ps | worst 98.7 ps of slack into a scratch bank's pin registers through the BIST mux; into the macros 258.6 ps, out of them 518.8 ps (est.) | macro-paths on P6 and T19 sign-off parasitics |
+| scan: 16 chains per partition, 8 in the spine | shift through every chain | 72 of 72 on the routed netlists; chains of 1,427 to 1,428 flops (partitions) and 1,345 to 1,346 (spine) | S1 check |
+| scan chain description | every chain and flop | 72 chains, 102,124 flops, equal to the netlist trace | S1 check |
+| four-state reset | no control output unknown | none unknown at either level | S1 check |
+| idle standard-cell power | at most 15% of workload | 5.3% (8.35 of 158.18 mW at TT) | S1 check |
+| latency, input port to bank write | at most 5 cycles | 4 | S1 check |
+| SLVT share | at most 35% | 0% at each level | S1 check |
+| coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | S1 sign-off |
+| mutants caught | sign-off's mutants check | partition 93.3% (control 95.0%); top 96.7% (control 85.0%); survivors are listed in the testbench's notes | S1 sign-off |
+| partition cells | 200,000 (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off's count of the synthesized netlist); 112,864 placed | S1 sign-off |
+| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 31,979 (size check passes); 45,495 placed; 425,287 at all levels | S1 sign-off |
+| partition outline | near 1.6:1, 53% start; at most 35,900 um2 | 149.688 x 239.490 um = 35,849 um2, 1.600 | P6 |
+| top outline | at most 163,800 um2 | 333.396 x 491.130 um = 163,741 um2 | T21 |
+| routing layers | partition M1 to M6; top signals to M7, supply to M9 | as required | P6, T21 |
+| channel between partitions | at most 12 um | 8.14 um | T21 |
+| hand-off views | built and checked | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, scan chain description of each level; every check passes | S1, `make handoff` |
 
-Outlines: partition 149.688 x 239.490 um (35,849 um2); top 333.396 x 491.130 um (163,741 um2).
+### Open items
+
+- Top, DRC and the reset port's buffer: fixed in 0585162 (P7), which run S2 signs off; listed in `signoff/pending` with S1's figures until then.
+- The partition's own global route ends with 6 gcell edges one track over the adjusted capacity (the flow's rule asks for none); detailed routing clears them with no violation. Two layout tries did not clear them (run record "Closure of the top").
+- Release 1.0 needs `signoff run --release` at each level after a passing `make signoff`; it has not been run.
+- Every SRAM-based figure rests on the register files' abstract, typical-only views and is an estimate; their cells are empty in the GDS.
 
 ## Build and test
 
