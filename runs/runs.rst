@@ -366,3 +366,27 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0; 0
      - 149.7 x 239.5; 333.4 x 491.1
      - top_closure, signoff_excerpts
+   * - T22
+     - gemshorn
+     - 0585162 (on P7), in run S2
+     - routed, GDS
+     - 46,189
+     - +10.7
+     - 0
+     - +10.9
+     - 1
+     - 0
+     - 333.4 x 491.1
+     - top_closure
+   * - T23
+     - gemshorn
+     - T22 with the pin-edge blockages 3 um longer (not kept)
+     - routed
+     - 43,470
+     - +6.6
+     - 0
+     - +3.3
+     - 6
+     - 0
+     - 333.4 x 491.1
+     - top_closure

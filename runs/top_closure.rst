@@ -293,6 +293,14 @@ and the bar's 96 nm of M4, which the narrowing had passed over. P7 narrows them 
 M4 of an even multiple of the width. The reset port lost its buffer to the repair's buffer removal, which
 treats the maximum-delay path as having room; the reset ports' buffers are now kept from repair.
 
+In run S2 (0585162), the top laid out again on P7 with the reset ports' buffers kept (T22) routes at +10.7 ps
+of setup and +10.9 ps of hold with no router violation, and ``rst_core_n`` drives a buffer. Its global route
+ends with one gcell edge one track over the adjusted capacity (16 against 17), at (166.4, 339.7) um, where the
+north-west row buffer's lower edge meets its pin edge on the axis; T21 had none. Carrying the pin-edge
+blockages 3 um past each end of the buffers (T23, not kept) left 6 edges and 3.3 ps of hold, so the overflow
+at this level follows small changes of placement rather than one place, and T22 is the state signed off, with
+its one edge listed as open.
+
 Clock entry
 -----------
 
