@@ -4,6 +4,56 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Run S2: make signoff of 0585162
+-------------------------------
+
+One ``make signoff`` of 0585162 from a clean clone with an empty build folder. The partition (P7) was rebuilt
+identical to its layout run; the top (T22) routed with one gcell edge of overflow and no router violation. The
+hand-off views and all 17 of the project's own checks passed on the first attempt: flat timing func SS setup
++13.8 ps, SS hold +19.1 ps, FF hold +6.9 ps, shift FF hold +3.8 ps, across the partition edges setup +96.8 ps
+and hold +25.4 ps; idle power 5.3% (8.36 of 158.22 mW); BIST 1,300 cycles with every flag set and clear as
+injected.
+
+Partition (P7)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 28 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  bench        14 of 14 items passed, 139 s
+   PASS  placement    4 of 4 items passed, 169 s
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  crossings    4 of 4 items passed, 204 s
+   PASS  coverage     3 of 3 items passed, 249 s
+   PASS  lvs          7 of 7 items passed, 431 s
+   PASS  equiv        6 of 6 items passed, 778 s
+   PASS  rtl          6 of 6 items passed, 806 s
+   PASS  electrical   19 of 19 items passed, 1544 s
+   PASS  parasitics   3 of 3 items passed, 1546 s
+   PASS  corners      14 of 14 items passed, 1549 s
+   PASS  slack        54 of 54 items passed, 1550 s
+   PASS  power        3 of 3 items passed, 1807 s
+   PASS  macros       11 of 11 items passed, 1959 s
+   PASS  gatesim      22 of 22 items passed, 2212 s
+   PASS  routing      6 of 6 items passed, 2606 s
+   PASS  ir           2 of 2 items passed, 2709 s
+   PASS  drc          3 of 3 items passed, 2800 s
+   PASS  exceptions   3 of 3 items passed, 2897 s
+   PASS  constrained  26 of 26 items passed, 2898 s
+   PASS  clocks       15 of 15 items passed, 2898 s
+   PASS  sdc          29 of 29 items passed, 2899 s
+   PASS  mutants      2 of 2 items passed, 3006 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS osd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures as in S1: setup +29.7 ps (SS), hold +6.6 ps (FF), static drop 0.33% (VDD) and 0.38% (VSS), 98,327 cells.
+
 Run S1: make signoff of 9769b96
 -------------------------------
 

@@ -6,7 +6,7 @@ GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimet
 
 Routed partition (left, 149.7 x 239.5 um) and top (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), runs P6 and T21.
 
-**State: not signed off yet.** The figures below come from one `make signoff` of commit 9769b96 from a clean clone with an empty build folder (run S1 in `runs/runs.rst`): both levels rebuilt to GDS (identical to P6 and T21), the hand-off views, the project's own checks on the final netlists and a whole sign-off run of each level with `--record`. RTL freeze: commit 286b9ec. The partition passed (SIGNOFF PASS). The top passed 27 of its checks and failed two, DRC (82 markers of M4.W.3) and a missing port buffer, both fixed in 0585162; a second `make signoff` of that commit (run S2) is the one to sign off, and every open item stands in `signoff/pending`.
+**State: not signed off yet.** The partition is signed off: run S2, one `make signoff` of commit 0585162 from a clean clone with an empty build folder, gave SIGNOFF PASS for `osd_part`, and all 17 of the project's own checks and the hand-off views passed. In the same run the top passed every check but DRC, which was still running when this was written; run S1 (commit 9769b96) had left the top with 82 markers of M4.W.3 and a port without its buffer, fixed in 0585162. The table gives S1's figures where S2's top run had not yet reported. RTL freeze: commit 286b9ec. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off, partition `osd_part` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | S1 sign-off |
-| sign-off, top `gemshorn` | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; drc and electrical failed (fixed in 0585162, run S2 pending) | S1 sign-off |
+| sign-off, partition `osd_part` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (S1 and S2) | S2 sign-off |
+| sign-off, top `gemshorn` | SIGNOFF PASS | S1: SIGNOFF FAIL, 27 passed, drc and electrical failed; S2 (0585162): 30 checks passed, electrical among them, DRC running | S1, S2 sign-off |
 | core clock, partition, extracted parasitics, every mode | 941 ps; setup at SS, hold at FF, 5% OCV | setup +29.7 ps, hold +6.6 ps; 54 of 54 slack items in func, BIST and shift at SS, TT and FF | S1 sign-off |
 | core clock, top, extracted parasitics, every mode | same | setup +32.0 ps, hold +7.8 ps; 63 of 63 slack items; clock arrival at the registers 736 ps (SS) | S1 sign-off |
-| flat timing across both levels, func, BIST and shift, SS and FF | met | func SS setup +11.1 ps, SS hold +19.1 ps, FF hold +6.9 ps; shift FF hold +5.3 ps; across the partition edges setup +74.0 ps, hold +33.9 ps (est.) | S1 check |
+| flat timing across both levels, func, BIST and shift, SS and FF | met | func SS setup +13.8 ps, SS hold +19.1 ps, FF hold +6.9 ps; shift FF hold +3.8 ps; across the partition edges setup +96.8 ps, hold +25.4 ps (est.) | S2 check |
 | slew, capacitance, fanout, top | Liberty and 320 ps | slew: worst 190 ps at SS in every mode (T8: 451 ps); capacitance passes; one port (`rst_core_n`) without its buffer (fixed in 0585162) | S1 sign-off |
 | DRC, both streams | no class beyond a stock block's | partition: none beyond the stock classes; top: 82 markers of M4.W.3 (T8: 3,629), fixed in 0585162 | S1 sign-off |
 | static IR drop, partition | 0.5% per rail | 0.33% (VDD), 0.38% (VSS) (est.) | S1 sign-off |
@@ -33,7 +33,7 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 | scan: 16 chains per partition, 8 in the spine | shift through every chain | 72 of 72 on the routed netlists; chains of 1,427 to 1,428 flops (partitions) and 1,345 to 1,346 (spine) | S1 check |
 | scan chain description | every chain and flop | 72 chains, 102,124 flops, equal to the netlist trace | S1 check |
 | four-state reset | no control output unknown | none unknown at either level | S1 check |
-| idle standard-cell power | at most 15% of workload | 5.3% (8.35 of 158.18 mW at TT) | S1 check |
+| idle standard-cell power | at most 15% of workload | 5.3% (8.36 of 158.22 mW at TT) | S2 check |
 | latency, input port to bank write | at most 5 cycles | 4 | S1 check |
 | SLVT share | at most 35% | 0% at each level | S1 check |
 | coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | S1 sign-off |
@@ -48,7 +48,8 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 
 ### Open items
 
-- Top, DRC and the reset port's buffer: fixed in 0585162 (P7), which run S2 signs off; listed in `signoff/pending` with S1's figures until then.
+- Top, DRC: S1 found 82 markers of M4.W.3, narrowed in 0585162 (P7); S2's DRC had not reported when this was written, so the item stays in `signoff/pending`. The reset port's buffer passes in S2.
+- The top's global route in S2 (T22) ends with one gcell edge one track over the adjusted capacity (T21 had none; a try with longer pin-edge blockages, T23, left 6); detailed routing clears it with no violation.
 - The partition's own global route ends with 6 gcell edges one track over the adjusted capacity (the flow's rule asks for none); detailed routing clears them with no violation. Two layout tries did not clear them (run record "Closure of the top").
 - Release 1.0 needs `signoff run --release` at each level after a passing `make signoff`; it has not been run.
 - Every SRAM-based figure rests on the register files' abstract, typical-only views and is an estimate; their cells are empty in the GDS.
