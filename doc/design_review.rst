@@ -116,22 +116,22 @@ The plan was reviewed twice against the requirements by reviewers who had no par
      - Inside the hardened partition the register files have no layout at the top, so each M4-M5 grid via on their 96 nm supply bars stood alone at an even multiple of the M4 width: 3,629 markers of M4.W.3 in the top's stream.
      - high
      - The partition's vias on the bars have one cut row and 72 nm of M4, legal alone and inside the bar.
-     - T19 sign-off, drc; run record "Closure of the top"
+     - S2 sign-off, drc; run record "Closure of the top"
    * - R22
      - ``scan_en`` and ``test_mode`` are constant in every mode, so the layout's timer never saw their slew, and the tree stage's sizing took their tree buffers down to hold cells: 451 ps at SS against 320.
      - high
      - Both trees are built whole, span-bounded with repeaters from the port, and kept from repair; ``test_mode``'s after the clock tree, which moves the clock gates.
-     - T19 sign-off, electrical; ``scripts/static_tree_report.tcl``
+     - S2 sign-off, electrical; ``scripts/static_tree_report.tcl``
    * - R23
      - Two row buffers back to back took 16.7 um of the 30 um spine where about 990 nets cross at the south end; global routing overflowed 659 gcell edges and a clock subtree detoured 348 um, which skewed it by 161 ps and padded scan links with hold cells that then missed functional setup.
      - high
      - Each pair is staggered about its partition's middle with pins facing the axis; the row buffers' M5 straps are at 1.6 um.
-     - T15 to T19 (overflow 0); T19 sign-off, slack and ir
+     - T15 to T22 (overflow 0 to 1); S2 sign-off, slack and ir
    * - R24
      - Hold cells that shift puts behind a partition's chain on the top's scan outputs cost functional setup at the outputs' 35% budget (-5.1 ps, T16), though the outputs carry no functional data.
      - medium
      - Outside shift the scan outputs keep the whole cycle; shift times them at the tester's share.
-     - T17 to T19; sign-off, slack and sdc
+     - T17 to T22; S2 sign-off, slack and sdc
    * - R25
      - The router writes no congestion report when nothing overflows, and the flow counted a stale one: T19 was logged at 659 edges with none.
      - low

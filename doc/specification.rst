@@ -336,7 +336,7 @@ The commands reach the partitions on a registered bus that carries the cell-bank
 
 A run takes 4 lead-in cycles (the partition clock gates open before the first command), the 1,280 March cycles and 16 drain cycles for the last compare to return: 1,300 cycles. BIST_CYCLES counts from the run's begin (pending to active) to done. The fail flags are cleared at the run's begin and loaded at its end, so they read 0 during a run. The w0 and r0 elements run in ascending order. The BIST run prints ``FIGURE bist_cycles N`` in the testbench, read from BIST_CYCLES. The limit is 1,999.
 
-The BIST muxes sit ahead of the pin registers, so on the functional paths into a macro they share the cycle with the lane-to-bank crossbar, and nothing of the BIST lies between a pin register and its macro, nor between a macro's read-data pins and its capture register. The worst functional setup paths at SS with the BIST muxes present are below, from ``make -f scripts/checks.mk macro-paths`` on sign-off's netlists and extracted parasitics of P6 and T19 (run record "Closure of the top"): into the pin registers through the muxes (paths that start at a BIST register, the mux selects, are set aside), from the pin registers into the macro, and out of the macro to its capture register. Times include the propagated clock; the period is 941 ps.
+The BIST muxes sit ahead of the pin registers, so on the functional paths into a macro they share the cycle with the lane-to-bank crossbar, and nothing of the BIST lies between a pin register and its macro, nor between a macro's read-data pins and its capture register. The worst functional setup paths at SS with the BIST muxes present are below, from ``make -f scripts/checks.mk macro-paths`` on sign-off's netlists and extracted parasitics in run S2 (P7 and T22): into the pin registers through the muxes (paths that start at a BIST register, the mux selects, are set aside), from the pin registers into the macro, and out of the macro to its capture register. Times include the propagated clock; the period is 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -371,16 +371,16 @@ The BIST muxes sit ahead of the pin registers, so on the functional paths into a
      - ``rdata_out[13]`` through the forwarding mux to ``capture[13]``
    * - row buffer, ``fakeregfile_64x64``
      - into the pin registers
-     - 262.7
-     - ``u_clock_reset.core_reset`` through the BIST mux to ``pin_read_enable``
+     - 290.0
+     - ``g_quadrant[0].u_input.part_data[0]`` through the BIST mux to ``pin_write_data[0]``
    * - row buffer
      - into
-     - 324.9
-     - ``pin_write_address[4]`` to ``waddr_in[4]``, with two hold buffers
+     - 162.9
+     - ``pin_read_address[1]`` to ``raddr_in[1]``
    * - row buffer
      - out of
-     - 576.7
-     - ``rdata_out[4]`` to ``word_above[4]``
+     - 550.5
+     - ``rdata_out[11]`` to ``word_above[11]``
 
 The tightest, 98.7 ps into a scratch bank's write data, is the lane's own product path through one mux level. Every figure here rests on the register files' typical-only views and is an estimate.
 

@@ -390,3 +390,15 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - top_closure
+   * - S2
+     - both
+     - 0585162 (P7, T22), make signoff from a clean clone
+     - GDS, own checks, whole sign-off of each level: SIGNOFF PASS at both
+     - 112,864; 46,181
+     - +29.7; +26.6 (sign-off, SS)
+     - 0
+     - +6.6; +10.1 (sign-off, FF)
+     - 6; 1
+     - 0; 0
+     - 149.7 x 239.5; 333.4 x 491.1
+     - signoff_excerpts, top_closure

@@ -1,19 +1,19 @@
 name,figure,value
 gemshorn,bench_bist_cycles,1300
 gemshorn,bench_event_cycles,437
-gemshorn,cell_area_um2,7851.17
+gemshorn,cell_area_um2,7906.59
 gemshorn,core_area_um2,14692.6
 gemshorn,die_area_um2,163741
 gemshorn,excepted_endpoints,304
 gemshorn,exceptions,17
-gemshorn,hold_slack_ns,0.007798
+gemshorn,hold_slack_ns,0.010051
 gemshorn,max_delays_ns,10.941
 gemshorn,period_ns,0.941
-gemshorn,power_mw,423.066
-gemshorn,setup_slack_ns,0.031976
+gemshorn,power_mw,423.109
+gemshorn,setup_slack_ns,0.026637
 gemshorn,synth_cells,31989
 gemshorn,timed_endpoints,72514
-gemshorn,wire_length_um,449304
+gemshorn,wire_length_um,450565
 osd_part,bench_bist_cycles,1300
 osd_part,bench_event_cycles,437
 osd_part,cell_area_um2,19015.6

@@ -4,8 +4,8 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
-Run S2: make signoff of 0585162
--------------------------------
+Run S2: make signoff of 0585162, SIGNOFF PASS at both levels
+------------------------------------------------------------
 
 One ``make signoff`` of 0585162 from a clean clone with an empty build folder. The partition (P7) was rebuilt
 identical to its layout run; the top (T22) routed with one gcell edge of overflow and no router violation. The
@@ -53,6 +53,51 @@ Partition (P7)::
    SIGNOFF PASS osd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Figures as in S1: setup +29.7 ps (SS), hold +6.6 ps (FF), static drop 0.33% (VDD) and 0.38% (VSS), 98,327 cells.
+
+Top (T22), 3,264 s::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  equiv        6 of 6 items passed, 416 s
+   PASS  crossings    8 of 8 items passed, 492 s
+   PASS  parasitics   3 of 3 items passed, 507 s
+   PASS  electrical   19 of 19 items passed, 509 s
+   PASS  slack        63 of 63 items passed, 510 s
+   PASS  corners      14 of 14 items passed, 510 s
+   PASS  bench        16 of 16 items passed, 540 s
+   PASS  rtl          6 of 6 items passed, 606 s
+   PASS  lvs          7 of 7 items passed, 679 s
+   PASS  macros       11 of 11 items passed, 717 s
+   PASS  coverage     3 of 3 items passed, 772 s
+   PASS  routing      6 of 6 items passed, 797 s
+   PASS  power        5 of 5 items passed, 942 s
+   PASS  ir           2 of 2 items passed, 1065 s
+   PASS  gatesim      22 of 22 items passed, 1250 s
+   PASS  constrained  26 of 26 items passed, 1698 s
+   PASS  clocks       21 of 21 items passed, 1698 s
+   PASS  exceptions   3 of 3 items passed, 1698 s
+   PASS  sdc          31 of 31 items passed, 1698 s
+   PASS  mutants      2 of 2 items passed, 2026 s
+   PASS  drc          3 of 3 items passed, 3264 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gemshorn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup slack +26.6 ps (SS), hold +10.1 ps (FF), 63 of 63 slack items; worst slew on the test-control
+trees 176 ps at SS in every mode; no DRC marker beyond the stock classes; lines 99.7%, branches 99.5%, mutants
+caught 96.7%; mean clock arrival at the registers at SS 736 ps (``clk_core``), 740 ps (``clk_reg``), 848 ps
+(``clk_scan``, shift), skew 135 ps, port skew 84 ps; static drop 1.60% (VDD) and 1.88% (VSS); power 423.1 mW at
+TT in the workload (an estimate); router violations 0; 425,287 cells at all levels. ``make signoff`` ended with
+19 steps passed and none failed, in 131 minutes.
 
 Run S1: make signoff of 9769b96
 -------------------------------
