@@ -42,10 +42,15 @@ step bank_write_latency make -f scripts/checks.mk bank-latency
 
 # SIGN-OFF
 # One whole run at a time; the top's levels check reads the partition's run. Each run records its figures in
-# runs/signoff.csv, which is committed with the run's excerpts.
+# runs/signoff.csv, which is committed with the run's excerpts. A release run applies the release bars instead,
+# and compares its figures with the committed runs/signoff.csv rather than rewriting it.
 jobs=${SIGNOFF_JOBS:-5}
-step osd_part_signoff signoff run signoff/osd_part.toml -j "$jobs" --record --out build/signoff/osd_part
-step gemshorn_signoff signoff run signoff/gemshorn.toml -j "$jobs" --record --out build/signoff/gemshorn
+verdict=--record
+if [ "${1:-}" = release ]; then
+    verdict=--release
+fi
+step osd_part_signoff signoff run signoff/osd_part.toml -j "$jobs" "$verdict" --out build/signoff/osd_part
+step gemshorn_signoff signoff run signoff/gemshorn.toml -j "$jobs" "$verdict" --out build/signoff/gemshorn
 
 passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
 failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)

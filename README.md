@@ -61,6 +61,7 @@ The test command, which `.ci/run` calls, is:
 It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`.
 
     make signoff                                   # both levels to GDS, sign-off of each, the checks below
+    make release                                   # the same with the release bars, from a clean clone
     make handoff                                   # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of each level
     make final-osd_part netlist-osd_part           # partition: synthesis to GDS and routed netlist
     make gemshorn-final gemshorn-netlist           # top: partition views, synthesis to GDS and routed netlist
