@@ -402,3 +402,15 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0; 0
      - 149.7 x 239.5; 333.4 x 491.1
      - signoff_excerpts, top_closure
+   * - R1
+     - both
+     - 4357ee0 (P7, T22 rebuilt), make release from a clean clone
+     - GDS, own checks, whole sign-off of each level under the release bars: SIGNOFF PASS at both, release 1.0
+     - 112,864; 46,181
+     - +29.7; +26.6 (sign-off, SS)
+     - 0
+     - +6.6; +10.1 (sign-off, FF)
+     - 6; 1
+     - 0; 0
+     - 149.7 x 239.5; 333.4 x 491.1
+     - signoff_excerpts

@@ -4,6 +4,131 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Run R1: make release of 4357ee0, release 1.0
+--------------------------------------------
+
+One ``make release`` of 4357ee0 from a clean clone with an empty build folder, 135 minutes. It runs the same steps
+as ``make signoff`` and gives each level's sign-off the release bars, under which nothing may be open and the
+run's main figures must lie within 2% of the committed ``runs/signoff.csv`` (the record check). The design and
+flow files are those of 0585162, and the rebuild repeated run S2 exactly: the routed DEF, netlist and SPEF of both
+levels have the same SHA-256 sums as S2's, the GDS compare equal shape for shape (their bytes differ in the time
+stamps), every figure in both reports equals S2's but the RTL simulation time, and the logs of the project's own
+checks differ only in run times and paths. All 19 steps passed: ``signoff: 19 passed, 0 failed``.
+
+Partition (P7 rebuilt), 3,030 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 34 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 80 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  bench        14 of 14 items passed, 155 s
+   PASS  crossings    4 of 4 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 265 s
+   PASS  placement    4 of 4 items passed, 360 s
+   PASS  grid         7 of 7 items passed, 402 s
+   PASS  lvs          7 of 7 items passed, 436 s
+   PASS  rtl          6 of 6 items passed, 644 s
+   PASS  equiv        6 of 6 items passed, 782 s
+   PASS  parasitics   3 of 3 items passed, 1330 s
+   PASS  electrical   19 of 19 items passed, 1330 s
+   PASS  slack        54 of 54 items passed, 1336 s
+   PASS  corners      14 of 14 items passed, 1336 s
+   PASS  macros       11 of 11 items passed, 2078 s
+   PASS  gatesim      22 of 22 items passed, 2305 s
+   PASS  power        3 of 3 items passed, 2333 s
+   PASS  routing      6 of 6 items passed, 2631 s
+   PASS  drc          3 of 3 items passed, 2791 s
+   PASS  ir           2 of 2 items passed, 2820 s
+   PASS  exceptions   3 of 3 items passed, 2940 s
+   PASS  constrained  26 of 26 items passed, 2941 s
+   PASS  clocks       15 of 15 items passed, 2942 s
+   PASS  sdc          29 of 29 items passed, 2942 s
+   PASS  mutants      2 of 2 items passed, 3018 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS osd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (T22 rebuilt), 3,349 s::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  crossings    8 of 8 items passed, 190 s
+   PASS  equiv        6 of 6 items passed, 202 s
+   PASS  rtl          6 of 6 items passed, 499 s
+   PASS  parasitics   3 of 3 items passed, 574 s
+   PASS  electrical   19 of 19 items passed, 575 s
+   PASS  slack        63 of 63 items passed, 577 s
+   PASS  corners      14 of 14 items passed, 578 s
+   PASS  coverage     3 of 3 items passed, 608 s
+   PASS  macros       11 of 11 items passed, 609 s
+   PASS  lvs          7 of 7 items passed, 692 s
+   PASS  power        5 of 5 items passed, 839 s
+   PASS  bench        16 of 16 items passed, 933 s
+   PASS  ir           2 of 2 items passed, 936 s
+   PASS  routing      6 of 6 items passed, 1239 s
+   PASS  gatesim      22 of 22 items passed, 1295 s
+   PASS  exceptions   3 of 3 items passed, 1804 s
+   PASS  constrained  26 of 26 items passed, 1804 s
+   PASS  clocks       21 of 21 items passed, 1804 s
+   PASS  sdc          31 of 31 items passed, 1805 s
+   PASS  mutants      2 of 2 items passed, 2056 s
+   PASS  drc          3 of 3 items passed, 3349 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gemshorn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off command's notes say what these runs left out, and they stand as written:
+
+- DRC runs on a sample of windows, 72 of the partition's 360 and 340 of the top's 1,700; ``--seed`` draws
+  others. Markers in the rules that stock blocks also break (12 rules in the partition, 16 at the top) are not
+  judged.
+
+  Further DRC-only draws on R1's streams, each with its own ``--out``, passed as well:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level
+       - seed
+       - windows
+       - result
+       - stock markers, not judged
+     * - osd_part
+       - 11, 12, 13, 14
+       - 72 of 360 each
+       - PASS, 3 of 3 items each
+       - 56,229; 55,571; 52,623; 56,253
+     * - gemshorn
+       - 11, 12
+       - 340 of 1,700 each
+       - PASS, 3 of 3 items each
+       - 351,333; 352,322
+
+  The draws are random and overlap, so the die is still not covered in full.
+- ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device. The
+  register files are black boxes, taken as their LEF pins, in LVS and DRC, and the partitions are traced to
+  their pins at the top.
+- Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0, so nothing is proved in shift.
+  The project's own scan simulation shifts through all 72 chains.
+- Power comes from a run without cell delays, so glitch power is left out, and the register files' power is
+  the figure per macro of the specification, so power and IR drop are estimates.
+- The top is timed with the partition's Liberty views, not flat; the project's own flat timing covers both
+  levels together.
+
 Run S2: make signoff of 0585162, SIGNOFF PASS at both levels
 ------------------------------------------------------------
 
