@@ -202,8 +202,8 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
    * - 0x000
      - ID
      - R
-     - 0x05D0_0100
-     - identification and version
+     - 0x05D0_0101
+     - identification and version: bits 31:16 the design, bits 15:8 the major and bits 7:0 the minor revision (0x05D0_0100 in release 1.0)
    * - 0x001
      - SEED_THRESHOLD
      - RW
@@ -218,7 +218,7 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
      - ERRORS
      - R, W1C
      - 0
-     - bits 3:0 short event on stream 0 to 3, bits 7:4 long event on stream 0 to 3, bit 8 template write refused, bit 9 BIST start refused
+     - bits 3:0 short event on stream 0 to 3, bits 7:4 long event on stream 0 to 3, bit 8 template write refused, bit 9 BIST start refused, bits 13:10 seed-list overflow on quadrant 0 to 3 (from release 1.1)
    * - 0x004
      - BIST_CONTROL
      - RW
@@ -262,6 +262,8 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
 
 The counters take an event or a cluster beat into account two core cycles after it happens, so a read that follows the last beat of an event by a register transfer sees it counted. STATUS bit 5 (idle) is 1 when no event is between input and output and the sorter is empty. BIST done is cleared by the next start. BIST pass is done with every fail flag clear.
 
+ERRORS bit 10 + q is set when quadrant q finds more than eight seeds in one event, so that seeds beyond the eight most energetic were left unfitted (specification, section "Seed rule"). Exactly eight seeds set nothing. Like bits 9:0 the bit is sticky until written with a one, and a core reset clears it, while a register-port reset alone leaves it as it is. The bit is set before the event's first cluster beat leaves the block. Release 1.0 has no overflow bits and reads them as 0.
+
 Template offsets: index 0 is (0,0), 1 is (0,1) and (1,0), 2 is (1,1), 3 is (0,2) and (2,0), 4 is (1,2) and (2,1), 5 is (2,2), where (dr, dc) is the absolute row and column distance from the seed. Values are fractions of 2^16. A template write is carried out only while the block is idle and no BIST run is pending or active. Otherwise it is dropped and ERRORS bit 8 is set. Templates are write-only and read 0.
 
 Macro numbering of the fail flags: 0 to 3 are the row buffers of quadrants 0 to 3; macro 4 + 12q + b is partition q's cell bank b (b = 0 to 3) or scratch bank b - 4 (b = 4 to 11).
@@ -285,7 +287,7 @@ Requests that meet
    * - Seed threshold write while an event is in flight
      - Takes effect at a row boundary; events that straddle the write may use either value per row. The testbench writes it only while idle.
    * - ERRORS write-one-to-clear in the same cycle as a new error
-     - The new error stays set.
+     - The new error stays set. This holds for the seed-list overflow bits as for the others: an overflow found in the cycle in which its clear is carried out stays set.
    * - clus_ready held low
      - The cluster sorter holds two events; the partitions then hold their results, then credits stop returning and the input streams stop. Nothing is lost.
    * - Same-cycle accesses to one macro address

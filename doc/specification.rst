@@ -26,7 +26,7 @@ Cell x of quadrant q is a seed if all of the following hold:
 
 The neighbours of (r, c) are the up to eight cells at row distance and column distance of at most one. A neighbour (r', -1) or (r', 32), with r' in r-1 to r+1, is cell (r', 31) of quadrant q-1 or cell (r', 0) of quadrant q+1, so diagonal neighbours cross the border too. Neighbours in rows -1 and 32 do not exist and read as energy 0. Of two equal neighbours only the earlier in scan order can be a seed. A plateau of equal energies can still give more than one seed where its cells are not all neighbours of its first cell (a V shape, or four cells across the border 3|0); the rule is applied cell by cell as written.
 
-Each quadrant keeps its eight most energetic seeds. Equal energies go to the lower cell index (row x 32 + column). The kept seeds are numbered 0 to 7 in that order (highest energy first), and this number is the seed index k.
+Each quadrant keeps its eight most energetic seeds. Equal energies go to the lower cell index (row x 32 + column). The kept seeds are numbered 0 to 7 in that order (highest energy first), and this number is the seed index k. A quadrant that finds more than eight seeds in one event sets its seed-list overflow bit in ERRORS (interface note, register map); the seeds beyond the eighth are not fitted either way.
 
 Footprint
 ~~~~~~~~~
@@ -119,7 +119,7 @@ Spine
 - Row buffer, one ``fakeregfile_64x64`` per quadrant holding the last eight rows, word (row mod 8) x 8 + beat. Each arriving beat (r, b) writes its word and reads word (r-1, b), so a beat costs one read. The word pair serves both comparisons: row r against the row above and row r-1 against the row below. Each cell's partial result against the row above is kept in flops until its row below arrives. Columns 0 and 31 of the buffered rows are also kept in flop arrays, so a neighbouring quadrant's finder never reads this quadrant's macro. After row 31 of an event the finder runs row 31 against zeros.
 - Skew rule: a stream may write row r (counted across events) only when the seed finders of its own quadrant and both neighbours have finished row r-6. With eight rows buffered this keeps every row that a finder still needs.
 - Seed finder: four cells a beat, one cell behind the stream (the window is cells 4b-2 to 4b+3), so that the cell right of each tested cell is present. The flags against earlier and later neighbours follow the scan order above, and the border units apply the cross-border part of the rule.
-- Seed selection: a sorted insertion list of eight per quadrant. After row 31 the list goes to the partition, one seed a cycle, then ``seed_last``.
+- Seed selection: a sorted insertion list of eight per quadrant. After row 31 the list goes to the partition, one seed a cycle, then ``seed_last``. A seed that meets a full list, or a pair that meets a list of seven, raises the quadrant's overflow flag for one cycle. The flag is registered beside the list and set into ERRORS one cycle later, since the register block lies at the far end of the spine.
 - Cluster sorter: collects the clusters of an event from all four partitions, sorts them and sends them. It holds two events: one being collected while the previous one drains. ``clu_stall`` is high except for single-cycle grants. It drops for one cycle only when the collecting buffer can take that partition's next event, then stays high for 8 cycles. The round trip through the port registers on both sides is 5 cycles, so one grant lets exactly one burst through, provided the partition starts its burst within 2 cycles of seeing the stall low (the partition does).
 - Register block: the register-port side on ``clk_reg``, the registers on ``clk_core``, a toggle handshake between them (below).
 - BIST controller: March C- on all 52 macros at once (section "Memory test").
