@@ -135,6 +135,7 @@ equivalence-osd_part: $(PART)/synth/osd_part.v
 # The top's rules stand in their own file; these names follow the partition's.
 include flow/gemshorn/gemshorn.mk
 include flow/handoff.mk
+include flow/gemshorn_eco/eco.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place
@@ -151,10 +152,11 @@ check-routed-gemshorn: gemshorn-route
 	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GEMSHORN_BUILD)/check_routed.log
 
 # LAYOUT PICTURES
-# The routed levels as the README shows them, drawn by OpenROAD's viewer without a display.
-pictures: build/osd_part/final.def build/gemshorn/final.v
+# The routed levels as the README shows them, the top with the release 1.1 ECO, drawn by OpenROAD's viewer
+# without a display.
+pictures: build/osd_part/final.def build/gemshorn_eco/final.v
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/osd_part/final.def PNG=runs/osd_part-routed.png \
 		RESOLUTION=0.3 openroad -no_splash -exit flow/image.tcl > build/osd_part/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/gemshorn/final.def PNG=runs/gemshorn-routed.png \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/gemshorn_eco/final.def PNG=runs/gemshorn-routed.png \
 		RESOLUTION=0.6 PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef openroad -no_splash -exit flow/image.tcl \
 		> build/gemshorn/picture.log 2>&1

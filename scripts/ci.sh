@@ -32,6 +32,14 @@ step control_units make unit-control &
 step osd_part_function signoff run signoff/osd_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_function &
 step gemshorn_function signoff run signoff/gemshorn.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_function &
 
+# RELEASE 1.1 FUNCTION
+# The ECO's patch applied to a copy of the sources, its model and cases, and the function checks of its
+# sign-off configuration.
+step eco_sources make eco-src
+step eco_model bash -c 'cd build/eco/src && python3 model/test_model.py && python3 model/gen_cases.py --out ../../ci/eco_cases && diff -r -q ../../ci/eco_cases tests/cases'
+step eco_control_units bash -c 'cd build/eco/src && UNIT_CONTROL_OUT=build/unit_control_eco tests/unit/control/run.sh' &
+step gemshorn_eco_function signoff run signoff/gemshorn_eco.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_eco_function &
+
 # PARTITION FLOW THROUGH PLACEMENT
 step osd_part_place make place-osd_part
 step osd_part_floorplan_check make check-floorplan-osd_part

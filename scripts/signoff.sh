@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, writes the hand-off views, runs the project's own checks on the final netlists
-# and then sign-off on each level. Keeps going after a failure and ends with one summary line.
+# Rebuilds both levels of release 1.0 to GDS, applies the release 1.1 ECO to the top, writes the hand-off views,
+# runs the project's own checks on the final netlists and then sign-off on the partition and the ECO'd top.
+# Keeps going after a failure and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff_summary
@@ -22,23 +23,36 @@ step() {
 # LAYOUT
 step osd_part_layout make final-osd_part netlist-osd_part
 step gemshorn_layout make gemshorn-final gemshorn-netlist
-step handoff make handoff
+step eco_layout make eco-final eco-netlist
+step handoff make eco-handoff
 step osd_part_floorplan_check make check-floorplan-osd_part
 step gemshorn_floorplan_check make check-floorplan-gemshorn
 step osd_part_routed_check make check-routed-osd_part
-step gemshorn_routed_check make check-routed-gemshorn
+step gemshorn_routed_check make check-routed-gemshorn_eco
 
 # OWN CHECKS ON THE FINAL NETLISTS
-step scan_shift tests/netlist/scan/run.sh
-step four_state_reset tests/netlist/reset/run.sh
-step bist_netlist tests/netlist/bist/run.sh
-step bist_flags tests/netlist/bist/flags.sh
-step bist_structure tests/netlist/structure/run.sh
-step scan_chain_description tests/netlist/scan_chains/run.sh
-step idle_power tests/netlist/power/run.sh
-step flat_timing make -f scripts/checks.mk flat-timing
-step slvt_share make -f scripts/checks.mk slvt-share
-step bank_write_latency make -f scripts/checks.mk bank-latency
+# They run from the patched copy of the sources, whose benches and cases are release 1.1's, on the ECO'd top.
+eco_check() {
+    (cd build/eco/src && TOP_NETLIST=build/gemshorn_eco/final.v TOP_SPEF=build/gemshorn_eco/final.spef \
+        SCAN_TOP_DB=build/gemshorn_eco/final.odb SCAN_OUT=build/netlist_eco/scan \
+        SCAN_CHAINS_OUT=build/netlist_eco/scan_chains RESET_OUT=build/netlist_eco/reset BIST_OUT=build/netlist_eco/bist \
+        BIST_FLAGS_OUT=build/netlist_eco/bist_flags STRUCTURE_OUT=build/netlist_eco/structure \
+        POWER_OUT=build/netlist_eco/power "$@")
+}
+checks_eco() {
+    eco_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_eco \
+        CHECK_TOP_NETLIST=build/gemshorn_eco/final.v CHECK_TOP_SPEF=build/gemshorn_eco/final.spef
+}
+step scan_shift eco_check tests/netlist/scan/run.sh
+step four_state_reset eco_check tests/netlist/reset/run.sh
+step bist_netlist eco_check tests/netlist/bist/run.sh
+step bist_flags eco_check tests/netlist/bist/flags.sh
+step bist_structure eco_check tests/netlist/structure/run.sh
+step scan_chain_description eco_check tests/netlist/scan_chains/run.sh
+step idle_power eco_check tests/netlist/power/run.sh
+step flat_timing checks_eco flat-timing
+step slvt_share checks_eco slvt-share
+step bank_write_latency checks_eco bank-latency
 
 # SIGN-OFF
 # One whole run at a time; the top's levels check reads the partition's run. Each run records its figures in
@@ -50,7 +64,7 @@ if [ "${1:-}" = release ]; then
     verdict=--release
 fi
 step osd_part_signoff signoff run signoff/osd_part.toml -j "$jobs" "$verdict" --out build/signoff/osd_part
-step gemshorn_signoff signoff run signoff/gemshorn.toml -j "$jobs" "$verdict" --out build/signoff/gemshorn
+step gemshorn_eco_signoff signoff run signoff/gemshorn_eco.toml -j "$jobs" "$verdict" --out build/signoff/gemshorn_eco
 
 passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
 failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)

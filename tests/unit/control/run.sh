@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 here=tests/unit/control
-out=build/unit_control
+out=${UNIT_CONTROL_OUT:-build/unit_control}
 mkdir -p "$out"
 status=0
 
