@@ -67,9 +67,10 @@ $(ECO_BUILD)/final.v: $(ECO_BUILD)/eco.stamp flow/write_netlist.tcl
 		$(call layout,flow/write_netlist.tcl,$(ECO_BUILD)/9_netlist.log)
 
 # HAND-OFF VIEWS
-# Release 1.1 hands over release 1.0's partition and the ECO'd top.
+# Release 1.1 hands over release 1.0's partition and the ECO'd top, which was laid out against release 1.0's
+# partition views.
 eco-handoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
-	$(MAKE) --no-print-directory handoff HANDOFF_TOP_DIR=$(ECO_BUILD)
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP_DIR=$(ECO_BUILD) HANDOFF_TOP_VIEWS=$(GEMSHORN_VIEWS)
 
 # ROUTED FLOORPLAN CHECK OF THE ECO'D TOP
 .PHONY: check-routed-gemshorn_eco
