@@ -14,6 +14,21 @@ gemshorn,setup_slack_ns,0.026637
 gemshorn,synth_cells,31989
 gemshorn,timed_endpoints,72514
 gemshorn,wire_length_um,450565
+gemshorn_eco,bench_bist_cycles,1300
+gemshorn_eco,bench_event_cycles,437
+gemshorn_eco,cell_area_um2,7919.86
+gemshorn_eco,core_area_um2,14692.6
+gemshorn_eco,die_area_um2,163741
+gemshorn_eco,excepted_endpoints,304
+gemshorn_eco,exceptions,17
+gemshorn_eco,hold_slack_ns,0.007562
+gemshorn_eco,max_delays_ns,10.941
+gemshorn_eco,period_ns,0.941
+gemshorn_eco,power_mw,423.128
+gemshorn_eco,setup_slack_ns,0.026631
+gemshorn_eco,synth_cells,32143
+gemshorn_eco,timed_endpoints,72562
+gemshorn_eco,wire_length_um,453327
 osd_part,bench_bist_cycles,1300
 osd_part,bench_event_cycles,437
 osd_part,cell_area_um2,19015.6
