@@ -8,8 +8,24 @@ as a macro and never sees the partitions as separate blocks, except for flat tim
 The ports and registers are in the interface note, and the function and test plan in the specification. These
 notes give what the chip team needs beyond them.
 
-The block is not signed off. The state of each level and every open item are listed at the end (section "Known
+This is release 1.1. The state of each level and every open item are listed at the end (section "Known
 limitations").
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with one functional ECO on the routed top (run record "Release 1.1"):
+
+- ERRORS bits 13:10 flag a seed-list overflow on quadrants 0 to 3, sticky and write-one-to-clear like bits 9:0.
+  Software that wrote ones to the whole register to clear it now also clears these bits.
+- ID reads 0x05D0_0101 (release 1.0: 0x05D0_0100).
+
+Nothing else changes for the integrator. Ports, pin shapes, pin order, the outline and every cell of release 1.0
+keep their places, and the ECO only adds cells in free sites, so the top's LEF is unchanged. The partition and its
+views are release 1.0's. The top's GDS, netlist, SPEF and Liberty views are new, since they hold the added cells
+and wires. The spine's eight scan chains are one flop longer each (1,346 to 1,347 flops), so the chain description
+of the top is new too; the pattern length grows by one shift cycle. Release 1.0 is still built by ``make`` from
+the same checkout, and is named by its commit, 09ff5e7.
 
 Hand-off views
 --------------
@@ -459,16 +475,16 @@ of partition q.
      - inversion, scan_in to scan_out
      - lockup latches
    * - 0 to 3 (spine)
+     - 1,347
+     - inverted
+     - none
+   * - 4 to 6 (spine)
      - 1,346
      - none
      - none
-   * - 4 to 6 (spine)
-     - 1,345
-     - inverted
-     - none
    * - 7 (spine)
-     - 1,345
-     - inverted
+     - 1,346
+     - none
      - ``scan_lockup_7``
    * - 8 + 16q to 15 + 16q (partition q, its chains 0 to 7)
      - 1,428
@@ -479,7 +495,9 @@ of partition q.
      - inverted
      - none
 
-The figures are those traced by the scan check on the routed netlists (S2 check), 102,124 scan flops in all.
+The figures are those traced by the scan check on the routed netlists of release 1.1 (S3 check), 102,132 scan
+flops in all. Each spine chain holds one of the ECO's eight new registers; in release 1.0 (S2 check) chains 0 to 3
+had 1,346 flops and no inversion, chains 4 to 7 had 1,345 and inverted, 102,124 in all.
 ``SDFH`` has only a QN output, so each flop inverts the bit it passes on, and a chain with an odd number of flops
 inverts as a whole. A pattern must hold the inverted value at every other flop. Chain 7 begins with the register
 port's flops on the ``clk_reg`` tree and passes to the ``clk_core`` tree through the lockup latch ``scan_lockup_7``
@@ -524,8 +542,9 @@ Every figure that rests on them is an estimate:
 Known limitations
 -----------------
 
-Both levels gave SIGNOFF PASS in run S2 (0585162), and again under the release bars in run R1 (4357ee0, release
-1.0), which rebuilt the same layouts and repeated every figure. The pending list is empty.
+Both levels of release 1.0 gave SIGNOFF PASS in run S2 (0585162), and again under the release bars in run R1
+(4357ee0), which rebuilt the same layouts and repeated every figure. Release 1.1, the partition and the ECO'd top,
+gave SIGNOFF PASS in run S3 (6a5bc2d). The pending list is empty.
 
 The partition's own global route ends with 6 gcell edges one track over the adjusted capacity, and the top's
 with one, which detailed routing clears with no violation (run record "Closure of the top").
@@ -536,6 +555,9 @@ Further limits that the integrator should know:
   which they source from the installation of that command. A chip team without it must replace the reference with
   a register clock pin of its own choice near the mean arrival.
 - The top's M9 supply pins overhang the die by 9 nm at the north and south ends in the routed DEF (run T21).
+  Release 1.1 keeps them, because mending them changes release 1.0's grid, which the ECO must leave as it is.
+- The ECO left the top's worst slew at 271 ps at SS (limit 320 ps), on an input of one of its gates, and four of
+  its eight new scan links are long buffered wires (run record "Release 1.1").
 - Pin positions are not frozen (section "Pin map").
 - Sign-off runs the DRC deck on a sample of windows, 72 of the partition's 360 and 340 of the top's 1,700 in R1,
   and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without extracting devices.

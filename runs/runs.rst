@@ -414,3 +414,27 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0; 0
      - 149.7 x 239.5; 333.4 x 491.1
      - signoff_excerpts
+   * - E1
+     - gemshorn (ECO)
+     - 6a5bc2d (release 1.0 rebuilt, patch applied)
+     - ECO stage on the routed top, GDS, own checks; frozen, equivalence and timing checks of sign-off
+     - 46,310
+     - +10.7 (router); +26.6 (sign-off, SS)
+     - 0
+     - +7.5 (router); +7.6 (sign-off, FF)
+     - n/a (incremental)
+     - 0
+     - 333.4 x 491.1
+     - eco_release_1_1
+   * - S3
+     - both
+     - 6a5bc2d (P7, T22 rebuilt, ECO), make signoff from a clean clone
+     - GDS, own checks on the ECO'd top, whole sign-off of the partition and the ECO'd top: SIGNOFF PASS at both
+     - 112,864; 46,310
+     - +29.7; +26.6 (sign-off, SS)
+     - 0
+     - +6.6; +7.6 (sign-off, FF)
+     - 6; n/a (incremental)
+     - 0; 0
+     - 149.7 x 239.5; 333.4 x 491.1
+     - eco_release_1_1, signoff_excerpts

@@ -4,6 +4,103 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Run S3: make signoff of 6a5bc2d, release 1.1 recorded
+------------------------------------------------------
+
+One ``make signoff`` of 6a5bc2d from a clean clone with an empty build folder, 172 minutes. It rebuilt release
+1.0's partition and top, applied the release 1.1 ECO to the top, wrote and checked the hand-off views, ran every
+own check on the ECO'd top and signed off the partition and the ECO'd top with ``--record``, which wrote their
+figures to ``runs/signoff.csv``. All 20 steps passed: ``signoff: 20 passed, 0 failed``. The lines below are taken
+from each run's ``report.json``, one line a check, in the order in which the checks finished, with the verdict
+line as printed.
+
+Partition, 3,748 s::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 76 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  crossings    4 of 4 items passed, 233 s
+   PASS  coverage     3 of 3 items passed, 266 s
+   PASS  bench        14 of 14 items passed, 364 s
+   PASS  placement    4 of 4 items passed, 380 s
+   PASS  lvs          7 of 7 items passed, 444 s
+   PASS  equiv        6 of 6 items passed, 504 s
+   PASS  rtl          6 of 6 items passed, 608 s
+   PASS  grid         7 of 7 items passed, 776 s
+   PASS  macros       11 of 11 items passed, 1217 s
+   PASS  parasitics   3 of 3 items passed, 1588 s
+   PASS  electrical   19 of 19 items passed, 1588 s
+   PASS  corners      14 of 14 items passed, 1594 s
+   PASS  slack        54 of 54 items passed, 1594 s
+   PASS  power        3 of 3 items passed, 2526 s
+   PASS  gatesim      22 of 22 items passed, 3163 s
+   PASS  routing      6 of 6 items passed, 3325 s
+   PASS  ir           2 of 2 items passed, 3343 s
+   PASS  drc          3 of 3 items passed, 3530 s
+   PASS  exceptions   3 of 3 items passed, 3557 s
+   PASS  constrained  26 of 26 items passed, 3559 s
+   PASS  clocks       15 of 15 items passed, 3559 s
+   PASS  sdc          29 of 29 items passed, 3559 s
+   PASS  mutants      2 of 2 items passed, 3748 s
+   SIGNOFF PASS osd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top with the ECO (``signoff/gemshorn_eco.toml``), 4,106 s::
+
+   N/A   antenna      the kit has no antenna rules
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  crossings    8 of 8 items passed, 99 s
+   PASS  design       14 of 14 items passed, 133 s
+   PASS  frozen       6 of 6 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 283 s
+   PASS  bench        17 of 17 items passed, 643 s
+   PASS  parasitics   3 of 3 items passed, 698 s
+   PASS  electrical   19 of 19 items passed, 699 s
+   PASS  corners      14 of 14 items passed, 703 s
+   PASS  slack        63 of 63 items passed, 703 s
+   PASS  rtl          6 of 6 items passed, 750 s
+   PASS  macros       11 of 11 items passed, 750 s
+   PASS  routing      6 of 6 items passed, 775 s
+   PASS  coverage     3 of 3 items passed, 861 s
+   PASS  lvs          7 of 7 items passed, 954 s
+   PASS  power        5 of 5 items passed, 1161 s
+   PASS  ir           2 of 2 items passed, 1357 s
+   PASS  gatesim      24 of 24 items passed, 1836 s
+   PASS  exceptions   3 of 3 items passed, 2126 s
+   PASS  constrained  26 of 26 items passed, 2126 s
+   PASS  clocks       21 of 21 items passed, 2126 s
+   PASS  sdc          31 of 31 items passed, 2127 s
+   PASS  mutants      2 of 2 items passed, 2607 s
+   PASS  drc          3 of 3 items passed, 4106 s
+   SIGNOFF PASS gemshorn_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Items of the ECO's own checks in the top's report::
+
+   frozen   ports: 0 changes; pins: 0 changes; pin_order: 0 changes; outline: 0 changes
+   frozen   placement: 0 changes (frozen.except allows 22 changes); listed: 0 frozen.except names that match no change
+   goals    cells_added 151 (at most 159); nets_rerouted 313 (at most 320)
+   figures  cells_added=151 cells_removed=22 cells_resized=0 cells_moved=0 nets_rerouted=313
+   slack    setup_slack_ns=0.026631 hold_slack_ns=0.007562
+   electrical slew/func/SS: 0 pins over; worst eco__42446_/B 0.271 ns (at most 0.32)
+   ir       drop/VDD 1.6004 % (at most 2.5); drop/VSS 1.8811 % (at most 2.5)
+   drc      the deck ran on 340 of the die's 1700 windows; 353651 markers lie in 16 rules that stock blocks break too
+
 Run R1: make release of 4357ee0, release 1.0
 --------------------------------------------
 

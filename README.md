@@ -4,53 +4,59 @@ GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimet
 
 <img src="runs/osd_part-routed.png" width="120" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="160" alt="gemshorn routed">
 
-Routed partition (left, 149.7 x 239.5 um) and top (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), as rebuilt in run R1.
+Routed partition (left, 149.7 x 239.5 um) and top with the release 1.1 ECO (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), as rebuilt in run S3.
 
-**State: release 1.0, signed off at both levels.** Run R1, one `make release` of commit 4357ee0 from a clean clone with an empty build folder, rebuilt both levels to GDS, built and checked the hand-off views, passed all 17 of the project's own checks on the final netlists and gave SIGNOFF PASS under the release bars for `osd_part` and for `gemshorn` (run record "Sign-off excerpts"). Its routed DEF, netlists and parasitics are byte for byte those of run S2, its GDS equal shape for shape (`make signoff` of 0585162, whose design and flow files 4357ee0 keeps unchanged), and every sign-off figure equals the one that S2 recorded. Release 1.0 is the commit that records R1, tagged `release-1.0`. RTL freeze: commit 286b9ec.
+**State: release 1.1 signed off by `make signoff`; its release-bar run is not recorded yet.** Release 1.1 is release 1.0 with one functional ECO on the routed top: ERRORS bits 13:10 flag a seed-list overflow on each quadrant, and the ID reads 0x05D0_0101 (interface note, register map; integration notes, "Changes in release 1.1"). Release 1.0's sources and scripts are unchanged and `make` still builds its databases; the ECO is a source patch in `eco/`, applied to a copy, and a scripted stage on release 1.0's routed top (run record "Release 1.1"). Run S3, one `make signoff` of commit 6a5bc2d from a clean clone with an empty build folder, rebuilt both levels of release 1.0 to GDS, applied the ECO, built and checked the hand-off views, passed all 18 of the project's own checks on the final netlists and gave SIGNOFF PASS for `osd_part` and for the ECO'd top, `gemshorn_eco` (run record "Sign-off excerpts"). `make release` has not yet been recorded for release 1.1. Release 1.0 is commit 09ff5e7 (run R1); it is named by its commit, and the repository holds no tag.
 
 ## Targets and results
 
-Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "R1 sign-off" is the sign-off command's report in run R1, "R1 check" the project's own check in it.
+Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "S3 sign-off" is the sign-off command's report in run S3, "S3 check" the project's own check in it. The partition is release 1.0's, and its figures equal R1's.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off, partition `osd_part` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed under the release bars | R1 sign-off |
-| sign-off, top `gemshorn` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed under the release bars (S1 had failed DRC and port buffers) | R1 sign-off |
-| core clock, partition, extracted parasitics, every mode | 941 ps; setup at SS, hold at FF, 5% OCV | setup +29.7 ps, hold +6.6 ps; 54 of 54 slack items in func, BIST and shift at SS, TT and FF | R1 sign-off |
-| core clock, top, extracted parasitics, every mode | same | setup +26.6 ps, hold +10.1 ps; 63 of 63 slack items; clock arrival at the registers 736 ps (SS) | R1 sign-off |
-| flat timing across both levels, func, BIST and shift, SS and FF | met | func SS setup +13.8 ps, SS hold +19.1 ps, FF hold +6.9 ps; shift FF hold +3.8 ps; across the partition edges setup +96.8 ps, hold +25.4 ps (est.) | R1 check |
-| slew, capacitance, fanout, top | Liberty and 320 ps | slew: worst 176 ps at SS in every mode (T8: 451 ps); capacitance and port buffers pass | R1 sign-off |
-| DRC, both streams | no class beyond a stock block's | none beyond the stock classes at either level (T8: 3,629 markers of M4.W.3, S1: 82) | R1 sign-off |
-| static IR drop, partition | 0.5% per rail | 0.33% (VDD), 0.38% (VSS) (est.) | R1 sign-off |
-| static IR drop, top | 2.5% per rail | 1.60% (VDD), 1.88% (VSS) (est.) | R1 sign-off |
-| static IR drop, sum of the levels | 3% per rail | 1.93% (VDD), 2.26% (VSS) (est.) | R1 sign-off |
-| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | R1 sign-off, bench |
-| BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | R1 sign-off, bench |
-| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, injected fault caught | R1 check |
-| every BIST fail flag set and clear, routed netlists | read-back equals the injected set | two runs of 26 faulted macros each: 0x00055555_55555555 and 0x000aaaaa_aaaaaaaa, exact, 1,300 cycles each (est.) | R1 check |
-| no BIST logic on the macros' pin paths | buffers and the forwarding mux only | 52 of 52 macros | R1 check |
-| BIST on the functional SRAM paths, SS | within 941 ps | worst 98.7 ps of slack into a scratch bank's pin registers through the BIST mux; into the macros at least 162.9 ps, out of them at least 518.8 ps (est.) | macro-paths on R1's sign-off parasitics |
-| scan: 16 chains per partition, 8 in the spine | shift through every chain | 72 of 72 on the routed netlists; chains of 1,427 to 1,428 flops (partitions) and 1,345 to 1,346 (spine) | R1 check |
-| scan chain description | every chain and flop | 72 chains, 102,124 flops, equal to the netlist trace | R1 check |
-| four-state reset | no control output unknown | none unknown at either level | R1 check |
-| idle standard-cell power | at most 15% of workload | 5.3% (8.36 of 158.22 mW at TT) | R1 check |
-| latency, input port to bank write | at most 5 cycles | 4 | R1 check |
-| SLVT share | at most 35% | 0% at each level | R1 check |
-| coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | R1 sign-off |
-| mutants caught | sign-off's mutants check | partition 93.3% (control 95.0%); top 96.7% (control 85.0%); survivors are listed in the testbench's notes | R1 sign-off |
-| partition cells | 200,000 (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off's count of the synthesized netlist); 112,864 placed | R1 sign-off |
-| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 31,979 (size check passes); 46,181 placed; 425,287 at all levels | R1 sign-off |
-| partition outline | near 1.6:1, 53% start; at most 35,900 um2 | 149.688 x 239.490 um = 35,849 um2, 1.600 | R1 sign-off |
-| top outline | at most 163,800 um2 | 333.396 x 491.130 um = 163,741 um2 | R1 sign-off |
-| routing layers | partition M1 to M6; top signals to M7, supply to M9 | as required | R1 sign-off |
-| channel between partitions | at most 12 um | 8.14 um | R1 check |
-| hand-off views | built and checked | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, scan chain description of each level; every check passes | R1, `make handoff` |
+| sign-off, partition `osd_part` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | S3 sign-off |
+| sign-off, top with the ECO, `gemshorn_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen against release 1.0 | S3 sign-off |
+| ECO: ports, pins, pin order, outline, placement | unchanged from release 1.0 | unchanged; 22 cells of the replaced cones removed, each listed | S3 sign-off, frozen |
+| ECO: cells added | at most 159, counted from the patch | 151 | S3 sign-off, goals |
+| ECO: nets rerouted | at most 320, counted from the patch | 313 | S3 sign-off, goals |
+| core clock, partition, extracted parasitics, every mode | 941 ps; setup at SS, hold at FF, 5% OCV | setup +29.7 ps, hold +6.6 ps; 54 of 54 slack items in func, BIST and shift at SS, TT and FF | S3 sign-off |
+| core clock, top, extracted parasitics, every mode | same | setup +26.6 ps, hold +7.6 ps (release 1.0: +10.1 ps; the worst is a new scan link); 63 of 63 slack items; clock arrival at the registers 737 ps (SS) | S3 sign-off |
+| flat timing across both levels, func, BIST and shift, SS and FF | met | func SS setup +13.9 ps, SS hold +19.1 ps, FF hold +6.9 ps; shift FF hold +3.9 ps (est.) | S3 check |
+| slew, capacitance, fanout, top | Liberty and 320 ps | slew: worst 271 ps at SS, on an input of an ECO gate (release 1.0: 176 ps); capacitance and port buffers pass | S3 sign-off |
+| DRC, both streams | no class beyond a stock block's | none beyond the stock classes at either level | S3 sign-off |
+| static IR drop, partition | 0.5% per rail | 0.33% (VDD), 0.38% (VSS) (est.) | S3 sign-off |
+| static IR drop, top | 2.5% per rail | 1.60% (VDD), 1.88% (VSS) (est.) | S3 sign-off |
+| static IR drop, sum of the levels | 3% per rail | 1.93% (VDD), 2.26% (VSS) (est.) | S3 sign-off |
+| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | S3 sign-off, bench |
+| BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | S3 sign-off, bench |
+| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, injected fault caught | S3 check |
+| every BIST fail flag set and clear, routed netlists | read-back equals the injected set | two runs of 26 faulted macros each, exact, 1,300 cycles each (est.) | S3 check |
+| no BIST logic on the macros' pin paths | buffers and the forwarding mux only | 52 of 52 macros | S3 check |
+| scan: 16 chains per partition, 8 in the spine | shift through every chain | 72 of 72 on the routed netlists; chains of 1,427 to 1,428 flops (partitions) and 1,346 to 1,347 (spine, one new register each) | S3 check |
+| scan chain description | every chain and flop | 72 chains, 102,132 flops, equal to the netlist trace | S3 check |
+| four-state reset | no control output unknown | none unknown at either level | S3 check |
+| idle standard-cell power | at most 15% of workload | 5.3% (8.38 of 158.24 mW at TT) | E1 check (S3 passed it on the same netlists) |
+| latency, input port to bank write | at most 5 cycles | 4 | S3 check |
+| SLVT share | at most 35% | 0% at each level | S3 check |
+| coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | S3 sign-off |
+| mutants caught | sign-off's mutants check | partition 93.3% (control 95.0%); top 96.7% (control 85.0%); no mutant was drawn in the ECO's logic, and the survivors are listed in the run record "Release 1.1" | S3 sign-off |
+| partition cells | 200,000 (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off's count of the synthesized netlist); 112,864 placed | S3 sign-off |
+| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,133 (size check passes); 46,310 placed | S3 sign-off, S3 check |
+| partition outline | near 1.6:1, 53% start; at most 35,900 um2 | 149.688 x 239.490 um = 35,849 um2, 1.600 | S3 sign-off |
+| top outline | at most 163,800 um2 | 333.396 x 491.130 um = 163,741 um2 | S3 sign-off |
+| routing layers | partition M1 to M6; top signals to M7, supply to M9 | as required | S3 sign-off |
+| channel between partitions | at most 12 um | 8.14 um | S3 check |
+| hand-off views | built and checked | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, scan chain description of each level; every check passes | S3, `make eco-handoff` |
 
 ### Open items
 
-- The top's global route in R1 (as in S2, T22) ends with one gcell edge one track over the adjusted capacity (T21 had none; a try with longer pin-edge blockages, T23, left 6), and the partition's with 6; detailed routing clears them with no violation, against the flow's rule of none (run record "Closure of the top").
+- The ECO left the top's worst slew at 271 ps at SS, on an input of one of its gates (limit 320 ps; release 1.0: 176 ps), because the stage adds no repair buffers to the new nets.
+- Four of the eight scan links that the ECO added are long (21 to 153 um of added wire), since the four new error flops sit together and each goes into a different spine chain. Each long link has a buffer at each end.
+- The top bench cannot tell from the ports whether an overflow found in the cycle of its clear stays set; the register block's unit bench checks that priority exactly.
+- The top's global route ends with one gcell edge one track over the adjusted capacity, and the partition's with 6; detailed routing clears them with no violation, against the flow's rule of none (run record "Closure of the top").
+- The top's M9 supply pins overhang the die by 9 nm at the north and south ends. Mending that changes release 1.0's grid, which the ECO must not touch.
 - Every SRAM-based figure rests on the register files' abstract, typical-only views and is an estimate; their cells are empty in the GDS.
-- Sign-off's DRC runs the deck on a sample of windows: 72 of the partition's 360 and 340 of the top's 1,700 in R1. Further DRC-only draws on R1's streams (`--seed` 11 to 14 at the partition, 11 and 12 at the top) found nothing beyond the stock classes either, but the draws are random, so the die is still not covered in full. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
+- Sign-off's DRC runs the deck on a sample of windows: 72 of the partition's 360 and 340 of the top's 1,700. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - There are no test patterns and no fault coverage figure: the scan check shifts every chain but runs no capture cycle.
 - The drop analysis is static only; dynamic drop and current density are judged by no check.
 - The constraints source their budgets' reference pin from the sign-off command's SDC helper; a chip team without it must name a register clock pin of its own (integration notes, "Known limitations").
@@ -61,22 +67,25 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`.
+It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, applies the release 1.1 patch to a copy of the sources and runs that copy's model checks, case comparison, unit benches and the function checks of the ECO's sign-off configuration, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`.
 
-    make signoff                                   # both levels to GDS, sign-off of each, the checks below
-    make release                                   # the same with the release bars, from a clean clone
-    make handoff                                   # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of each level
+    make signoff                                   # release 1.0 to GDS, the 1.1 ECO, own checks, sign-off of the partition and the ECO'd top
+    make release                                   # the same with the release bars
+    make eco-handoff                               # hand-off views of the partition and the ECO'd top
+    make handoff                                   # hand-off views of release 1.0's levels
     make final-osd_part netlist-osd_part           # partition: synthesis to GDS and routed netlist
-    make gemshorn-final gemshorn-netlist           # top: partition views, synthesis to GDS and routed netlist
-    make check-routed-osd_part check-routed-gemshorn
+    make gemshorn-final gemshorn-netlist           # release 1.0's top: partition views, synthesis to GDS and routed netlist
+    make eco-src eco-synth eco-derive              # release 1.1: patched copy, its synthesis, the derived cell changes
+    make eco-final eco-netlist                     # release 1.1: the ECO stage on release 1.0's routed top, GDS and netlist
+    make check-routed-osd_part check-routed-gemshorn check-routed-gemshorn_eco
     make unit-control                              # unit benches of the BIST controller and register handshake
-    signoff run signoff/osd_part.toml              # sign-off of a level
+    signoff run signoff/gemshorn_eco.toml          # sign-off of a level (osd_part, gemshorn, gemshorn_eco)
 
 `build/` should be a link to a folder outside the checkout. Each stage saves its database and DEF there and reruns only when the content of its inputs changes.
 
 ### Checks on the final netlists
 
-The sign-off command does not measure these; the project's own scripts do, on the routed netlists of both levels. Each has a self-test that must fail on broken inputs.
+The sign-off command does not measure these; the project's own scripts do, on the routed netlists of both levels. `make signoff` runs them from the patched copy of the sources, on the ECO'd top. Each has a self-test that must fail on broken inputs.
 
 | check | limit | script |
 |---|---|---|
@@ -110,7 +119,8 @@ The sign-off command does not measure these; the project's own scripts do, on th
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout stages by level |
+| `flow/` | layout stages by level, and the release 1.1 ECO stage (`flow/gemshorn_eco/`) |
+| `eco/` | the release 1.1 source patch and the description of the patched design |
 | `tools/` | the make include and scripts that name the team's tools |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
