@@ -544,7 +544,8 @@ Known limitations
 
 Both levels of release 1.0 gave SIGNOFF PASS in run S2 (0585162), and again under the release bars in run R1
 (4357ee0), which rebuilt the same layouts and repeated every figure. Release 1.1, the partition and the ECO'd top,
-gave SIGNOFF PASS in run S3 (6a5bc2d). The pending list is empty.
+gave SIGNOFF PASS in run S3 (6a5bc2d), and again under the release bars in run R2 (f8979c3). The pending list
+is empty.
 
 The partition's own global route ends with 6 gcell edges one track over the adjusted capacity, and the top's
 with one, which detailed routing clears with no violation (run record "Closure of the top").

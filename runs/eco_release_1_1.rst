@@ -1,5 +1,5 @@
-Release 1.1: functional ECO on release 1.0's routed top (E1, S3)
-================================================================
+Release 1.1: functional ECO on release 1.0's routed top (E1, S3, R2)
+====================================================================
 
 Release 1.1 adds the seed-list overflow flags (ERRORS bits 13:10) and reads 0x05D0_0101 as its ID (interface
 note, register map). Release 1.0's sources, constraints and layout scripts are unchanged and still build its
@@ -10,7 +10,11 @@ E1 was the first whole pass of the ECO stage, on release 1.0 rebuilt in the work
 da8561e and 6a5bc2d give the same layout). S3 is ``make signoff`` of 6a5bc2d from a clean clone with an empty
 build folder, which rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS for the partition and the ECO'd
 top, with every own check passing (``signoff: 20 passed, 0 failed``, 172 minutes). The rebuilt release 1.0 top
-and the ECO'd top of S3 have the same DEF and netlist, byte for byte, as those of E1.
+and the ECO'd top of S3 have the same DEF and netlist, byte for byte, as those of E1. R2 is ``make release`` of f8979c3, which
+holds S3's recorded figures, in S3's build folder: it made the patched copy and its synthesis again, found
+release 1.0's layouts and the ECO stage up to date, passed every own check again and gave SIGNOFF PASS for both
+levels under the release bars, with every main figure within the record's bounds (``signoff: 20 passed, 0
+failed``, 163 minutes).
 
 What the patch changes
 ----------------------

@@ -438,3 +438,15 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0; 0
      - 149.7 x 239.5; 333.4 x 491.1
      - eco_release_1_1, signoff_excerpts
+   * - R2
+     - both
+     - f8979c3 (S3's build folder), make release
+     - own checks on the ECO'd top, whole sign-off of the partition and the ECO'd top under the release bars: SIGNOFF PASS at both, release 1.1
+     - 112,864; 46,310
+     - +29.7; +26.6 (sign-off, SS)
+     - 0
+     - +6.6; +7.6 (sign-off, FF)
+     - 6; n/a (incremental)
+     - 0; 0
+     - 149.7 x 239.5; 333.4 x 491.1
+     - eco_release_1_1, signoff_excerpts

@@ -4,6 +4,91 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Run R2: make release of f8979c3, release 1.1
+---------------------------------------------
+
+One ``make release`` of f8979c3 (6a5bc2d with S3's figures in ``runs/signoff.csv``) in S3's build folder,
+163 minutes. Release 1.0's layouts and the ECO stage were up to date; the patched copy, its synthesis, the
+hand-off views and every own check ran again, and each level's sign-off ran with the release bars, under which
+nothing may be open and the main figures must lie within 2% of the record (the record check). All 20 steps
+passed: ``signoff: 20 passed, 0 failed``. The lines below are the command's own output, in its order.
+
+Partition, 3,813 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 31 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 83 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  placement    4 of 4 items passed, 146 s
+   PASS  bench        14 of 14 items passed, 146 s
+   PASS  crossings    4 of 4 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 305 s
+   PASS  lvs          7 of 7 items passed, 494 s
+   PASS  equiv        6 of 6 items passed, 562 s
+   PASS  rtl          6 of 6 items passed, 669 s
+   PASS  grid         7 of 7 items passed, 769 s
+   PASS  parasitics   3 of 3 items passed, 1758 s
+   PASS  electrical   19 of 19 items passed, 1758 s
+   PASS  corners      14 of 14 items passed, 1762 s
+   PASS  slack        54 of 54 items passed, 1762 s
+   PASS  macros       11 of 11 items passed, 2572 s
+   PASS  power        3 of 3 items passed, 2624 s
+   PASS  ir           2 of 2 items passed, 3289 s
+   PASS  routing      6 of 6 items passed, 3438 s
+   PASS  gatesim      22 of 22 items passed, 3474 s
+   PASS  drc          3 of 3 items passed, 3547 s
+   PASS  exceptions   3 of 3 items passed, 3570 s
+   PASS  constrained  26 of 26 items passed, 3572 s
+   PASS  clocks       15 of 15 items passed, 3572 s
+   PASS  sdc          29 of 29 items passed, 3572 s
+   PASS  mutants      2 of 2 items passed, 3797 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS osd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top with the ECO (``signoff/gemshorn_eco.toml``), 4,461 s::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 60 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  frozen       6 of 6 items passed, 152 s
+   PASS  macros       11 of 11 items passed, 407 s
+   PASS  equiv        6 of 6 items passed, 586 s
+   PASS  bench        17 of 17 items passed, 627 s
+   PASS  parasitics   3 of 3 items passed, 653 s
+   PASS  electrical   19 of 19 items passed, 654 s
+   PASS  slack        63 of 63 items passed, 663 s
+   PASS  corners      14 of 14 items passed, 664 s
+   PASS  crossings    8 of 8 items passed, 671 s
+   PASS  routing      6 of 6 items passed, 786 s
+   PASS  coverage     3 of 3 items passed, 810 s
+   PASS  lvs          7 of 7 items passed, 963 s
+   PASS  rtl          6 of 6 items passed, 1121 s
+   PASS  power        5 of 5 items passed, 1393 s
+   PASS  ir           2 of 2 items passed, 1635 s
+   PASS  gatesim      24 of 24 items passed, 2118 s
+   PASS  constrained  26 of 26 items passed, 2337 s
+   PASS  exceptions   3 of 3 items passed, 2338 s
+   PASS  clocks       21 of 21 items passed, 2338 s
+   PASS  sdc          31 of 31 items passed, 2338 s
+   PASS  mutants      2 of 2 items passed, 2839 s
+   PASS  drc          3 of 3 items passed, 4447 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gemshorn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Run S3: make signoff of 6a5bc2d, release 1.1 recorded
 ------------------------------------------------------
 

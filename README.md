@@ -4,49 +4,49 @@ GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimet
 
 <img src="runs/osd_part-routed.png" width="120" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="160" alt="gemshorn routed">
 
-Routed partition (left, 149.7 x 239.5 um) and top with the release 1.1 ECO (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), as rebuilt in run S3.
+Routed partition (left, 149.7 x 239.5 um) and top with the release 1.1 ECO (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), as rebuilt in run R2.
 
-**State: release 1.1 signed off by `make signoff`; its release-bar run is not recorded yet.** Release 1.1 is release 1.0 with one functional ECO on the routed top: ERRORS bits 13:10 flag a seed-list overflow on each quadrant, and the ID reads 0x05D0_0101 (interface note, register map; integration notes, "Changes in release 1.1"). Release 1.0's sources and scripts are unchanged and `make` still builds its databases; the ECO is a source patch in `eco/`, applied to a copy, and a scripted stage on release 1.0's routed top (run record "Release 1.1"). Run S3, one `make signoff` of commit 6a5bc2d from a clean clone with an empty build folder, rebuilt both levels of release 1.0 to GDS, applied the ECO, built and checked the hand-off views, passed all 18 of the project's own checks on the final netlists and gave SIGNOFF PASS for `osd_part` and for the ECO'd top, `gemshorn_eco` (run record "Sign-off excerpts"). `make release` has not yet been recorded for release 1.1. Release 1.0 is commit 09ff5e7 (run R1); it is named by its commit, and the repository holds no tag.
+**State: release 1.1, signed off at both levels.** Release 1.1 is release 1.0 with one functional ECO on the routed top: ERRORS bits 13:10 flag a seed-list overflow on each quadrant, and the ID reads 0x05D0_0101 (interface note, register map; integration notes, "Changes in release 1.1"). Release 1.0's sources and scripts are unchanged and `make` still builds its databases; the ECO is a source patch in `eco/`, applied to a copy, and a scripted stage on release 1.0's routed top (run record "Release 1.1"). Run S3, one `make signoff` of commit 6a5bc2d from a clean clone with an empty build folder, rebuilt both levels of release 1.0 to GDS, applied the ECO, built and checked the hand-off views, passed all 18 of the project's own checks on the final netlists and gave SIGNOFF PASS for `osd_part` and for the ECO'd top, `gemshorn_eco`, recording their figures. Run R2, one `make release` of commit f8979c3 (S3's figures recorded) in S3's build folder, made the patched copy and its synthesis again, found release 1.0's layouts and the ECO stage up to date, passed the same 18 checks and gave SIGNOFF PASS for both under the release bars, its figures within the record's bounds (run record "Sign-off excerpts"). Release 1.1 is the commit that records R2. Release 1.0 is commit 09ff5e7 (run R1); it is named by its commit, and the repository holds no tag.
 
 ## Targets and results
 
-Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "S3 sign-off" is the sign-off command's report in run S3, "S3 check" the project's own check in it. The partition is release 1.0's, and its figures equal R1's.
+Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "R2 sign-off" is the sign-off command's report in run R2, "R2 check" the project's own check in it. The partition is release 1.0's, and its figures equal R1's.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off, partition `osd_part` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | S3 sign-off |
-| sign-off, top with the ECO, `gemshorn_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen against release 1.0 | S3 sign-off |
-| ECO: ports, pins, pin order, outline, placement | unchanged from release 1.0 | unchanged; 22 cells of the replaced cones removed, each listed | S3 sign-off, frozen |
-| ECO: cells added | at most 159, counted from the patch | 151 | S3 sign-off, goals |
-| ECO: nets rerouted | at most 320, counted from the patch | 313 | S3 sign-off, goals |
-| core clock, partition, extracted parasitics, every mode | 941 ps; setup at SS, hold at FF, 5% OCV | setup +29.7 ps, hold +6.6 ps; 54 of 54 slack items in func, BIST and shift at SS, TT and FF | S3 sign-off |
-| core clock, top, extracted parasitics, every mode | same | setup +26.6 ps, hold +7.6 ps (release 1.0: +10.1 ps; the worst is a new scan link); 63 of 63 slack items; clock arrival at the registers 737 ps (SS) | S3 sign-off |
-| flat timing across both levels, func, BIST and shift, SS and FF | met | func SS setup +13.9 ps, SS hold +19.1 ps, FF hold +6.9 ps; shift FF hold +3.9 ps (est.) | S3 check |
-| slew, capacitance, fanout, top | Liberty and 320 ps | slew: worst 271 ps at SS, on an input of an ECO gate (release 1.0: 176 ps); capacitance and port buffers pass | S3 sign-off |
-| DRC, both streams | no class beyond a stock block's | none beyond the stock classes at either level | S3 sign-off |
-| static IR drop, partition | 0.5% per rail | 0.33% (VDD), 0.38% (VSS) (est.) | S3 sign-off |
-| static IR drop, top | 2.5% per rail | 1.60% (VDD), 1.88% (VSS) (est.) | S3 sign-off |
-| static IR drop, sum of the levels | 3% per rail | 1.93% (VDD), 2.26% (VSS) (est.) | S3 sign-off |
-| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | S3 sign-off, bench |
-| BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | S3 sign-off, bench |
-| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, injected fault caught | S3 check |
-| every BIST fail flag set and clear, routed netlists | read-back equals the injected set | two runs of 26 faulted macros each, exact, 1,300 cycles each (est.) | S3 check |
-| no BIST logic on the macros' pin paths | buffers and the forwarding mux only | 52 of 52 macros | S3 check |
-| scan: 16 chains per partition, 8 in the spine | shift through every chain | 72 of 72 on the routed netlists; chains of 1,427 to 1,428 flops (partitions) and 1,346 to 1,347 (spine, one new register each) | S3 check |
-| scan chain description | every chain and flop | 72 chains, 102,132 flops, equal to the netlist trace | S3 check |
-| four-state reset | no control output unknown | none unknown at either level | S3 check |
-| idle standard-cell power | at most 15% of workload | 5.3% (8.38 of 158.24 mW at TT) | E1 check (S3 passed it on the same netlists) |
-| latency, input port to bank write | at most 5 cycles | 4 | S3 check |
-| SLVT share | at most 35% | 0% at each level | S3 check |
-| coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | S3 sign-off |
-| mutants caught | sign-off's mutants check | partition 93.3% (control 95.0%); top 96.7% (control 85.0%); no mutant was drawn in the ECO's logic, and the survivors are listed in the run record "Release 1.1" | S3 sign-off |
-| partition cells | 200,000 (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off's count of the synthesized netlist); 112,864 placed | S3 sign-off |
-| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,133 (size check passes); 46,310 placed | S3 sign-off, S3 check |
-| partition outline | near 1.6:1, 53% start; at most 35,900 um2 | 149.688 x 239.490 um = 35,849 um2, 1.600 | S3 sign-off |
-| top outline | at most 163,800 um2 | 333.396 x 491.130 um = 163,741 um2 | S3 sign-off |
-| routing layers | partition M1 to M6; top signals to M7, supply to M9 | as required | S3 sign-off |
-| channel between partitions | at most 12 um | 8.14 um | S3 check |
-| hand-off views | built and checked | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, scan chain description of each level; every check passes | S3, `make eco-handoff` |
+| sign-off, partition `osd_part` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed under the release bars | R2 sign-off |
+| sign-off, top with the ECO, `gemshorn_eco` | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed under the release bars, frozen against release 1.0 | R2 sign-off |
+| ECO: ports, pins, pin order, outline, placement | unchanged from release 1.0 | unchanged; 22 cells of the replaced cones removed, each listed | R2 sign-off, frozen |
+| ECO: cells added | at most 159, counted from the patch | 151 | R2 sign-off, goals |
+| ECO: nets rerouted | at most 320, counted from the patch | 313 | R2 sign-off, goals |
+| core clock, partition, extracted parasitics, every mode | 941 ps; setup at SS, hold at FF, 5% OCV | setup +29.7 ps, hold +6.6 ps; 54 of 54 slack items in func, BIST and shift at SS, TT and FF | R2 sign-off |
+| core clock, top, extracted parasitics, every mode | same | setup +26.6 ps, hold +7.6 ps (release 1.0: +10.1 ps; the worst is a new scan link); 63 of 63 slack items; clock arrival at the registers 737 ps (SS) | R2 sign-off |
+| flat timing across both levels, func, BIST and shift, SS and FF | met | func SS setup +13.9 ps, SS hold +19.1 ps, FF hold +6.9 ps; shift FF hold +3.9 ps (est.) | R2 check |
+| slew, capacitance, fanout, top | Liberty and 320 ps | slew: worst 271 ps at SS, on an input of an ECO gate (release 1.0: 176 ps); capacitance and port buffers pass | R2 sign-off |
+| DRC, both streams | no class beyond a stock block's | none beyond the stock classes at either level | R2 sign-off |
+| static IR drop, partition | 0.5% per rail | 0.33% (VDD), 0.38% (VSS) (est.) | R2 sign-off |
+| static IR drop, top | 2.5% per rail | 1.60% (VDD), 1.88% (VSS) (est.) | R2 sign-off |
+| static IR drop, sum of the levels | 3% per rail | 1.93% (VDD), 2.26% (VSS) (est.) | R2 sign-off |
+| throughput (`event_cycles`, RTL bench) | at most 477 | 437 | R2 sign-off, bench |
+| BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | R2 sign-off, bench |
+| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, injected fault caught | R2 check |
+| every BIST fail flag set and clear, routed netlists | read-back equals the injected set | two runs of 26 faulted macros each, exact, 1,300 cycles each (est.) | R2 check |
+| no BIST logic on the macros' pin paths | buffers and the forwarding mux only | 52 of 52 macros | R2 check |
+| scan: 16 chains per partition, 8 in the spine | shift through every chain | 72 of 72 on the routed netlists; chains of 1,427 to 1,428 flops (partitions) and 1,346 to 1,347 (spine, one new register each) | R2 check |
+| scan chain description | every chain and flop | 72 chains, 102,132 flops, equal to the netlist trace | R2 check |
+| four-state reset | no control output unknown | none unknown at either level | R2 check |
+| idle standard-cell power | at most 15% of workload | 5.3% (8.38 of 158.24 mW at TT) | R2 check |
+| latency, input port to bank write | at most 5 cycles | 4 | R2 check |
+| SLVT share | at most 35% | 0% at each level | R2 check |
+| coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | R2 sign-off |
+| mutants caught | sign-off's mutants check | partition 93.3% (control 95.0%); top 96.7% (control 85.0%); no mutant was drawn in the ECO's logic, and the survivors are listed in the run record "Release 1.1" | R2 sign-off |
+| partition cells | 200,000 (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off's count of the synthesized netlist); 112,864 placed | R2 sign-off |
+| top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,133 (size check passes); 46,310 placed | R2 sign-off, R2 check |
+| partition outline | near 1.6:1, 53% start; at most 35,900 um2 | 149.688 x 239.490 um = 35,849 um2, 1.600 | R2 sign-off |
+| top outline | at most 163,800 um2 | 333.396 x 491.130 um = 163,741 um2 | R2 sign-off |
+| routing layers | partition M1 to M6; top signals to M7, supply to M9 | as required | R2 sign-off |
+| channel between partitions | at most 12 um | 8.14 um | R2 check |
+| hand-off views | built and checked | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, scan chain description of each level; every check passes | R2, `make eco-handoff` |
 
 ### Open items
 
