@@ -34,8 +34,10 @@ $(ECO_SRC)/patched.stamp: gemshorn-force
 
 # SYNTHESIS OF THE PATCHED TOP
 # The same script and settings as release 1.0's top; the partition stays a black box on its release views.
+# The stage follows the patched RTL files themselves, so that a change to the bench, the cases or the documents
+# in the copy leaves the netlist and the layout as they are.
 $(ECO_BUILD)/synth.stamp: gemshorn-force | $(ECO_SRC)/patched.stamp $(GEMSHORN_VIEWS)/views.stamp
-	$(call gemshorn_run,$@,$(ECO_SRC)/patched.stamp $(GEMSHORN_CONSTRAINTS) tools/synth.tcl $(GEMSHORN_VIEWS)/views.stamp, \
+	$(call gemshorn_run,$@,$(ECO_SOURCES) $(GEMSHORN_CONSTRAINTS) tools/synth.tcl $(GEMSHORN_VIEWS)/views.stamp, \
 		mkdir -p $(ECO_BUILD)/synth && SYNTH_LIBERTY=$(GEMSHORN_VIEWS)/osd_part_ss.lib SYNTH_BLACKBOXES=osd_part \
 		$(call synthesize,gemshorn,$(GEMSHORN_SDC),$(ECO_BUILD)/synth,$(ECO_SOURCES)))
 
