@@ -262,6 +262,8 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
 
 The counters take an event or a cluster beat into account two core cycles after it happens, so a read that follows the last beat of an event by a register transfer sees it counted. STATUS bit 5 (idle) is 1 when no event is between input and output and the sorter is empty. BIST done is cleared by the next start. BIST pass is done with every fail flag clear.
 
+A BIST run closes the cell streams for a fixed time. The run begins four core cycles after BIST pending is set, or two core cycles after the last cluster beat before it if that is later. Every ``cellN_ready`` stays low until exactly 1,303 core cycles after the begin, when all four rise together. At the ports, the streams therefore reopen exactly 1,305 core cycles after the last cluster beat before the run or exactly 1,306 core cycles after the last fall of any ``cellN_ready``, whichever is later. With no event in flight and none beginning, every ``cellN_ready`` falls in the cycle after BIST pending is set, so a start written while the block is idle closes the streams for exactly 1,306 core cycles.
+
 ERRORS bit 10 + q is set when quadrant q finds more than eight seeds in one event, so that seeds beyond the eight most energetic were left unfitted (specification, section "Seed rule"). Exactly eight seeds set nothing. Like bits 9:0 the bit is sticky until written with a one, and a core reset clears it, while a register-port reset alone leaves it as it is. The bit is set before the event's first cluster beat leaves the block. Release 1.0 has no overflow bits and reads them as 0.
 
 Template offsets: index 0 is (0,0), 1 is (0,1) and (1,0), 2 is (1,1), 3 is (0,2) and (2,0), 4 is (1,2) and (2,1), 5 is (2,2), where (dr, dc) is the absolute row and column distance from the seed. Values are fractions of 2^16. A template write is carried out only while the block is idle and no BIST run is pending or active. Otherwise it is dropped and ERRORS bit 8 is set. Templates are write-only and read 0.

@@ -12,6 +12,8 @@ module gemshorn_tb;
   localparam int EVENT_BOUND    = 440;  // 437 recorded for the workload run, plus three
   localparam int BIST_LIMIT     = 2000;
   localparam int BIST_MARCH     = 1280;
+  localparam int REOPEN_BEAT    = 1305;  // streams reopen after the last cluster beat before a run
+  localparam int REOPEN_FALL    = 1306;  // or after the last cell ready fell, whichever is later
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID             = 12'h000;
@@ -403,6 +405,52 @@ module gemshorn_tb;
     core_released_once = 1'b1;
     core_release_time = $realtime;
   end
+
+  // BIST REOPENING
+  // Armed when the bench writes a start. Every cell ready is low for a whole run, and no other closure in the runs
+  // that write a start comes near the March's length, so the first rise after BIST_MARCH closed cycles is the
+  // reopening.
+  bit          reopen_watch = 1'b0;
+  longint      last_cluster_cycle = -1;
+  longint      last_fall_cycle = -1;
+  longint      closed_since = 0;
+  longint      reopen_after_beat = 0;
+  longint      reopen_after_fall = 0;
+  logic [3:0]  ready_before = '0;
+
+  always @(posedge clk_core) begin
+    logic [3:0] ready_now;
+    longint     expected;
+    for (int s = 0; s < 4; s++)
+      ready_now[s] = cell_ready[s] === 1'b1;
+    if (clus_valid === 1'b1 && clus_ready)
+      last_cluster_cycle = core_cycle;
+    if ((ready_before & ~ready_now) != 4'd0)
+      last_fall_cycle = core_cycle;
+    if (ready_before != 4'd0 && ready_now == 4'd0)
+      closed_since = core_cycle;
+    if (reopen_watch && ready_before == 4'd0 && ready_now != 4'd0 && core_cycle - closed_since >= BIST_MARCH) begin
+      reopen_watch = 1'b0;
+      reopen_after_beat = last_cluster_cycle < 0 ? -1 : core_cycle - last_cluster_cycle;
+      reopen_after_fall = core_cycle - last_fall_cycle;
+      expected = last_fall_cycle + REOPEN_FALL;
+      if (last_cluster_cycle >= 0 && last_cluster_cycle + REOPEN_BEAT > expected)
+        expected = last_cluster_cycle + REOPEN_BEAT;
+      if (ready_now != 4'hF)
+        fail($sformatf("after BIST only cell ready %b rose", ready_now));
+      if (core_cycle != expected)
+        fail($sformatf("streams reopened %s and %0d core cycles after the last cell ready fell; expected %0d after the beat or %0d after the fall, whichever is later",
+                       last_cluster_cycle < 0 ? "with no cluster beat before" : $sformatf("%0d core cycles after the last cluster beat", reopen_after_beat),
+                       reopen_after_fall, REOPEN_BEAT, REOPEN_FALL));
+    end
+    ready_before = ready_now;
+  end
+
+  task automatic check_reopened(input string when);
+    if (reopen_watch)
+      fail({"no reopening of the streams seen ", when});
+    reopen_watch = 1'b0;
+  endtask
 
   // REGISTER HOST
   // The access fields carry noise while no request is raised.
@@ -815,6 +863,7 @@ module gemshorn_tb;
     logic [31:0] cycles;
     bit          active_seen;
     control = {16'd0, inject, 1'b0, 6'(index), 8'd0};
+    reopen_watch = 1'b1;
     reg_write(ADDR_BIST_CONTROL, control | 32'd1);
     reg_expect(ADDR_BIST_CONTROL, control, CONTROL_MASK, "BIST_CONTROL after start");
     reg_read(ADDR_STATUS, status);
@@ -837,6 +886,9 @@ module gemshorn_tb;
     poll_status(STATUS_DONE, status, active_seen);
     if (!active_seen)
       fail($sformatf("STATUS never showed BIST active, inject %0d index %0d", inject, index));
+    check_reopened($sformatf("after BIST with inject %0d index %0d", inject, index));
+    if (print_figure)
+      $display("streams reopened %0d core cycles after the last cell ready fell", reopen_after_fall);
     if ((status & STATUS_MASK) !== (STATUS_READY | STATUS_DONE | STATUS_IDLE | ((fail_lo == 0 && fail_hi == 0) ? STATUS_PASS : 0)))
       fail($sformatf("STATUS %08h after BIST with inject %0d index %0d", status, inject, index));
     reg_read(ADDR_BIST_CYCLES, cycles);
@@ -1079,6 +1131,7 @@ module gemshorn_tb;
       @(negedge clk_core);
     @(negedge clk_reg);
     begun_at_request = max_events_begun();
+    reopen_watch = 1'b1;
     reg_write(ADDR_BIST_CONTROL, 32'd1);
     begun_at_ack = max_events_begun();
     active_seen = 1'b0;
@@ -1112,6 +1165,9 @@ module gemshorn_tb;
     poll_status(STATUS_DONE, status, active_seen);
     if ((status & (STATUS_PASS | STATUS_ACTIVE | STATUS_PENDING)) != STATUS_PASS)
       fail($sformatf("STATUS %08h after BIST during traffic", status));
+    check_reopened("after BIST during traffic");
+    $display("streams reopened %0d core cycles after the last cluster beat and %0d after the last cell ready fell",
+             reopen_after_beat, reopen_after_fall);
     reg_expect(ADDR_BIST_FAIL_LO, 32'd0, 32'hFFFF_FFFF, "BIST_FAIL_LO after BIST during traffic");
     reg_expect(ADDR_BIST_FAIL_HI, 32'd0, 32'h000F_FFFF, "BIST_FAIL_HI after BIST during traffic");
     finish_case("after BIST during traffic");
@@ -1133,6 +1189,7 @@ module gemshorn_tb;
     // The BIST start is raised just before the reset and must be carried out exactly once after it.
     index = host_issued;
     ready_count = host_raise_count;
+    reopen_watch = 1'b1;
     reg_push(1'b1, ADDR_BIST_CONTROL, 32'd1, 1'b0);
     while (host_raise_count <= ready_count)
       @(negedge clk_reg);
@@ -1147,6 +1204,7 @@ module gemshorn_tb;
     poll_status(STATUS_DONE, status, active_seen);
     if ((status & (STATUS_PASS | STATUS_ACTIVE | STATUS_PENDING)) != STATUS_PASS)
       fail($sformatf("STATUS %08h after the BIST requested across the core reset", status));
+    check_reopened("after the BIST requested across the core reset");
     while (expect_rd != expect_wr)
       @(negedge clk_core);
     $display("cell ready rose %0d %0d %0d %0d clk_core cycles after the core reset release", first_ready_edge[0] - 1,
