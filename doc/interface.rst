@@ -187,7 +187,11 @@ Each event produces its clusters sorted by energy share (bits 20:0) in descendin
 Register port
 -------------
 
-The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high for one ``clk_reg`` cycle. For a read, ``reg_rdata`` is valid in that cycle and 0 in every other. The host may start the next access in the cycle after the acknowledge by keeping ``reg_req`` high with new fields; the block samples a request again only from the cycle after ``reg_ack``. No acknowledge is given while the core is in reset or within its 16-cycle release window (the core-ready level, synchronized to ``clk_reg``). An access is carried out in the core domain exactly once per acknowledge.
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, holds the fields until the block has taken the request (below) and holds ``reg_req`` until ``reg_ack`` is high for one ``clk_reg`` cycle. For a read, ``reg_rdata`` is valid in that cycle and 0 in every other. The host may start the next access in the cycle after the acknowledge by keeping ``reg_req`` high with new fields; the block samples a request again only from the cycle after ``reg_ack``. No acknowledge is given while the core is in reset or within its 16-cycle release window (the core-ready level, synchronized to ``clk_reg``). An access is carried out in the core domain exactly once per acknowledge.
+
+The block takes a request at the first ``clk_reg`` edge that samples ``reg_req`` high, no earlier than the edge after the previous acknowledge cycle and only while the core is ready. It registers ``reg_we``, ``reg_addr`` and ``reg_wdata`` at that edge, and the access uses the registered values, so the host may change the fields after it. From the first acknowledge after the last reset on, a request raised on a ``clk_reg`` edge is therefore taken at the next edge, and this holds for a request kept high after an acknowledge as well. Before that first acknowledge the host cannot tell the edge and holds the fields until ``reg_ack``.
+
+The handshake makes no assumption on the ratio of the two clocks. Outside the resets, an access with ``clk_core`` slower than 941 ps takes more ``clk_reg`` cycles and is otherwise the same.
 
 Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
 

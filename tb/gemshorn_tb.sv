@@ -14,6 +14,7 @@ module gemshorn_tb;
   localparam int BIST_MARCH     = 1280;
   localparam int REOPEN_BEAT    = 1305;  // streams reopen after the last cluster beat before a run
   localparam int REOPEN_FALL    = 1306;  // or after the last cell ready fell, whichever is later
+  localparam real SLOW_CORE_NS  = 6.0;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID             = 12'h000;
@@ -194,6 +195,8 @@ module gemshorn_tb;
   longint      host_raise_cycle = 0;
   longint      host_latency = 0;
   int          host_raise_count = 0;
+  bit          host_release = 1'b0;   // fields turn to noise after the take edge
+  bit          access_we = 1'b0;      // reg_we of the access in flight
   bit          ack_seen_before = 1'b0;
 
   // EXPECTED COUNTERS
@@ -232,12 +235,17 @@ module gemshorn_tb;
   endfunction
 
   // CLOCK GENERATION
+  // A new period takes effect from the next clock edge.
+  task automatic set_core_period(input real ns);
+    core_low_ps = int'(ns * 1000.0 + 0.5);
+    core_high_ps = core_low_ps / 2;
+    core_low_ps = core_low_ps - core_high_ps;
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
-    core_low_ps = int'(period_ns * 1000.0 + 0.5);
-    core_high_ps = core_low_ps / 2;
-    core_low_ps = core_low_ps - core_high_ps;
+    set_core_period(period_ns);
     clk_core = 1'b0;
     forever begin
       #(core_low_ps / 1000.0) clk_core = 1'b1;
@@ -484,6 +492,7 @@ module gemshorn_tb;
           reg_we <= host_we[host_started % 256];
           reg_addr <= host_addr[host_started % 256];
           reg_wdata <= host_wdata[host_started % 256];
+          access_we <= host_we[host_started % 256];
           host_busy = 1'b1;
           host_raise_cycle = reg_cycle;
           host_raise_count++;
@@ -491,11 +500,15 @@ module gemshorn_tb;
           reg_req <= 1'b0;
           reg_noise();
         end
+      end else if (host_busy && host_release && reg_cycle == host_raise_cycle + 1) begin
+        // This is the edge that takes the request, and the block has registered the fields by its end.
+        reg_noise();
       end else if (!host_busy && host_started != host_issued) begin
         reg_req <= 1'b1;
         reg_we <= host_we[host_started % 256];
         reg_addr <= host_addr[host_started % 256];
         reg_wdata <= host_wdata[host_started % 256];
+        access_we <= host_we[host_started % 256];
         host_busy = 1'b1;
         host_raise_cycle = reg_cycle;
         host_raise_count++;
@@ -528,7 +541,7 @@ module gemshorn_tb;
         fail($sformatf("reg_ack with no request pending (address %03h)", reg_addr));
       if (reg_ack === 1'b1 && ack_seen_before)
         fail("reg_ack high for two cycles in a row");
-      if ((reg_ack !== 1'b1 || reg_we) && reg_rdata !== 32'd0)
+      if ((reg_ack !== 1'b1 || access_we) && reg_rdata !== 32'd0)
         fail($sformatf("reg_rdata is %08h outside the acknowledge of a read", reg_rdata));
       if (reg_ack === 1'b1 && core_reset_reg_edges > 4)
         fail("reg_ack during the core reset");
@@ -1293,6 +1306,24 @@ module gemshorn_tb;
     finish_case("after both resets");
   endtask
 
+  // Accesses whose fields turn to noise at the edge that takes them, the last two back to back.
+  task automatic released_accesses(input string when);
+    host_release = 1'b1;
+    reg_write(ADDR_SEED_THRESHOLD, 32'h0000_3C5A);
+    reg_expect(ADDR_SEED_THRESHOLD, 32'h0000_3C5A, 32'h0000_FFFF, {"SEED_THRESHOLD ", when});
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, {"ID ", when});
+    reg_push(1'b1, ADDR_BIST_CONTROL, 32'h0000_9500, 1'b0);
+    reg_push(1'b0, ADDR_BIST_CONTROL, 32'd0, 1'b1);
+    reg_push(1'b0, ADDR_STATUS, 32'd0, 1'b1);
+    reg_wait_all();
+    if ((host_rdata[(host_done - 2) % 256] & CONTROL_MASK) !== 32'h0000_9500)
+      fail($sformatf("BIST_CONTROL read back %08h after writing 00009500 %s", host_rdata[(host_done - 2) % 256], when));
+    if ((host_rdata[(host_done - 1) % 256] & STATUS_MASK) !== (STATUS_READY | STATUS_IDLE))
+      fail($sformatf("STATUS read back to back gave %08h %s", host_rdata[(host_done - 1) % 256], when));
+    reg_write(ADDR_BIST_CONTROL, 32'd0);
+    host_release = 1'b0;
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [11:0] undefined [12];
@@ -1364,6 +1395,14 @@ module gemshorn_tb;
     if (host_rdata[(host_done - 1) % 256] !== ID_VALUE)
       fail($sformatf("ID read back to back gave %08h", host_rdata[(host_done - 1) % 256]));
     reg_write(ADDR_BIST_CONTROL, 32'd0);
+
+    // fields changed after the take edge
+    // At 6 ns the core takes the fields between the first and the second clk_reg edge after the take edge, so
+    // the access shows which values the block holds at that time.
+    released_accesses("with the fields changed after the take edge");
+    set_core_period(SLOW_CORE_NS);
+    released_accesses($sformatf("with the fields changed after the take edge, clk_core at %0.1f ns", SLOW_CORE_NS));
+    set_core_period(period_ns);
 
     // first template set, then the second one refused while events run
     configure(0);
