@@ -230,6 +230,13 @@ PILEUP_PATTERNS = [
     [(2 * (step // 4), 2 * (step % 4) + (step // 4) * 2) for step in range(8)],
 ]
 
+# Seven seeds two cells apart around (11, 24), which all of them touch, and one isolated seed below and left.
+# The slot planner deals (11, 24) to lane 5 and then cells of one pair, so in passes 1 to 4 that lane's pass A
+# would run more than eight cells ahead of its pass B if the value queue's reservation did not hold it back.
+# The deal depends on the seed positions alone, so every partition gets the same layout.
+TAIL_PILEUP = [(9, 22), (9, 24), (11, 22), (11, 24), (13, 22), (13, 24), (13, 26)]
+TAIL_SEED = (17, 15)
+
 
 def pileup():
     threshold = 0x40
@@ -251,10 +258,21 @@ def pileup():
                              int(base * rng.uniform(0.9, 1.1)), spread=0.05)
         return builder
 
+    def build_tail(rng):
+        builder = Builder(rng, FIRST_SET)
+        builder.noise(30)
+        for quadrant in range(4):
+            base = log_uniform(rng, 600, 14000)
+            for row, column in TAIL_PILEUP:
+                builder.seed(row, ring(quadrant, column), int(base * rng.uniform(0.9, 1.1)), spread=0.05)
+            builder.seed(TAIL_SEED[0], ring(quadrant, TAIL_SEED[1]), log_uniform(rng, 150, 30000), spread=0.1)
+        return builder
+
     events = []
     for number in range(8):
         patterns[:] = [PILEUP_PATTERNS[(number + quadrant) % len(PILEUP_PATTERNS)] for quadrant in range(4)]
         events.append(checked(build, rng, threshold))
+    events.append(checked(build_tail, rng, threshold))
     for event in events:
         for seeds in model.find_all_seeds(event, threshold):
             assert len(seeds) == 8
@@ -608,7 +626,7 @@ stream length errors.
 DESCRIPTIONS = {
     "workload": "eight isolated seeds with full 5x5 windows in every quadrant, events back to back",
     "spread": "eight isolated seeds in every quadrant, one high and far right and the rest low and left, back to back",
-    "pileup": "eight seeds two cells apart in every quadrant, full windows",
+    "pileup": "eight seeds two cells apart in every quadrant, full windows, then seven seeds two cells apart beside one isolated seed",
     "borders": "seeds on columns 0 and 31, equal energies across the borders (quadrants 3 and 0 included), plateaus, seeds in rows 0, 1, 30 and 31, ties at the cut to eight, smaller and larger cells paired diagonally across every border in rows 29 and 30, seeds in row 31 followed by an event with seeds in rows 1 and 3",
     "mixed": "0 to 12 seeds per quadrant, an event with no seed, full-scale energies, seeds just above the threshold, saturated amplitudes and shares",
     "errors": "a short event on stream 1 and a long event on stream 2, then correct events",
