@@ -437,7 +437,10 @@ The procedure:
    start.
 
 A run takes 4 lead-in cycles, 1,280 March cycles and 16 drain cycles, so BIST_CYCLES reads 1,300 (limit 1,999),
-1.22 us at 941 ps. The sign-off bench and the BIST run on the routed netlists (S2) both read
+1.22 us at 941 ps. The cell streams stay closed for a fixed time around it: every ``cellN_ready`` rises 1,305
+core cycles after the last cluster beat before the run, or 1,306 after the last fall of any ``cellN_ready``,
+whichever is later (interface note, "Register port"). A start written while the block is idle therefore costs
+the trigger 1,306 core cycles, or 1.23 us, of input. The sign-off bench and the BIST run on the routed netlists (S2) both read
 1,300, and the latter caught the injected fault.
 
 .. list-table::

@@ -171,6 +171,7 @@ Not checked, or weak
   ``spine_bist.sv:58`` (``bist_pending`` stuck at 1 in the run start), ``spine_row_buffer.sv:47`` (a constant bit
   of the flush word on clear), ``spine_regs.sv:119`` (``launch`` stuck at 1 for the field address) and
   ``spine_part_port.sv:121`` (a constant bit of ``linger - 1``). The partition's two are ``part_update.sv:93`` and
-  ``part_lane.sv:240``, and its control survivor ``part_reciprocal.sv:34``. The hand-made broken designs of the
+  ``part_lane.sv:240``, and its control survivor ``part_reciprocal.sv:34``. Three of the seven were later caught by new checks, and the
+  other four are explained, in the run record "Mutant survivors". The hand-made broken designs of the
   overflow logic (a flag at exactly eight seeds, a core reset that keeps the flags, the pair check stuck at 0, the
   pair check on the wrong list entry) each fail the overflow run; they were tried outside the repository.

@@ -450,3 +450,15 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0; 0
      - 149.7 x 239.5; 333.4 x 491.1
      - eco_release_1_1, signoff_excerpts
+   * - F1
+     - both, releases 1.0 and 1.1
+     - b4a49cd
+     - sign-off's function checks (design, bench, mutants, coverage) with the new bench, recorded; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutant_survivors

@@ -10,7 +10,7 @@ Routed partition (left, 149.7 x 239.5 um) and top with the release 1.1 ECO (righ
 
 ## Targets and results
 
-Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "R2 sign-off" is the sign-off command's report in run R2, "R2 check" the project's own check in it. The partition is release 1.0's, and its figures equal R1's.
+Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "R2 sign-off" is the sign-off command's report in run R2, "R2 check" the project's own check in it. "F1 sign-off" is run F1, sign-off's function checks (design, bench, mutants, coverage, with `--record`) of commit b4a49cd at both levels and both releases, after the bench answered the mutant survivors; the designs of releases 1.0 and 1.1 are unchanged by it. The partition is release 1.0's, and its figures equal R1's.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -38,8 +38,8 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 | idle standard-cell power | at most 15% of workload | 5.3% (8.38 of 158.24 mW at TT) | R2 check |
 | latency, input port to bank write | at most 5 cycles | 4 | R2 check |
 | SLVT share | at most 35% | 0% at each level | R2 check |
-| coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | R2 sign-off |
-| mutants caught | sign-off's mutants check | partition 93.3% (control 95.0%); top 96.7% (control 85.0%); no mutant was drawn in the ECO's logic, and the survivors are listed in the run record "Release 1.1" | R2 sign-off |
+| coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | F1 sign-off |
+| mutants caught | sign-off's mutants check | partition 96.7% (control 95.0%); top 100% (control 90.0%) at release 1.0 and 1.1; the four survivors change no port or register under any input that the interface note allows (run record "Mutant survivors") | F1 sign-off |
 | partition cells | 200,000 (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off's count of the synthesized netlist); 112,864 placed | R2 sign-off |
 | top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,133 (size check passes); 46,310 placed | R2 sign-off, R2 check |
 | partition outline | near 1.6:1, 53% start; at most 35,900 um2 | 149.688 x 239.490 um = 35,849 um2, 1.600 | R2 sign-off |
@@ -53,6 +53,9 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 - The ECO left the top's worst slew at 271 ps at SS, on an input of one of its gates (limit 320 ps; release 1.0: 176 ps), because the stage adds no repair buffers to the new nets.
 - Four of the eight scan links that the ECO added are long (21 to 153 um of added wire), since the four new error flops sit together and each goes into a different spine chain. Each long link has a buffer at each end.
 - The top bench cannot tell from the ports whether an overflow found in the cycle of its clear stays set; the register block's unit bench checks that priority exactly.
+- Four mutants survive sign-off's mutants check: at the top the reset value of quadrant 1's closing-pass word and the count-down of partition 0's clock-gate work flag, in the partition the numerator write outside the drain and the reset of lane 7's reciprocal steps. Each changes only state that is reloaded before it is read, or only power, so no test can reach it; the reasons are in the run record "Mutant survivors" (run F1, commit b4a49cd), where only the row buffer's has a proof. The bench changes of that run leave the RTL of releases 1.0 and 1.1 unchanged.
+- The BIST reopening time and the register handshake at other clock ratios, now in the interface note, were found and checked by simulation only; the ratio is checked at 6 ns and not across resets.
+- Only lane 5 of each partition, in one pile-up event, fills a lane's value queue to the point where its reservation matters.
 - The top's global route ends with one gcell edge one track over the adjusted capacity, and the partition's with 6; detailed routing clears them with no violation, against the flow's rule of none (run record "Closure of the top").
 - The top's M9 supply pins overhang the die by 9 nm at the north and south ends. Mending that changes release 1.0's grid, which the ECO must not touch.
 - Every SRAM-based figure rests on the register files' abstract, typical-only views and is an estimate; their cells are empty in the GDS.
