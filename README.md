@@ -39,7 +39,7 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 | latency, input port to bank write | at most 5 cycles | 4 | R2 check |
 | SLVT share | at most 35% | 0% at each level | R2 check |
 | coverage of the bench | 90% of lines and branches | partition lines 100%, branches 99.4%; top lines 99.7%, branches 99.5% | F1 sign-off |
-| mutants caught | sign-off's mutants check | partition 96.7% (control 95.0%); top 100% (control 90.0%) at release 1.0 and 1.1; the four survivors change no port or register under any input that the interface note allows (run record "Mutant survivors") | F1 sign-off |
+| mutants caught | sign-off's mutants check | partition 96.7% (control 95.0%); top 100% (control 90.0%) at release 1.0 and 1.1; the four survivors change no port or register under any input that the interface note allows (run record "Mutant survivors"); the designs of both releases are unchanged by these bench changes | F1 sign-off, commit b4a49cd |
 | partition cells | 200,000 (corrected from the planned 25,000, see the specification's "Size") | 98,327 (sign-off's count of the synthesized netlist); 112,864 placed | R2 sign-off |
 | top-level cells (spine) | 30,000 planned (45,000 ceiling) | 32,133 (size check passes); 46,310 placed | R2 sign-off, R2 check |
 | partition outline | near 1.6:1, 53% start; at most 35,900 um2 | 149.688 x 239.490 um = 35,849 um2, 1.600 | R2 sign-off |
