@@ -33,109 +33,122 @@ define sums
 endef
 
 # PARTITION
-PART := build/osd_part
-PART_SOURCES ?= $(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv)
+# One set of rules serves each build of the partition: release 1.0's and the 1.125 GHz speed grade's.
 PART_FLOW := flow/common.tcl
-PART_SDC := $(wildcard constraints/osd_part.*.sdc)
-PART_ENV := BUILD_DIR=$(PART) NETLIST=$(PART)/synth/osd_part.v
 PART_CORNERS := flow/corners.tcl
 KLAYOUT ?= klayout
 
-synth-osd_part: $(PART)/synth/osd_part.v
-floorplan-osd_part: $(PART)/1_floorplan.odb
-pdn-osd_part: $(PART)/2_pdn.odb
-scan-swap-osd_part: $(PART)/3_scan_swap.odb
-stitch-osd_part: $(PART)/5_scan_stitch.odb
-report-osd_part: $(PART)/6_report.func.paths.txt $(PART)/6_report.bist.paths.txt $(PART)/6_report.shift.paths.txt
-place-osd_part: $(PART)/4_place.odb report-osd_part
-cts-osd_part: $(PART)/7_cts.odb
-route-osd_part: $(PART)/final.odb
-final-osd_part: $(PART)/final.gds
+# partition_level LEVEL, BUILD, SOURCES, VT_FLAVORS, EXTRA_INPUTS
+# LEVEL names the targets and the constraints (constraints/LEVEL.MODE.sdc); the netlist's top stays osd_part.
+define partition_level
+$(1)_BUILD := $(2)
+$(1)_SOURCES = $(3)
+$(1)_SDC := $$(wildcard constraints/$(1).*.sdc) $$(if $$(filter-out osd_part,$(1)),constraints/osd_part.ports.sdc constraints/osd_part.shift.sdc)
+$(1)_ENV := BUILD_DIR=$(2) NETLIST=$(2)/synth/osd_part.v SDC=constraints/$(1).func.sdc VT_FLAVORS="$(4)"
 
-$(PART)/synth.sums: $(PART_SOURCES) tools/synth.tcl $(PART_SDC) FORCE
-	$(sums)
-$(PART)/synth/osd_part.v: $(PART)/synth.sums
-	@mkdir -p $(@D)
-	$(call synthesize,osd_part,constraints/osd_part.func.sdc,$(@D),$(PART_SOURCES))
-	@grep FLOW-040 $(@D)/synth.log
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-swap-$(1) stitch-$(1) report-$(1) place-$(1) cts-$(1) route-$(1) \
+	final-$(1) netlist-$(1) check-floorplan-$(1) check-routed-$(1) equivalence-$(1)
+synth-$(1): $(2)/synth/osd_part.v
+floorplan-$(1): $(2)/1_floorplan.odb
+pdn-$(1): $(2)/2_pdn.odb
+scan-swap-$(1): $(2)/3_scan_swap.odb
+stitch-$(1): $(2)/5_scan_stitch.odb
+report-$(1): $(2)/6_report.func.paths.txt $(2)/6_report.bist.paths.txt $(2)/6_report.shift.paths.txt
+place-$(1): $(2)/4_place.odb report-$(1)
+cts-$(1): $(2)/7_cts.odb
+route-$(1): $(2)/final.odb
+final-$(1): $(2)/final.gds
 
-$(PART)/floorplan.sums: $(PART)/synth/osd_part.v flow/osd_part/floorplan.tcl $(PART_FLOW) $(PART_SDC) FORCE
-	$(sums)
-$(PART)/1_floorplan.odb: $(PART)/floorplan.sums
-	$(PART_ENV) $(call layout,flow/osd_part/floorplan.tcl,$(PART)/1_floorplan.log)
-	@grep '^outline' $(PART)/1_floorplan.log
+$(2)/synth.sums: $$($(1)_SOURCES) tools/synth.tcl $$($(1)_SDC) FORCE
+	$$(sums)
+$(2)/synth/osd_part.v: $(2)/synth.sums
+	@mkdir -p $$(@D)
+	$$(call synthesize,osd_part,constraints/$(1).func.sdc,$$(@D),$$($(1)_SOURCES))
+	@grep FLOW-040 $$(@D)/synth.log
 
-$(PART)/pdn.sums: $(PART)/1_floorplan.def flow/osd_part/pdn.tcl $(PART_FLOW) FORCE
-	$(sums)
-$(PART)/2_pdn.odb: $(PART)/pdn.sums
-	$(PART_ENV) $(call layout,flow/osd_part/pdn.tcl,$(PART)/2_pdn.log)
+$(2)/floorplan.sums: $(2)/synth/osd_part.v flow/osd_part/floorplan.tcl $(PART_FLOW) $$($(1)_SDC) $(5) FORCE
+	$$(sums)
+$(2)/1_floorplan.odb: $(2)/floorplan.sums
+	$$($(1)_ENV) $$(call layout,flow/osd_part/floorplan.tcl,$(2)/1_floorplan.log)
+	@grep '^outline' $(2)/1_floorplan.log
 
-$(PART)/scan_swap.sums: $(PART)/2_pdn.def flow/osd_part/scan_swap.tcl $(PART_FLOW) $(PART_SDC) FORCE
-	$(sums)
-$(PART)/3_scan_swap.odb: $(PART)/scan_swap.sums
-	$(PART_ENV) $(call layout,flow/osd_part/scan_swap.tcl,$(PART)/3_scan_swap.log)
+$(2)/pdn.sums: $(2)/1_floorplan.def flow/osd_part/pdn.tcl $(PART_FLOW) FORCE
+	$$(sums)
+$(2)/2_pdn.odb: $(2)/pdn.sums
+	$$($(1)_ENV) $$(call layout,flow/osd_part/pdn.tcl,$(2)/2_pdn.log)
 
-$(PART)/place.sums: $(PART)/3_scan_swap.def flow/osd_part/place.tcl $(PART_FLOW) $(PART_SDC) FORCE
-	$(sums)
-$(PART)/4_place.odb: $(PART)/place.sums
-	$(PART_ENV) $(call layout,flow/osd_part/place.tcl,$(PART)/4_place.log)
+$(2)/scan_swap.sums: $(2)/2_pdn.def flow/osd_part/scan_swap.tcl $(PART_FLOW) $$($(1)_SDC) FORCE
+	$$(sums)
+$(2)/3_scan_swap.odb: $(2)/scan_swap.sums
+	$$($(1)_ENV) $$(call layout,flow/osd_part/scan_swap.tcl,$(2)/3_scan_swap.log)
 
-$(PART)/scan_stitch.sums: $(PART)/4_place.def flow/osd_part/scan_stitch.tcl $(PART_FLOW) $(PART_SDC) FORCE
-	$(sums)
-$(PART)/5_scan_stitch.odb: $(PART)/scan_stitch.sums
-	$(PART_ENV) $(call layout,flow/osd_part/scan_stitch.tcl,$(PART)/5_scan_stitch.log)
+$(2)/place.sums: $(2)/3_scan_swap.def flow/osd_part/place.tcl $(PART_FLOW) $$($(1)_SDC) $(5) FORCE
+	$$(sums)
+$(2)/4_place.odb: $(2)/place.sums
+	$$($(1)_ENV) $$(call layout,flow/osd_part/place.tcl,$(2)/4_place.log)
 
-$(PART)/report.sums: $(PART)/5_scan_stitch.def flow/osd_part/report.tcl $(PART_FLOW) $(PART_SDC) FORCE
-	$(sums)
-$(PART)/6_report.%.paths.txt: $(PART)/report.sums
-	MODE=$* $(PART_ENV) $(call layout,flow/osd_part/report.tcl,$(PART)/6_report.$*.log)
-	@head -1 $@
+$(2)/scan_stitch.sums: $(2)/4_place.def flow/osd_part/scan_stitch.tcl $(PART_FLOW) $$($(1)_SDC) FORCE
+	$$(sums)
+$(2)/5_scan_stitch.odb: $(2)/scan_stitch.sums
+	$$($(1)_ENV) $$(call layout,flow/osd_part/scan_stitch.tcl,$(2)/5_scan_stitch.log)
 
-$(PART)/cts.sums: $(PART)/5_scan_stitch.def flow/osd_part/cts.tcl $(PART_FLOW) $(PART_CORNERS) $(PART_SDC) FORCE
-	$(sums)
-$(PART)/7_cts.odb: $(PART)/cts.sums
-	$(PART_ENV) $(call layout,flow/osd_part/cts.tcl,$(PART)/7_cts.log)
-	@grep -E '^(slow|fast) |^cells' $(PART)/7_cts.log | tail -5
+$(2)/report.sums: $(2)/5_scan_stitch.def flow/osd_part/report.tcl $(PART_FLOW) $$($(1)_SDC) FORCE
+	$$(sums)
+$(2)/6_report.%.paths.txt: $(2)/report.sums
+	MODE=$$* MODE_SDC=constraints/$(1).$$*.sdc $$($(1)_ENV) $$(call layout,flow/osd_part/report.tcl,$(2)/6_report.$$*.log)
+	@head -1 $$@
 
-$(PART)/route.sums: $(PART)/7_cts.def flow/osd_part/route.tcl $(PART_FLOW) $(PART_CORNERS) $(PART_SDC) FORCE
-	$(sums)
-$(PART)/final.odb: $(PART)/route.sums
-	$(PART_ENV) $(call layout,flow/osd_part/route.tcl,$(PART)/8_route.log)
-	@grep -E '^(slow|fast) |^overflow|^router violations|^cells' $(PART)/8_route.log | tail -12
+$(2)/cts.sums: $(2)/5_scan_stitch.def flow/osd_part/cts.tcl $(PART_FLOW) $(PART_CORNERS) $$($(1)_SDC) $(5) FORCE
+	$$(sums)
+$(2)/7_cts.odb: $(2)/cts.sums
+	$$($(1)_ENV) $$(call layout,flow/osd_part/cts.tcl,$(2)/7_cts.log)
+	@grep -E '^(slow|fast) |^cells' $(2)/7_cts.log | tail -5
+
+$(2)/route.sums: $(2)/7_cts.def flow/osd_part/route.tcl $(PART_FLOW) $(PART_CORNERS) $$($(1)_SDC) $(5) FORCE
+	$$(sums)
+$(2)/final.odb: $(2)/route.sums
+	$$($(1)_ENV) $$(call layout,flow/osd_part/route.tcl,$(2)/8_route.log)
+	@grep -E '^(slow|fast) |^overflow|^router violations|^cells' $(2)/8_route.log | tail -12
 
 # Routed netlist, for simulation and flat timing.
-netlist-osd_part: $(PART)/final.v
-$(PART)/netlist.sums: $(PART)/final.def flow/write_netlist.tcl FORCE
-	$(sums)
-$(PART)/final.v: $(PART)/netlist.sums
-	DB=$(PART)/final.odb OUT=$@ $(PART_ENV) $(call layout,flow/write_netlist.tcl,$(PART)/9_netlist.log)
+netlist-$(1): $(2)/final.v
+$(2)/netlist.sums: $(2)/final.def flow/write_netlist.tcl FORCE
+	$$(sums)
+$(2)/final.v: $(2)/netlist.sums
+	DB=$(2)/final.odb OUT=$$@ $$($(1)_ENV) $$(call layout,flow/write_netlist.tcl,$(2)/9_netlist.log)
 
 # The register files have no layout of their own, so their cells stay empty in the stream.
-$(PART)/gds.sums: $(PART)/final.def flow/stream_gds.py FORCE
-	$(sums)
-$(PART)/final.gds: $(PART)/gds.sums
-	$(KLAYOUT) -zz -rd def_file=$(PART)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd empty='fakeregfile_.*' \
-		-r flow/stream_gds.py > $(PART)/9_gds.log 2>&1 || { tail -8 $(PART)/9_gds.log; exit 1; }
+$(2)/gds.sums: $(2)/final.def flow/stream_gds.py FORCE
+	$$(sums)
+$(2)/final.gds: $(2)/gds.sums
+	$$(KLAYOUT) -zz -rd def_file=$(2)/final.def -rd gds_file=$$@ -rd platform=$$(PLATFORM_DIR) -rd empty='fakeregfile_.*' \
+		-r flow/stream_gds.py > $(2)/9_gds.log 2>&1 || { tail -8 $(2)/9_gds.log; exit 1; }
 
 # A stage writes its DEF beside its database.
-$(PART)/%.def: $(PART)/%.odb ;
+$(2)/%.def: $(2)/%.odb ;
 
-check-floorplan-osd_part: $(PART)/5_scan_stitch.def
-	$(PART_ENV) $(call layout,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
-	@grep -E '^(FAIL|pass|check_floorplan)' $(PART)/check_floorplan.log
+check-floorplan-$(1): $(2)/5_scan_stitch.def
+	$$($(1)_ENV) $$(call layout,scripts/check_floorplan.tcl,$(2)/check_floorplan.log)
+	@grep -E '^(FAIL|pass|check_floorplan)' $(2)/check_floorplan.log
 
-check-routed-osd_part: $(PART)/final.def
-	CHECK_DEF=$(PART)/final.def CHECK_ROUTED=1 $(PART_ENV) $(call layout,scripts/check_floorplan.tcl,$(PART)/check_routed.log)
-	@grep -E '^(FAIL|pass|check_floorplan)' $(PART)/check_routed.log
+check-routed-$(1): $(2)/final.def
+	CHECK_DEF=$(2)/final.def CHECK_ROUTED=1 $$($(1)_ENV) $$(call layout,scripts/check_floorplan.tcl,$(2)/check_routed.log)
+	@grep -E '^(FAIL|pass|check_floorplan)' $(2)/check_routed.log
 
-equivalence-osd_part: $(PART)/synth/osd_part.v
-	$(call equivalence,$(PART)/synth,osd_part,clk_core) rst_n=0 4
+equivalence-$(1): $(2)/synth/osd_part.v
+	$$(call equivalence,$(2)/synth,osd_part,clk_core) rst_n=0 4
+endef
+
+PART := build/osd_part
+PART_SOURCES ?= $(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv)
+$(eval $(call partition_level,osd_part,$(PART),$(PART_SOURCES),RVT LVT,))
 
 # TOP
 # The top's rules stand in their own file; these names follow the partition's.
 include flow/gemshorn/gemshorn.mk
 include flow/handoff.mk
 include flow/gemshorn_eco/eco.mk
+include flow/grade_1125.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place

@@ -1,5 +1,6 @@
 # CLK_CORE
-create_clock -name clk_core -period 941 [get_ports clk_core]
+set core_period 941
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # CLK_REG
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]

@@ -18,6 +18,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set register_side [at_mean_arrival clk_reg]
 
+# The mode's file sets the core period, in ps, for the speed grade; the budgets tied to it follow.
+set partition_share [expr {round(0.35 * $core_period)}]
+set scan_output_share [expr {round(0.10 * $core_period)}]
+
 # CLK_CORE: CELL STREAMS
 set cell_inputs [get_ports {cell0_* cell1_* cell2_* cell3_*} -filter "direction == input"]
 set cell_outputs [get_ports {cell0_ready cell1_ready cell2_ready cell3_ready}]
@@ -41,15 +45,15 @@ set core_scan_inputs {}
 foreach port [get_ports {scan_in[*]}] {
     if {[get_full_name $port] ne "scan_in\[7\]"} { lappend core_scan_inputs $port }
 }
-set_input_delay {*}$core -max 329 $core_scan_inputs
+set_input_delay {*}$core -max $partition_share $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 94 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $scan_output_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # CLK_REG: SCAN PORT OF CHAIN 7
 # Chain 7 begins with the register port's flops, ahead of its lockup latch, so its input is timed on their
 # clock and is left out of the clk_core inputs above.
-set_input_delay {*}$register_side -max 329 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_side -max $partition_share [get_ports {scan_in[7]}]
 set_input_delay {*}$register_side -min 0 [get_ports {scan_in[7]}]
 
 # CLK_REG: REGISTER PORT
@@ -64,14 +68,14 @@ set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # release.
 set_input_delay {*}$core 0 [get_ports rst_core_n]
 set_input_delay {*}$register_side 0 [get_ports rst_reg_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # CROSSINGS BETWEEN CLK_CORE AND CLK_REG
 # The handshake toggles cross through two-flop synchronizers and the access fields are held stable while a
 # toggle crosses, so each crossing only needs a bound: one core period, without the trees' latency. Hold is
 # not checked across.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

@@ -4,11 +4,11 @@ source flow/common.tcl
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $vt_flavors {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    if {$vt ne "SLVT"} { read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib }
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
     read_liberty $lib_dir/$macro.lib
@@ -21,8 +21,10 @@ read_db $::env(DB)
 # CONSTRAINTS
 # The views are written from a copy of the level's constraints without set_driving_cell, because the model
 # would otherwise count the port's driving cell into every arc and the level above would count it again.
+# A speed grade's constraints carry its own name and may source the base level's, so every file is copied.
+set sdc_level [expr {[info exists ::env(SDC_LEVEL)] ? $::env(SDC_LEVEL) : $level}]
 file mkdir $build/sdc
-foreach path [glob constraints/$level.*.sdc] {
+foreach path [glob constraints/*.sdc] {
     set channel [open $path]
     set lines [split [read $channel] \n]
     close $channel
@@ -30,7 +32,7 @@ foreach path [glob constraints/$level.*.sdc] {
     puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
     close $channel
 }
-read_constraints $build/sdc/$level.func.sdc
+read_constraints $build/sdc/$sdc_level.func.sdc
 source $platform/setRC.tcl
 
 # A routed level brings its clock tree and extracted parasitics; a placed one is timed on estimates with

@@ -2,15 +2,26 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
+# Threshold flavours of the standard cells. A speed grade that adds SLVT bars it from every repair: its cells
+# come only from the grade's own swap by path (flow/vt_plan.tcl).
+set vt_flavors [expr {[info exists ::env(VT_FLAVORS)] ? $::env(VT_FLAVORS) : {RVT LVT}}]
+set vt_lef_suffix {RVT R LVT L SLVT SL}
+
+# Cells that no repair may choose, beside those that read_libraries bars.
+proc planned_vt_dont_use {} {
+    if {"SLVT" in $::vt_flavors} { set_dont_use {*_ASAP7_75t_SL} }
+}
+
 # Standard cells go first: the first Liberty sets the units of every later command (ps and fF), and the
 # register files' own views are in ns and pF.
 proc read_libraries {} {
     set lib_dir $::platform/lib/NLDM
-    foreach vt {RVT LVT} {
+    foreach vt $::vt_flavors {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
         }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        # The kit has no typical view of the SLVT flops, so the flops and clock gates stay RVT and LVT.
+        if {$vt ne "SLVT"} { read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib }
     }
     foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
         read_liberty $lib_dir/$macro.lib
@@ -18,12 +29,13 @@ proc read_libraries {} {
 
     # As in synthesis: no small fractional drives, no flops without a scan twin, no clock gates of repair's own.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*}
+    planned_vt_dont_use
 }
 
 proc read_physical_views {} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L} {
-        read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    foreach vt $::vt_flavors {
+        read_lef $::platform/lef/asap7sc7p5t_28_[dict get $::vt_lef_suffix $vt]_1x_220121a.lef
     }
     foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
         read_lef $::platform/lef/$macro.lef

@@ -5,17 +5,18 @@ proc read_corner_libraries {} {
     define_corners slow fast
     set lib_dir $::platform/lib/NLDM
     foreach {corner process} {slow SS fast FF} {
-        foreach vt {RVT LVT} {
+        foreach vt $::vt_flavors {
             foreach group {AO INVBUF OA SIMPLE} {
                 read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
             }
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+            if {$vt ne "SLVT"} { read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib }
         }
         foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
             read_liberty -corner $corner $lib_dir/$macro.lib
         }
     }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*}
+    planned_vt_dont_use
 }
 
 # Worst slack over every path group and total negative slack of setup and hold at each corner, in ps.

@@ -105,10 +105,10 @@ flat-timing-selftest: private FLOW_CPUS = $(CHECK_CPUS)
 flat-timing-selftest: private FLOW_THREADS = $(CHECK_THREADS)
 flat-timing-selftest:
 	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/constraints
-	@sed 's/-period 941 /-period 641 /' constraints/gemshorn.func.sdc > $(FLAT_BAD)/constraints/gemshorn.func.sdc
+	@sed 's/^set core_period 941$$/set core_period 641/' constraints/gemshorn.func.sdc > $(FLAT_BAD)/constraints/gemshorn.func.sdc
 	@cp constraints/gemshorn.functional.sdc $(FLAT_BAD)/constraints/
-	@grep -q -- '-period 641 ' $(FLAT_BAD)/constraints/gemshorn.func.sdc \
-		|| { echo "constraints/gemshorn.func.sdc sets no '-period 941 ' to shorten"; exit 1; }
+	@grep -q '^set core_period 641$$' $(FLAT_BAD)/constraints/gemshorn.func.sdc \
+		|| { echo "constraints/gemshorn.func.sdc sets no 'set core_period 941' to shorten"; exit 1; }
 	@awk '/^\*D_NET/ && ++nets > 200 {exit} {print}' $(CHECK_TOP_SPEF_SS) > $(FLAT_BAD)/top_cut.spef
 	@sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_UNKNOWN /' $(CHECK_PART_NETLIST) > $(FLAT_BAD)/osd_part_unknown_cell.v
 	@grep -q BUFx2_ASAP7_75t_UNKNOWN $(FLAT_BAD)/osd_part_unknown_cell.v \

@@ -3,7 +3,7 @@ source flow/corners.tcl
 
 read_corner_libraries
 read_db $build/5_scan_stitch.odb
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 report_cells
@@ -106,7 +106,7 @@ detailed_placement
 # PORT BUDGETS AFTER THE TREE
 # The constraints count the port delays from the mean clock arrival at the registers once the tree is built.
 set ::clock_tree_built 1
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
@@ -121,6 +121,11 @@ unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
+if {"SLVT" in $vt_flavors} {
+    source flow/vt_plan.tcl
+    estimate_parasitics -placement
+    swap_planned_vt slow 10 0.30
+}
 
 # TIMING AFTER THE TREE
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ read_physical_views
 read_libraries
 read_verilog $::env(NETLIST)
 link_design osd_part
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,6 +66,11 @@ if {$height < $least_height} {
 }
 set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
+
+# A speed grade keeps the outline of the release that it follows, so that either grade fits the same site.
+if {[info exists ::env(OUTLINE)]} {
+    lassign $::env(OUTLINE) width height
+}
 puts [format "outline %.3f x %.3f um, cells %.1f um2, rows wanted %.1f um2" $width $height $cell_area $row_area]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
@@ -99,7 +104,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PINS
 # Every signal pin sits on the west edge, which faces the spine.
-set_io_pin_constraint -region left:* -pin_names [lmap bterm [$block getBTerms] { $bterm getName }]
-place_pins -hor_layers M4 -ver_layers M5
+# A speed grade takes the pins of the release that it follows, as they were placed there.
+if {[info exists ::env(PIN_PLACEMENT)]} {
+    source $::env(PIN_PLACEMENT)
+} else {
+    set_io_pin_constraint -region left:* -pin_names [lmap bterm [$block getBTerms] { $bterm getName }]
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 save_stage 1_floorplan

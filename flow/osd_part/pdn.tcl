@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_libraries
 read_db $build/1_floorplan.odb
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

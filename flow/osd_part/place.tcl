@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_libraries
 read_db $build/3_scan_swap.odb
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -14,12 +14,18 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # timing-driven pass.
 set density 0.65
 global_placement -skip_io -density $density
-place_pins -hor_layers M4 -ver_layers M5
+if {![info exists ::env(PIN_PLACEMENT)]} {
+    place_pins -hor_layers M4 -ver_layers M5
+}
 global_placement -timing_driven -routability_driven -density $density
 detailed_placement
 
 # PLACED TIMING
 estimate_parasitics -placement
+if {"SLVT" in $vt_flavors} {
+    source flow/vt_plan.tcl
+    swap_planned_vt "" 25 0.30
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $build/4_place.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/4_place.hold.rpt
 report_wns -digits 1

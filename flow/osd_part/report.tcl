@@ -3,7 +3,7 @@ source flow/common.tcl
 set mode $::env(MODE)
 read_libraries
 read_db $build/5_scan_stitch.odb
-read_constraints constraints/osd_part.$mode.sdc
+read_constraints $::env(MODE_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -4,7 +4,7 @@ source flow/corners.tcl
 read_corner_libraries
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -41,6 +41,10 @@ close [open $build/8_route.congestion.rpt w]
 global_route -end_incremental -congestion_report_file $build/8_route.congestion.rpt
 puts "overflow [count_markers $build/8_route.congestion.rpt] gcell edges"
 estimate_parasitics -global_routing
+if {"SLVT" in $vt_flavors} {
+    source flow/vt_plan.tcl
+    swap_planned_vt slow 5 0.30
+}
 report_corners
 
 # DETAILED ROUTE

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_libraries
 read_db $build/4_place.odb
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -156,8 +156,10 @@ while {[llength $loads] > 8} {
 }
 
 # The scan pins were placed before they drove anything; place the pins again beside what they now reach.
-# The spine-edge constraint of the floorplan still holds.
-place_pins -hor_layers M4 -ver_layers M5
+# The spine-edge constraint of the floorplan still holds. A speed grade keeps its release's pins.
+if {![info exists ::env(PIN_PLACEMENT)]} {
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 global_connect
 detailed_placement

@@ -46,6 +46,6 @@ puts "swapped $swapped flops"
 open_gates_in_test $block
 
 global_connect
-read_constraints constraints/osd_part.func.sdc
+read_constraints $::env(SDC)
 
 save_stage 3_scan_swap
