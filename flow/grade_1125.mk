@@ -12,3 +12,21 @@ GRADE_PART_SOURCES := $(addprefix $(ECO_SRC)/,$(wildcard rtl/lib/*.sv) $(wildcar
 $(GRADE_PART_SOURCES): $(ECO_SRC)/patched.stamp ;
 $(eval $(call partition_level,osd_part_1125,$(GRADE_PART),$(GRADE_PART_SOURCES),$(GRADE_VT_FLAVORS),flow/vt_plan.tcl flow/osd_part_1125/pins.tcl))
 osd_part_1125_ENV += OUTLINE="149.688 239.490" PIN_PLACEMENT=flow/osd_part_1125/pins.tcl
+
+# TOP
+# The top's rules run again in a make of their own, with the grade's build folder, constraints, sources and
+# partition. The patched copy must exist first, because that make lists its sources when it starts.
+GRADE_TOP := build/gemshorn_1125
+GRADE_TOP_VARIABLES = GEMSHORN_BUILD=$(GRADE_TOP) GEMSHORN_SDC=constraints/gemshorn_1125.func.sdc \
+	GEMSHORN_MODE_SDC=constraints/gemshorn_1125.%.sdc \
+	GEMSHORN_CONSTRAINTS="$(wildcard constraints/gemshorn_1125.*.sdc) constraints/gemshorn.functional.sdc constraints/gemshorn.shift.sdc" \
+	GEMSHORN_SOURCES="$(ECO_SOURCES)" GEMSHORN_VT_FLAVORS="$(GRADE_VT_FLAVORS)" \
+	GEMSHORN_PARTITION_DB=$(GRADE_PART)/final.odb GEMSHORN_PARTITION_SPEF=$(GRADE_PART)/final.spef \
+	GEMSHORN_PARTITION_GDS=$(GRADE_PART)/final.gds GEMSHORN_PARTITION_SDC_LEVEL=osd_part_1125 \
+	GEMSHORN_PARTITION_CONSTRAINTS="$(wildcard constraints/osd_part_1125.*.sdc) constraints/osd_part.ports.sdc constraints/osd_part.shift.sdc"
+
+.PHONY: gemshorn_1125-views gemshorn_1125-synth gemshorn_1125-place gemshorn_1125-report gemshorn_1125-cts \
+	gemshorn_1125-route gemshorn_1125-final gemshorn_1125-netlist
+gemshorn_1125-views gemshorn_1125-synth gemshorn_1125-place gemshorn_1125-report gemshorn_1125-cts gemshorn_1125-route \
+		gemshorn_1125-final gemshorn_1125-netlist: gemshorn_1125-%: $(ECO_SRC)/patched.stamp
+	$(MAKE) --no-print-directory gemshorn-$* $(GRADE_TOP_VARIABLES)

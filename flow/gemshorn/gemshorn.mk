@@ -12,6 +12,9 @@ GEMSHORN_SOURCES ?= $(sort $(wildcard rtl/lib/*.sv rtl/spine/*.sv rtl/part/*.sv)
 GEMSHORN_MODES ?= func bist shift
 GEMSHORN_MODE_SDC ?= constraints/gemshorn.%.sdc
 GEMSHORN_CONSTRAINTS ?= $(wildcard constraints/gemshorn.*.sdc)
+GEMSHORN_PARTITION_SDC_LEVEL ?= osd_part
+GEMSHORN_PARTITION_CONSTRAINTS ?= $(wildcard constraints/osd_part.*.sdc)
+GEMSHORN_VT_FLAVORS ?= RVT LVT
 
 # The top takes eight threads on cores of its own, so that it can run beside the partition.
 GEMSHORN_THREADS ?= 8
@@ -24,7 +27,7 @@ GEMSHORN_VIEW_FILES := $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIE
 GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.tcl flow/gemshorn/modes.tcl \
 	flow/gemshorn/static_tree.tcl
 
-GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) \
+GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) VT_FLAVORS="$(GEMSHORN_VT_FLAVORS)" \
 	PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef PARTITION_LIB=$(GEMSHORN_VIEWS)/osd_part_ss.lib \
 	PARTITION_FAST_LIB=$(GEMSHORN_VIEWS)/osd_part_ff.lib
 
@@ -61,9 +64,10 @@ $(GEMSHORN_BUILD)/% $(GEMSHORN_VIEWS)/%: private FLOW_CPUS = $(GEMSHORN_CPUS)
 # One session a corner, from the partition's routed database, or from its placed one with no SPEF given.
 $(GEMSHORN_VIEWS)/views.stamp: gemshorn-force
 	$(call gemshorn_run,$@,$(GEMSHORN_COMMON) flow/abstract.tcl $(GEMSHORN_PARTITION_DB) $(GEMSHORN_PARTITION_SPEF) \
-		$(wildcard constraints/osd_part.*.sdc), \
+		$(GEMSHORN_PARTITION_CONSTRAINTS), \
 		for corner in SS TT FF; do \
-		BUILD_DIR=$(GEMSHORN_VIEWS) LEVEL=osd_part DB=$(GEMSHORN_PARTITION_DB) SPEF=$(GEMSHORN_PARTITION_SPEF) CORNER=$$corner \
+		BUILD_DIR=$(GEMSHORN_VIEWS) LEVEL=osd_part SDC_LEVEL=$(GEMSHORN_PARTITION_SDC_LEVEL) VT_FLAVORS="$(GEMSHORN_VT_FLAVORS)" \
+		DB=$(GEMSHORN_PARTITION_DB) SPEF=$(GEMSHORN_PARTITION_SPEF) CORNER=$$corner \
 		$(call layout,flow/abstract.tcl,$(GEMSHORN_VIEWS)/abstract.$$corner.log) || exit 1; done)
 $(GEMSHORN_VIEW_FILES): $(GEMSHORN_VIEWS)/views.stamp
 
