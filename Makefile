@@ -122,7 +122,7 @@ $(2)/gds.sums: $(2)/final.def flow/stream_gds.py FORCE
 	$$(sums)
 $(2)/final.gds: $(2)/gds.sums
 	$$(KLAYOUT) -zz -rd def_file=$(2)/final.def -rd gds_file=$$@ -rd platform=$$(PLATFORM_DIR) -rd empty='fakeregfile_.*' \
-		-r flow/stream_gds.py > $(2)/9_gds.log 2>&1 || { tail -8 $(2)/9_gds.log; exit 1; }
+		-rd flavors="$(subst LVT,L,$(subst RVT,R,$(4)))" -r flow/stream_gds.py > $(2)/9_gds.log 2>&1 || { tail -8 $(2)/9_gds.log; exit 1; }
 
 # A stage writes its DEF beside its database.
 $(2)/%.def: $(2)/%.odb ;

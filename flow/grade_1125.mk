@@ -10,8 +10,12 @@ GRADE_VT_FLAVORS := RVT LVT SLVT
 GRADE_PART := build/osd_part_1125
 GRADE_PART_SOURCES := $(addprefix $(ECO_SRC)/,$(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv))
 $(GRADE_PART_SOURCES): $(ECO_SRC)/patched.stamp ;
-$(eval $(call partition_level,osd_part_1125,$(GRADE_PART),$(GRADE_PART_SOURCES),$(GRADE_VT_FLAVORS),flow/vt_plan.tcl flow/osd_part_1125/pins.tcl))
-osd_part_1125_ENV += OUTLINE="149.688 239.490" PIN_PLACEMENT=flow/osd_part_1125/pins.tcl
+$(eval $(call partition_level,osd_part_1125,$(GRADE_PART),$(GRADE_PART_SOURCES),$(GRADE_VT_FLAVORS),flow/grade_1125.mk flow/vt_plan.tcl flow/osd_part_1125/pins.tcl))
+# The outline and pins of release 1.1. The tree is built of LVT buffers with leaf clusters of up to 40 sinks
+# within 50 um, which took the partition's clock latency from 421-451 ps to 283-318 ps at SS in the tree
+# builder's estimate (run record of the grade).
+osd_part_1125_ENV += OUTLINE="149.688 239.490" PIN_PLACEMENT=flow/osd_part_1125/pins.tcl CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+	CLOCK_CLUSTERS="-sink_clustering_size 40 -sink_clustering_max_diameter 50"
 
 # TOP
 # The top's rules run again in a make of their own, with the grade's build folder, constraints, sources and
@@ -23,7 +27,9 @@ GRADE_TOP_VARIABLES = GEMSHORN_BUILD=$(GRADE_TOP) GEMSHORN_SDC=constraints/gemsh
 	GEMSHORN_SOURCES="$(ECO_SOURCES)" GEMSHORN_VT_FLAVORS="$(GRADE_VT_FLAVORS)" \
 	GEMSHORN_PARTITION_DB=$(GRADE_PART)/final.odb GEMSHORN_PARTITION_SPEF=$(GRADE_PART)/final.spef \
 	GEMSHORN_PARTITION_GDS=$(GRADE_PART)/final.gds GEMSHORN_PARTITION_SDC_LEVEL=osd_part_1125 \
-	GEMSHORN_PARTITION_CONSTRAINTS="$(wildcard constraints/osd_part_1125.*.sdc) constraints/osd_part.ports.sdc constraints/osd_part.shift.sdc"
+	GEMSHORN_PARTITION_CONSTRAINTS="$(wildcard constraints/osd_part_1125.*.sdc) constraints/osd_part.ports.sdc constraints/osd_part.shift.sdc" \
+	GEMSHORN_LAYOUT_OPTIONS="CLOCK_ENTRY=channel CLOCK_BUFFER=BUFx12_ASAP7_75t_L" \
+	GEMSHORN_EXTRA_INPUTS="flow/grade_1125.mk flow/vt_plan.tcl"
 
 .PHONY: gemshorn_1125-views gemshorn_1125-synth gemshorn_1125-place gemshorn_1125-report gemshorn_1125-cts \
 	gemshorn_1125-route gemshorn_1125-final gemshorn_1125-netlist

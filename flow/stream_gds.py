@@ -5,9 +5,11 @@ import sys
 import pya
 
 # Given on the command line (klayout -rd): def_file, gds_file, platform and empty, a pattern of the cells that
-# have no layout; at a top also blocks, a list of NAME=GDS of hardened blocks, and block_lefs, their LEF views.
+# have no layout; at a top also blocks, a list of NAME=GDS of hardened blocks, and block_lefs, their LEF views;
+# flavors, the threshold flavours of the cell libraries (R L by default, a speed grade adds SL).
 lef_dir = os.path.join(platform, "lef")
 gds_dir = os.path.join(platform, "gds")
+flavors = globals().get("flavors", "R L").split()
 
 # The technology's LEF path counts from the DEF's folder, and a DEF read from elsewhere would lose its vias
 # with only a warning, so every LEF is named by its full path.
@@ -18,8 +20,7 @@ options.lefdef_config.lef_files = [
     os.path.join(lef_dir, name)
     for name in (
         "asap7_tech_1x_201209.lef",
-        "asap7sc7p5t_28_R_1x_220121a.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef",
+        *("asap7sc7p5t_28_%s_1x_220121a.lef" % flavor for flavor in flavors),
         "fakeregfile_128x64.lef",
         "fakeregfile_64x64.lef",
         "fakeregfile_32x46.lef",
@@ -36,7 +37,7 @@ top = layout.top_cell()
 # The standard cells that the DEF made from their LEF views are emptied and filled again from the cell
 # libraries; the via cells keep their geometry, and the register files stay as the LEF left them until the
 # check below.
-libraries = [os.path.join(gds_dir, name) for name in ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds")]
+libraries = [os.path.join(gds_dir, "asap7sc7p5t_28_%s_220121a.gds" % flavor) for flavor in flavors]
 library_cells = set()
 for path in libraries:
     library = pya.Layout()

@@ -1,16 +1,15 @@
 # PLANNED SLVT
 # At 941 ps, release 1.1's routed partition had 110 setup endpoints with less than the 53 ps that the grade
-# takes away, and 978 within 30 ps more (run record "Speed grade 1.125 GHz"). All of them end in the register
-# groups below: the amplitude update's product and divider, each lane's pair multiplier, reciprocal unit,
-# numerator accumulator and own registers, the drain's weighting and the slot planner. Only the combinational
-# cells on those groups' failing paths become SLVT; flops, clock gates and clock buffers stay RVT or LVT, and
-# everything else is left to sizing.
-set planned_vt_endpoints {
-    u_update.*
-    g_lane*.u_lane.*
-    u_drain.*
-    u_planner.*
-}
+# takes away, and 978 within 30 ps more; the routed top had 224 and 827 (run record "Speed grade 1.125 GHz").
+# All of them end in the register groups below. In the partition: the amplitude update's product and divider,
+# each lane's pair multiplier, reciprocal unit, numerator accumulator and own registers, the drain's weighting
+# and the slot planner. In the top: each quadrant's input port registers, seed finder and seed list, the
+# cluster sorter, the register block, the BIST controller and the enables of the inferred clock gates. Only
+# the combinational cells on those groups' failing paths become SLVT; flops, clock gates and clock buffers
+# stay RVT or LVT, and everything else is left to sizing.
+set planned_vt_endpoints [dict create \
+    osd_part {u_update.* g_lane*.u_lane.* u_drain.* u_planner.*} \
+    gemshorn {g_quadrant*.u_input.* g_quadrant*.u_seed_finder.* g_quadrant*.u_seed_select.* u_sorter.* u_regs.* u_bist.* clockgate*}]
 
 # The cell's twin in the SLVT library, or "" where it has none or is sequential.
 proc slvt_twin {inst} {
@@ -23,7 +22,7 @@ proc slvt_twin {inst} {
 
 proc planned_endpoint {pin} {
     set name [get_full_name $pin]
-    foreach pattern $::planned_vt_endpoints {
+    foreach pattern [dict get $::planned_vt_endpoints [[ord::get_db_block] getName]] {
         if {[string match $pattern $name]} { return 1 }
     }
     return 0

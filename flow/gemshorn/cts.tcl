@@ -49,9 +49,11 @@ detailed_placement
 # The partitions' views carry their pin-to-register latency as clock tree paths, which the tree builder
 # takes as the sinks' insertion delay: their branches leave the tree that much earlier than the spine's
 # registers, so each partition's port registers are clocked with the spine's. Copies of the clock mux would
-# put a second tree ahead of it, so the mux stays single.
+# put a second tree ahead of it, so the mux stays single. A speed grade may build the tree of a faster flavour
+# of the same buffer.
+set clock_buffer [expr {[info exists ::env(CLOCK_BUFFER)] ? $::env(CLOCK_BUFFER) : "BUFx12_ASAP7_75t_R"}]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R -max_skew 40 -no_gate_clones
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 40 -no_gate_clones
 detailed_placement
 
 # TEST MODE TREE
@@ -116,6 +118,11 @@ unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
+if {"SLVT" in $vt_flavors} {
+    source flow/vt_plan.tcl
+    estimate_parasitics -placement
+    swap_planned_vt slow 10 0.30
+}
 
 # TIMING AFTER THE TREE
 estimate_parasitics -placement

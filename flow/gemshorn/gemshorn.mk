@@ -15,6 +15,9 @@ GEMSHORN_CONSTRAINTS ?= $(wildcard constraints/gemshorn.*.sdc)
 GEMSHORN_PARTITION_SDC_LEVEL ?= osd_part
 GEMSHORN_PARTITION_CONSTRAINTS ?= $(wildcard constraints/osd_part.*.sdc)
 GEMSHORN_VT_FLAVORS ?= RVT LVT
+# Settings of a speed grade for the layout's scripts, and the files that hold them, which every stage follows.
+GEMSHORN_LAYOUT_OPTIONS ?=
+GEMSHORN_EXTRA_INPUTS ?=
 
 # The top takes eight threads on cores of its own, so that it can run beside the partition.
 GEMSHORN_THREADS ?= 8
@@ -28,6 +31,7 @@ GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.
 	flow/gemshorn/static_tree.tcl
 
 GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) VT_FLAVORS="$(GEMSHORN_VT_FLAVORS)" \
+	$(GEMSHORN_LAYOUT_OPTIONS) \
 	PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef PARTITION_LIB=$(GEMSHORN_VIEWS)/osd_part_ss.lib \
 	PARTITION_FAST_LIB=$(GEMSHORN_VIEWS)/osd_part_ff.lib
 
@@ -41,7 +45,7 @@ gemshorn_run = @mkdir -p $(dir $(1)); \
 	else echo "$(notdir $(basename $(1)))"; rm -f $(1); $(3) && echo $$digest > $(1); fi
 
 # gemshorn_stage STAGE, SCRIPT, INPUTS
-gemshorn_stage = $(call gemshorn_run,$(GEMSHORN_BUILD)/$(1).stamp,$(GEMSHORN_COMMON) flow/gemshorn/$(2) $(3), \
+gemshorn_stage = $(call gemshorn_run,$(GEMSHORN_BUILD)/$(1).stamp,$(GEMSHORN_COMMON) $(GEMSHORN_EXTRA_INPUTS) flow/gemshorn/$(2) $(3), \
 	$(GEMSHORN_ENV) $(call layout,flow/gemshorn/$(2),$(GEMSHORN_BUILD)/$(1).log))
 
 .PHONY: gemshorn gemshorn-views gemshorn-synth gemshorn-place gemshorn-report gemshorn-cts gemshorn-route gemshorn-final \
@@ -120,6 +124,7 @@ $(GEMSHORN_BUILD)/8_route.stamp: gemshorn-force | $(GEMSHORN_BUILD)/7_cts.stamp
 $(GEMSHORN_BUILD)/final.gds: $(GEMSHORN_BUILD)/8_route.stamp $(GEMSHORN_PARTITION_GDS) flow/stream_gds.py
 	$(KLAYOUT) -zz -rd def_file=$(GEMSHORN_BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 		-rd empty='fakeregfile_.*' -rd blocks='osd_part=$(GEMSHORN_PARTITION_GDS)' -rd block_lefs=$(GEMSHORN_VIEWS)/osd_part.lef \
+		-rd flavors="$(subst LVT,L,$(subst RVT,R,$(GEMSHORN_VT_FLAVORS)))" \
 		-r flow/stream_gds.py > $(GEMSHORN_BUILD)/9_gds.log 2>&1 || { tail -8 $(GEMSHORN_BUILD)/9_gds.log; exit 1; }
 
 # Routed netlist, for simulation and flat timing.

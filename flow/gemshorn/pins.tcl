@@ -1,5 +1,6 @@
 # TOP PINS
-# Over a partition the top has only M7, which runs north-south, so every pin stands on the spine's two ends.
+# Over a partition the top has only M7, which runs north-south, so every pin stands on the spine's two ends or in
+# a channel.
 # Each interface keeps to the end nearest the logic behind it: the streams of the north quadrants (0 and 2)
 # and the cluster stream at the north end, the south quadrants' streams, the register port, clocks, resets
 # and test controls at the south end. Each partition's scan ports follow it. The spine's own scan ports are
@@ -12,11 +13,27 @@ proc place_top_pins {} {
     set width [[$block getDieArea] xMax]
     set span [format "%.3f-%.3f" [expr {double($west) / $dbu + 1.0}] [expr {double($east) / $dbu - 1.0}]]
 
+    # CLOCK ENTRY
+    # A speed grade may bring the three clocks in through the west channel, level with the middle of the die,
+    # so that the trunk to the clock muxes is the channel's length and not half the spine's.
+    set entry_clocks {}
+    if {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "channel"} {
+        set entry_clocks {clk_core clk_reg clk_scan}
+        set channel_south [[[$block findInst u_part1] getBBox] yMax]
+        set channel_north [[[$block findInst u_part0] getBBox] yMin]
+        set middle [expr {double($channel_south + $channel_north) / 2 / $dbu}]
+        foreach name $entry_clocks offset {0.0 -1.5 1.5} {
+            place_pin -pin_name $name -layer M4 -location [list 0 [expr {$middle + $offset}]] -force_to_die_boundary
+        }
+        puts [format "clock entry: %s at the west edge, y = %.3f um" $entry_clocks $middle]
+    }
+
     set north {}
     set south {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {$name in $entry_clocks} continue
         if {[$bterm getFirstPinPlacementStatus] in {FIRM LOCKED}} continue
         if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit]} {
             set quadrant [expr {($bit - 8) / 16}]

@@ -26,6 +26,10 @@ check_placement
 
 # PLACED TIMING
 estimate_parasitics -placement
+if {"SLVT" in $vt_flavors} {
+    source flow/vt_plan.tcl
+    swap_planned_vt "" 25 0.30
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $build/4_place.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/4_place.hold.rpt
 report_wns -digits 1

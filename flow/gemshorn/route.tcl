@@ -39,6 +39,10 @@ close [open $build/8_route.congestion.rpt w]
 global_route -end_incremental -congestion_report_file $build/8_route.congestion.rpt
 puts "overflow [count_markers $build/8_route.congestion.rpt] gcell edges"
 estimate_parasitics -global_routing
+if {"SLVT" in $vt_flavors} {
+    source flow/vt_plan.tcl
+    swap_planned_vt slow 5 0.30
+}
 report_corners
 
 # DETAILED ROUTE
@@ -46,7 +50,12 @@ detailed_route -output_drc $build/8_route.drc.rpt -top_routing_layer M7 -verbose
 puts "router violations [count_markers $build/8_route.drc.rpt]"
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt $vt_flavors {
+    set suffix [dict get $vt_lef_suffix $vt]
+    lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

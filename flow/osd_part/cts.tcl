@@ -33,9 +33,12 @@ foreach iterm $macro_clock_pins {
 }
 
 # CLOCK TREE
-# The platform's clock wire is priced at 51 ohm/um; the trunks run on M5, which has 19.
+# The platform's clock wire is priced at 51 ohm/um; the trunks run on M5, which has 19. A speed grade may
+# build the tree of a faster flavour of the same buffer.
+set clock_buffer [expr {[info exists ::env(CLOCK_BUFFER)] ? $::env(CLOCK_BUFFER) : "BUFx12_ASAP7_75t_R"}]
+set clusters [expr {[info exists ::env(CLOCK_CLUSTERS)] ? $::env(CLOCK_CLUSTERS) : {}}]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R -max_skew 40
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 40 {*}$clusters
 
 # MACROS ON THE REGISTER TREE
 # Each register file gets a buffer of its own beside its clock pins, driven from the tree one level above the
@@ -64,7 +67,7 @@ proc pin_register {net} {
     return ""
 }
 
-set macro_buffer_master [$db findMaster BUFx12_ASAP7_75t_R]
+set macro_buffer_master [$db findMaster $clock_buffer]
 set index 0
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     set leaf_nets {}

@@ -52,7 +52,12 @@ detailed_route -output_drc $build/8_route.drc.rpt -top_routing_layer M6 -verbose
 puts "router violations [count_markers $build/8_route.drc.rpt]"
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt $vt_flavors {
+    set suffix [dict get $vt_lef_suffix $vt]
+    lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
