@@ -43,6 +43,23 @@ foreach port {rst_core_n rst_reg_n} {
 set scan_clock [[$block findBTerm clk_scan] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$scan_clock getName] -buffer_name clk_scan_port_buffer \
     -net_name clk_scan_buffered
+
+# CLOCK ENTRY BUFFERS
+# Clocks that enter through the west channel cross 150 um of it to the spine. A strong buffer at each pin, in
+# the rows kept there, drives that wire, so the clock does not reach the spine at the pace of the driver
+# outside. The scan clock's port buffer moves there too.
+if {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "channel"} {
+    foreach port {clk_core clk_reg} {
+        set pin [[$block findBTerm $port] getBBox]
+        set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[[$block findBTerm $port] getNet] getName] \
+            -location [list 1.0 $y] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    }
+    set pin [[$block findBTerm clk_scan] getBBox]
+    set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+    set scan_buffer [[lindex [[[$block findBTerm clk_scan] getNet] getITerms] 0] getInst]
+    $scan_buffer setLocation [ord::microns_to_dbu 1.0] [ord::microns_to_dbu $y]
+}
 detailed_placement
 
 # CLOCK TREE

@@ -143,6 +143,12 @@ check_macros
 set site_step [expr {round($site_width * $dbu)}]
 set keep_west [expr {int(ceil($spine_west * $dbu / $site_step)) * $site_step}]
 set keep_east [expr {int(floor($spine_east * $dbu / $site_step)) * $site_step}]
+# With the clocks brought in through the west channel, the channel keeps a short stretch of rows at the die
+# edge for their port buffers, and a soft blockage keeps global placement's cells out of it.
+set entry_rows [expr {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "channel"}]
+set entry_end [expr {int(6.0 * $dbu / $site_step) * $site_step}]
+set entry_south [expr {round(($channel_south + 0.5) * $dbu)}]
+set entry_north [expr {round(($channel_north - 0.5) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] >= $keep_west && [$box xMax] <= $keep_east} continue
@@ -156,6 +162,12 @@ foreach row [$block getRows] {
     if {$x2 - $x1 >= $site_step} {
         odb::dbRow_create $block $name $site $x1 $y $orientation HORIZONTAL [expr {($x2 - $x1) / $site_step}] $site_step
     }
+    if {$entry_rows && $y >= $entry_south && [$box yMax] <= $entry_north} {
+        odb::dbRow_create $block ${name}_entry $site 0 $y $orientation HORIZONTAL [expr {$entry_end / $site_step}] $site_step
+    }
+}
+if {$entry_rows} {
+    [odb::dbBlockage_create $block 0 $entry_south $entry_end $entry_north] setSoft
 }
 
 # ROWS, TAPS
