@@ -1,18 +1,5 @@
-# Budgets of the test ports in the functional modes (scan ports timed to clk_core like the partition ports),
-# of the clocks and resets, and of every port in the shift mode (30% of the scan period outside the block).
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "bist"]
-input_ns = [0.0, 0.329]
-driver = "BUFx2_ASAP7_75t_R"
-
-# The scan outputs carry no functional data; outside shift they leave 10% of the cycle outside.
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.094]
-load_ff = 4.0
-
+# Shared by both speed grades. Budgets of the test enable, the clocks and resets in the functional modes, and
+# of every port in the shift mode (30% of the scan period outside the block).
 [[timing.port]]
 name = "test_mode"
 modes = ["func", "bist"]
@@ -38,18 +25,6 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[mode]]
-name = "func"
-sdc = ["constraints/gemshorn.func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/gemshorn.bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gemshorn.shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
@@ -61,12 +36,6 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "osd_part"
-lef = "build/gemshorn/views/osd_part.lef"
-gds = "build/osd_part/final.gds"
-lib = { slow = "build/gemshorn/views/osd_part_ss.lib", typical = "build/gemshorn/views/osd_part_tt.lib", fast = "build/gemshorn/views/osd_part_ff.lib" }
 
 # CROSSINGS
 # The register handshake and the resets (specification, section "Register handshake and resets").

@@ -1,6 +1,7 @@
 # Release 1.1: release 1.0's routed top with the functional ECO of the seed-list overflow flags and the ID
 # revision. The limits, bump points and checks are the top's own; the sources are the patched copy.
-include = ["signoff/gemshorn.limits.toml", "signoff/gemshorn.power.toml", "signoff/gemshorn.common.toml"]
+include = ["signoff/gemshorn.limits.toml", "signoff/gemshorn.power.toml", "signoff/gemshorn_release.common.toml",
+           "signoff/gemshorn.common.toml"]
 design = "eco/design.json"
 
 [files]
