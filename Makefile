@@ -149,6 +149,7 @@ include flow/gemshorn/gemshorn.mk
 include flow/handoff.mk
 include flow/gemshorn_eco/eco.mk
 include flow/grade_1125.mk
+include flow/grade_1125_checks.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place

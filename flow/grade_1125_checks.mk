@@ -1,0 +1,23 @@
+# SPEED GRADE 1.125 GHZ: CHECKS OF THE GRADE'S TOP
+# The targets run the top's rules in the grade's own make, as flow/grade_1125.mk does, so they take the same
+# partition database as the grade's placement.
+
+# BUMP FEED POINTS
+# The grade's sign-off configuration includes a committed copy of the points that its grid stage writes.
+GRADE_POWER_SOURCES := signoff/gemshorn_1125.power.toml
+
+.PHONY: gemshorn_1125-power-sources check-power-sources-gemshorn_1125 check-floorplan-gemshorn_1125
+gemshorn_1125-power-sources: $(ECO_SRC)/patched.stamp
+	$(MAKE) --no-print-directory $(GRADE_TOP)/2_pdn.stamp $(GRADE_TOP_VARIABLES)
+	cp $(GRADE_TOP)/power_sources.toml $(GRADE_POWER_SOURCES)
+
+check-power-sources-gemshorn_1125: $(ECO_SRC)/patched.stamp
+	$(MAKE) --no-print-directory $(GRADE_TOP)/2_pdn.stamp $(GRADE_TOP_VARIABLES)
+	@cmp $(GRADE_TOP)/power_sources.toml $(GRADE_POWER_SOURCES) \
+		&& echo "bump feed points: $(GRADE_POWER_SOURCES) matches the layout"
+
+# PLACED FLOORPLAN
+check-floorplan-gemshorn_1125: gemshorn_1125-place
+	BUILD_DIR=$(GRADE_TOP) PARTITION_LEF=$(GRADE_TOP)/views/osd_part.lef VT_FLAVORS="$(GRADE_VT_FLAVORS)" \
+		$(call layout,scripts/check_top_floorplan.tcl,$(GRADE_TOP)/check_top_floorplan.log)
+	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GRADE_TOP)/check_top_floorplan.log
