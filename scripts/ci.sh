@@ -40,13 +40,36 @@ step eco_model bash -c 'cd build/eco/src && python3 model/test_model.py && pytho
 step eco_control_units bash -c 'cd build/eco/src && UNIT_CONTROL_OUT=build/unit_control_eco tests/unit/control/run.sh' &
 step gemshorn_eco_function signoff run signoff/gemshorn_eco.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_eco_function &
 
+# SPEED GRADE 1.125 GHZ FUNCTION
+# Release 1.1's patched bench at 888 ps, through both grade levels.
+step osd_part_1125_function signoff run signoff/osd_part_1125.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_1125_function &
+step gemshorn_1125_function signoff run signoff/gemshorn_1125.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_1125_function &
+
+# SPEED GRADE PLACEMENT, beside the release's
+# The grade's levels take cores 8 to 14, synthesis included, and the release's levels keep to cores 0 to 7.
+# The grade's top is placed against the placed grade partition, whose views then come without parasitics.
+grade_cores='FLOW_CPUS=8-14 FLOW_THREADS=7 GEMSHORN_CPUS=8-14 GEMSHORN_THREADS=7 SYNTH_THREADS=7'
+placed_grade_partition='GRADE_PARTITION_DB=build/osd_part_1125/5_scan_stitch.odb GRADE_PARTITION_SPEF='
+grade_layout() {
+    step osd_part_1125_place taskset -c 8-14 make place-osd_part_1125 $grade_cores
+    step osd_part_1125_floorplan_check make check-floorplan-osd_part_1125 $grade_cores
+    step osd_part_1125_equivalence taskset -c 8-14 make equivalence-osd_part_1125
+    step gemshorn_1125_place taskset -c 8-14 make gemshorn_1125-report $placed_grade_partition $grade_cores
+    step gemshorn_1125_floorplan_check make check-floorplan-gemshorn_1125 $placed_grade_partition $grade_cores
+    step gemshorn_1125_power_sources make check-power-sources-gemshorn_1125 $placed_grade_partition $grade_cores
+    step osd_part_1125_early signoff run signoff/osd_part_1125.toml --early build/osd_part_1125/5_scan_stitch.def -j 4 --out build/ci/signoff_osd_part_1125_early &
+    step gemshorn_1125_early signoff run signoff/gemshorn_1125.toml --early build/gemshorn_1125/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_1125_early &
+    wait
+}
+grade_layout &
+
 # PARTITION FLOW THROUGH PLACEMENT
 step osd_part_place make place-osd_part
 step osd_part_floorplan_check make check-floorplan-osd_part
 step osd_part_equivalence make equivalence-osd_part
 
 # TOP PLACEMENT, then both early sign-off runs
-placed_partition='GEMSHORN_PARTITION_DB=build/osd_part/5_scan_stitch.odb GEMSHORN_PARTITION_SPEF='
+placed_partition='GEMSHORN_PARTITION_DB=build/osd_part/5_scan_stitch.odb GEMSHORN_PARTITION_SPEF= GEMSHORN_CPUS=0-7'
 step gemshorn_place make gemshorn-report $placed_partition
 step gemshorn_floorplan_check make check-floorplan-gemshorn $placed_partition
 step gemshorn_power_sources make check-power-sources $placed_partition
