@@ -392,7 +392,8 @@ def liberty_files(platform, used):
             wanted.add(thresholds[match.group(1)])
     paths = []
     for vt in sorted(wanted):
-        for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+        # SLVT serves combinational cells alone, so its SEQ library is not read.
+        for group in ("AO", "INVBUF", "OA", "SIMPLE") + (() if vt == "SLVT" else ("SEQ",)):
             paths += sorted(glob.glob(os.path.join(library, f"asap7sc7p5t_{group}_{vt}_SS_nldm_2*.lib*")))[:1]
     paths += [os.path.join(library, f"{master}.lib") for master in sorted(used) if master.startswith("fakeregfile_")]
     return paths

@@ -237,7 +237,7 @@ def read_figures(path):
             figures["failures"].append(line)
         elif kind == "verdict":
             figures["verdict"] = fields[1]
-        elif kind not in ("level", "corner", "netlist", "annotation", "partitions"):
+        elif kind not in ("level", "corner", "netlist", "sdc", "vt", "annotation", "partitions"):
             raise LibertyError(f"{path}:{number}: unread line {line!r}")
     return figures
 

@@ -1,3 +1,5 @@
+source scripts/check_common.tcl
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -10,6 +12,7 @@ set spef [setting SPEF build/handoff/$level/$level.spef]
 set part_netlist [setting PART_NETLIST ""]
 set part_spef [setting PART_SPEF ""]
 set out [setting OUT build/handoff/work/$level/flat.$corner.txt]
+set sdc_level [setting SDC_LEVEL $level]
 set_thread_count [setting FLOW_THREADS 1]
 file mkdir [file dirname $out]
 file delete -force $out
@@ -31,7 +34,7 @@ proc finish {} {
     puts "check_liberty flat figures $::level $::corner: [llength $::lines] lines, [llength $::failures] failures"
     if {[llength $::failures]} { exit 1 }
 }
-lappend lines "level $level" "corner $corner" "netlist $netlist $spef"
+lappend lines "level $level" "corner $corner" "netlist $netlist $spef" "sdc $sdc_level"
 
 set inputs [list $netlist $spef]
 if {$part_netlist ne ""} { lappend inputs $part_netlist $part_spef }
@@ -42,17 +45,8 @@ if {$corner ni {SS TT FF}} { fail "corner $corner is none of SS, TT and FF" }
 if {[llength $failures]} { finish }
 
 # LIBRARIES OF ONE CORNER
-# As the views are written: one corner a session, and the register files' one typical view.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
-    read_liberty $lib_dir/$macro.lib
-}
+# As the views are written: one corner a session.
+lappend lines "vt [read_check_libraries $corner]"
 
 # NETLIST AND PARASITICS
 # At the top the partition is linked from its own netlist under every instance, so that nothing is timed
@@ -88,10 +82,11 @@ if {[llength $strays]} { fail "[llength $strays] SPEF lines name nothing in the 
 
 # CONSTRAINTS
 # The functional constraints as the views read them: without set_driving_cell, whose cell the model would count
-# into every arc, and with the clock propagated behind the built tree.
+# into every arc, and with the clock propagated behind the built tree. A speed grade's files source the base
+# level's, so every file is copied.
 set sdc_dir [file rootname $out].sdc
 file mkdir $sdc_dir
-foreach path [glob constraints/$level.*.sdc] {
+foreach path [glob constraints/*.sdc] {
     set channel [open $path]
     set text [read $channel]
     close $channel
@@ -99,7 +94,7 @@ foreach path [glob constraints/$level.*.sdc] {
     puts -nonewline $channel [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}] \n]
     close $channel
 }
-read_sdc $sdc_dir/$level.func.sdc
+read_sdc $sdc_dir/$sdc_level.func.sdc
 set_propagated_clock [all_clocks]
 
 # The level above times the model's clock-to-output arcs as cell delays under its own derates, so the session's

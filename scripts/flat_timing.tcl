@@ -1,3 +1,5 @@
+source scripts/check_common.tcl
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -43,18 +45,8 @@ if {$corner ni {SS FF}} { fail "corner $corner is neither SS nor FF" }
 if {[llength $failures]} { finish }
 
 # LIBRARIES OF ONE CORNER
-# The cells of read_corner_libraries at this corner only. The register files have one typical view, which the
-# constraints derate.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
-    read_liberty $lib_dir/$macro.lib
-}
+# The cells of read_corner_libraries at this corner only.
+lappend results "vt [read_check_libraries $corner]"
 
 # BOTH LEVELS
 # The partition is linked from its netlist, not its abstract view, so every instance of it is timed flat. With
@@ -118,28 +110,11 @@ foreach clock [expr {[llength [info commands mean_clock_arrival]] ? [all_clocks]
 }
 
 # ANNOTATION
-# A driver without parasitics is allowed only where it drives no load, as an unused or unconnected output. A
-# driver that can't be found by its name counts as loaded.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set listed [regexp -inline {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} $annotation]
-if {![llength $listed]} {
+set annotation [loaded_unannotated_drivers]
+if {![llength $annotation]} {
     fail "report_parasitic_annotation gave no count"
 } else {
-    lassign $listed -> unannotated unannotated_pins partial partial_pins
-    set loaded {}
-    foreach name [concat $unannotated_pins $partial_pins] {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} { set pin [get_ports -quiet $name] }
-        if {![llength $pin]} {
-            lappend loaded $name
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
-            lappend loaded $name
-        }
-    }
+    lassign $annotation unannotated partial loaded
     lappend results "annotation unannotated $unannotated partial $partial loaded [llength $loaded]"
     if {[llength $loaded]} {
         fail "[llength $loaded] drivers with loads lack parasitics, such as [join [lrange $loaded 0 4] {, }]"

@@ -1,3 +1,5 @@
+source scripts/check_common.tcl
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -50,16 +52,7 @@ foreach file $inputs {
 if {[llength $failures]} { finish }
 
 # LIBRARIES AT SS
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
-    read_liberty $lib_dir/$macro.lib
-}
+lappend results "vt [read_check_libraries SS]"
 if {$level eq "gemshorn"} { read_liberty $part_lib }
 
 # ONE LEVEL

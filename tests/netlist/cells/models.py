@@ -41,10 +41,15 @@ def main():
     # skips them.
     rvt = "".join(drop_modules(path.read_text(), r"ICG") for path in sources)
     lvt = re.sub(r"(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_L", rvt)
+
+    # SLVT is used for combinational cells only, so the SEQ models get no SLVT copy and an SLVT flop fails
+    # the build, as it fails the timing checks.
+    combinational = "".join(drop_modules(path.read_text(), r"ICG") for path in sources if "_SEQ_" not in path.name)
+    slvt = re.sub(r"(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_SL", combinational)
     args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
     kit = args.out / "kit_cells.v"
-    kit.write_text(rvt + "\n" + lvt)
+    kit.write_text(rvt + "\n" + lvt + "\n" + slvt)
 
     # FILE LIST
     macros = sorted((ROOT / "sim" / "macros").glob("*.v"))

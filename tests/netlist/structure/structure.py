@@ -162,7 +162,8 @@ def liberty_files(platform, used):
     paths = []
     suffixes = (re.search(r"_ASAP7_75t_(R|L|SL|SRAM)$", name) for name in used)
     for vt in sorted({thresholds[suffix.group(1)] for suffix in suffixes if suffix}):
-        for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+        # No SLVT flop or clock gate is ever placed, so one in a netlist is left unread and stops the check.
+        for group in ("AO", "INVBUF", "OA", "SIMPLE") + (() if vt == "SLVT" else ("SEQ",)):
             found = sorted(glob.glob(os.path.join(library, f"asap7sc7p5t_{group}_{vt}_TT_nldm_2*.lib*")))
             if not found:
                 raise CheckError(f"no {group} {vt} Liberty file in {library}")
