@@ -9,6 +9,7 @@ out=${BIST_FLAGS_OUT:-build/netlist/bist_flags}
 cpus=${NETLIST_CPUS:-14,7}
 time_limit=${BIST_TIME_LIMIT:-1200}
 seed=${BIST_SEED:-1}
+source tests/netlist/period.sh
 list_a=$here/faults_a.txt
 list_b=$here/faults_b.txt
 usage="usage: $0 [--part NETLIST] [--top NETLIST] [--out DIR] [--check-log FAULT_LIST LOG] [--self-test]"
@@ -60,15 +61,19 @@ build_bench() {
 run_bench() {
     local dir=$1 name=$2 faults=$3
     /usr/bin/time -f "run $name %e s, %M kB" -o "$dir/$name.time" timeout "$time_limit" taskset -c "$cpus" \
-        "$dir/obj/sim" +fault_list="$faults" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+        "$dir/obj/sim" +fault_list="$faults" +period_ns="$core_period" +verilator+rand+reset+2 +verilator+seed+"$seed" \
         +verilator+error+limit+100 > "$dir/$name.log" 2>&1
     echo $? > "$dir/$name.status"
 }
 
-# check_run LIST DIR NAME: the log check, then the exit code of the simulation
+# check_run LIST DIR NAME: the log check, the core period, then the exit code of the simulation
 check_run() {
     local list=$1 dir=$2 name=$3 status
     python3 $here/fault_list.py check "$list" "$dir/$name.log" --run "$name" || return 1
+    if ! check_period "$dir/$name.log"; then
+        echo "flags run $name: FAIL (not run at clk_core $core_period ns)"
+        return 1
+    fi
     status=$(cat "$dir/$name.status" 2>/dev/null)
     if [ "$status" = 124 ]; then
         echo "flags run $name: FAIL (no end within $time_limit s)"
@@ -97,7 +102,7 @@ run_flags() {
     cat "$out/A.time" "$out/B.time"
     check_run "$list_a" "$out" A || failed=1
     check_run "$list_b" "$out" B || failed=1
-    echo "netlists $top and $part, $((SECONDS - start)) s"
+    echo "netlists $top and $part, clk_core $core_period ns, $((SECONDS - start)) s"
     if [ $failed -ne 0 ]; then
         verdict "FAIL (a run failed)"
     else
@@ -108,7 +113,8 @@ run_flags() {
 # SELF-TEST
 # Each bad input must fail: fault lists that do not split the macros or name no instance of the netlist, runs
 # that inject one macro less or one more than the list expects, models whose faults never fire or whose
-# coupling comes one edge late, and logs with a flag word, figure, status or fault report missing or wrong.
+# coupling comes one edge late, and logs with a flag word, figure, status, fault report or period missing or
+# wrong.
 self_test() {
     local dir=$out/self_test missed=0 name
     rm -rf "$dir"
@@ -230,6 +236,7 @@ self_test() {
     make_log bench_fail 's/^BENCH PASS$/BENCH FAIL/'
     make_log not_armed '0,/^FAULT armed /{/^FAULT armed /d}'
     make_log not_fired '0,/^FAULT fired /s/^\(FAULT fired [^ ]*\) [0-9]*$/\1 0/'
+    make_log other_period 's/^clk_core period .* ns$/clk_core period 1.000 ns/'
     self_case lo_bit_missing 'flag of macro 0 .* missing' "$dir/logs" lo_bit_missing "$list_a"
     self_case hi_bit_extra 'flag of macro 51 .* set with no fault' "$dir/logs" hi_bit_extra "$list_a"
     self_case hi_past_51 'flag of macro 52 \(no macro\)' "$dir/logs" hi_past_51 "$list_a"
@@ -242,6 +249,7 @@ self_test() {
     self_case bench_fail 'bench verdicts' "$dir/logs" bench_fail "$list_a"
     self_case not_armed 'armed 0 times' "$dir/logs" not_armed "$list_a"
     self_case not_fired 'never fired' "$dir/logs" not_fired "$list_a"
+    self_case other_period 'not run at clk_core' "$dir/logs" other_period "$list_a"
 
     if [ $missed -eq 0 ]; then
         echo "bist flags self-test: PASS"

@@ -14,14 +14,24 @@ module flags_tb;
   localparam int          POLL_LIMIT = 400;
 
   // CLOCKS
-  // Half periods of 470 and 471 ps keep the core period at 941 ps on the 1 ps grid. The register clock is
-  // offset by 2.5 ns so its edges stay off the core edges.
+  // The core period is +period_ns (941 ps by default), split on the 1 ps grid into a low and a high half
+  // (470 and 471 ps at 941 ps). $rtoi truncates, where a cast to int would round 941.5 up to 942. The
+  // register clock is offset by 2.5 ns so its edges stay off the core edges.
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
+  real  period_ns = 0.941;
+  int   core_low_ps;
+  int   core_high_ps;
 
-  always begin
-    #0.470 clk_core = 1'b1;
-    #0.471 clk_core = 1'b0;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    core_high_ps = $rtoi(period_ns * 1000.0 + 0.5) - core_low_ps;
+    $display("clk_core period %0.3f ns", period_ns);
+    forever begin
+      #(core_low_ps / 1000.0) clk_core = 1'b1;
+      #(core_high_ps / 1000.0) clk_core = 1'b0;
+    end
   end
 
   initial begin

@@ -9,6 +9,7 @@ out=${BIST_OUT:-build/netlist/bist}
 cpus=${NETLIST_CPUS:-14,7}
 time_limit=${BIST_TIME_LIMIT:-5400}
 seed=${BIST_SEED:-1}
+source tests/netlist/period.sh
 bist_limit=1999
 march_cycles=1280
 inject_runs=13
@@ -33,8 +34,8 @@ verdict() {
 }
 
 # LOG CHECK
-# The bench checks the fail flags of every run itself. Here its verdict, the figure and the number of
-# injected runs are read, and anything missing or doubled fails.
+# The bench checks the fail flags of every run itself. Here its verdict, the figure, the number of injected
+# runs and the core period are read, and anything missing or doubled fails.
 check_log() {
     local log=$1 verdicts figures cycles injected
     [ -f "$log" ] || { verdict "FAIL (no log $log)"; return 1; }
@@ -54,6 +55,8 @@ check_log() {
         verdict "FAIL (bist_cycles $cycles outside $march_cycles to $bist_limit)"
     elif [ "$injected" -ne $inject_runs ] || ! grep -qE '^BIST inject 1 index 33: ' "$log"; then
         verdict "FAIL ($injected injected runs, $inject_runs with macro 33 among them expected)"
+    elif ! check_period "$log"; then
+        verdict "FAIL (not run at clk_core $core_period ns)"
     else
         verdict PASS
     fi
@@ -93,10 +96,11 @@ run_bench() {
     # Registers start from random values, so an unreset flop that matters shows. The error limit lets the bench
     # reach its own verdict after a mismatch, since the simulator would stop at the first one.
     /usr/bin/time -f "run %e s, %M kB" -o "$out/run.time" timeout "$time_limit" taskset -c "$cpus" "$out/obj/sim" \
-        +test=bist +verilator+rand+reset+2 +verilator+seed+"$seed" +verilator+error+limit+100 > "$out/bist.log" 2>&1
+        +test=bist +period_ns="$core_period" +verilator+rand+reset+2 +verilator+seed+"$seed" +verilator+error+limit+100 \
+        > "$out/bist.log" 2>&1
     local status=$?
     cat "$out/run.time"
-    echo "netlists $top and $part, $((SECONDS - start)) s"
+    echo "netlists $top and $part, clk_core $core_period ns, $((SECONDS - start)) s"
     if [ $status -eq 124 ]; then
         verdict "FAIL (no end within $time_limit s)"
         return 1
@@ -106,13 +110,14 @@ run_bench() {
 }
 
 # SELF-TEST
-# Each bad input must fail: logs with a wrong or missing figure or verdict, and a partition netlist with
-# bit 0 of scratch bank 1's write data inverted behind its pin register.
+# Each bad input must fail: logs with a wrong or missing figure, verdict or period, and a partition netlist
+# with bit 0 of scratch bank 1's write data inverted behind its pin register.
 self_test() {
     local dir=$out/self_test missed=0 name
     rm -rf "$dir"
     mkdir -p "$dir"
     {
+        echo "test bist, case workload, clk_core period $core_period ns"
         echo "FIGURE bist_cycles 1300"
         for index in 33 0 1 2 3 4 9 18 27 31 40 47 51; do echo "BIST inject 1 index $index: 1300 cycles"; done
         echo "BENCH PASS"
@@ -123,6 +128,8 @@ self_test() {
     sed 's/^BENCH PASS$/BENCH FAIL/' "$dir/good.log" > "$dir/bench_fail.log"
     sed '/^BENCH/d' "$dir/good.log" > "$dir/no_verdict.log"
     sed '/index 33:/d' "$dir/good.log" > "$dir/no_inject.log"
+    sed 's/clk_core period .* ns$/clk_core period 1.000 ns/' "$dir/good.log" > "$dir/other_period.log"
+    sed '/clk_core period/d' "$dir/good.log" > "$dir/no_period.log"
 
     if check_log "$dir/good.log" > "$dir/good.check"; then
         echo "good log: passes"
@@ -130,7 +137,7 @@ self_test() {
         echo "good log: FAILS, so the bad logs show nothing"
         missed=1
     fi
-    for name in count_2000 count_1279 no_figure bench_fail no_verdict no_inject; do
+    for name in count_2000 count_1279 no_figure bench_fail no_verdict no_inject other_period no_period; do
         if check_log "$dir/$name.log" > "$dir/$name.check"; then
             echo "$name: NOT CAUGHT"
             missed=1

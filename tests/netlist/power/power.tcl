@@ -1,18 +1,9 @@
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+source scripts/check_common.tcl
 set prefix $::env(PREFIX)
 set_thread_count $::env(THREADS)
 
 # TYPICAL LIBRARIES
-# Standard cells first, since the first Liberty sets the units (ps and fF).
-foreach vt {RVT LVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
-    read_liberty $lib_dir/$macro.lib
-}
+puts "summary vt [read_check_libraries TT]"
 
 # NETLISTS AND PARASITICS
 read_verilog $::env(PART_NETLIST)
@@ -20,6 +11,7 @@ read_verilog $::env(TOP_NETLIST)
 link_design gemshorn
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+puts "summary clock_period [get_property [get_clocks clk_core] period]"
 if {$::env(TOP_SPEF) ne "none"} {
     read_spef $::env(TOP_SPEF)
 }

@@ -11,7 +11,8 @@ module power_idle;
   localparam logic [31:0] STATUS_MASK         = 32'h3F;
 
   // CLOCKS AND RESETS
-  // Periods and phases are those of the top-level testbench.
+  // Phases are those of the top-level testbench, with the core period from +period_ns. $rtoi truncates, where a
+  // cast to int would round 941.5 up to 942 as the testbench does.
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic clk_scan = 1'b0;
@@ -19,10 +20,19 @@ module power_idle;
   logic rst_reg_n = 1'b0;
   longint core_cycle = 0;
   int     errors = 0;
+  real    period_ns = 0.941;
+  int     core_low_ps;
+  int     core_high_ps;
 
-  initial forever begin
-    #0.471 clk_core = 1'b1;
-    #0.470 clk_core = 1'b0;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    core_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - core_high_ps;
+    $display("clk_core period %0.3f ns", period_ns);
+    forever begin
+      #(core_low_ps / 1000.0) clk_core = 1'b1;
+      #(core_high_ps / 1000.0) clk_core = 1'b0;
+    end
   end
 
   initial begin

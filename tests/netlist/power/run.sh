@@ -14,6 +14,7 @@ time_limit=${POWER_TIME_LIMIT:-5400}
 settle_cycles=${IDLE_SETTLE:-1000}
 window_cycles=${IDLE_WINDOW:-4000}
 ratio_limit=15
+source tests/netlist/period.sh
 open_gates=0
 idle_source=idle
 reuse=0
@@ -106,7 +107,8 @@ simulate() {
     shift
     rm -f "$out/$name.vcd"
     /usr/bin/time -f "run $name %e s, %M kB" -o "$out/$name.run.time" timeout "$time_limit" taskset -c "$cpus" \
-        "$out/$name/sim" +verilator+rand+reset+2 +verilator+seed+1 +vcd="$out/$name.vcd" "$@" > "$out/$name.log" 2>&1
+        "$out/$name/sim" +verilator+rand+reset+2 +verilator+seed+1 +vcd="$out/$name.vcd" +period_ns="$core_period" "$@" \
+        > "$out/$name.log" 2>&1
     local status=$?
     cat "$out/$name.run.time"
     grep -E '^WINDOW|^BENCH|^IDLE|^FIGURE' "$out/$name.log"
@@ -166,11 +168,18 @@ summary() {
 }
 
 # VERDICT
-# Both figures are standard cells alone; the register files are left out.
+# Both figures are standard cells alone; the register files are left out. Both runs and the constraints that
+# the timer reads must be at the core period asked for.
 evaluate() {
-    local workload idle ratio macros unannotated annotated name cycles
+    local workload idle ratio macros unannotated annotated name cycles clock_period
     for name in workload $idle_source; do
         [ -n "$(summary $name standard_cells)" ] || { verdict "FAIL (no power summary for $name)"; return 1; }
+        check_period "$out/$name.log" || { verdict "FAIL ($name run not at clk_core $core_period ns)"; return 1; }
+        clock_period=$(summary $name clock_period)
+        if ! awk -v a="$clock_period" -v b="$core_period" 'BEGIN { exit !(a != "" && (a - 1000 * b) ^ 2 < 0.25) }'; then
+            verdict "FAIL ($name: clk_core period ${clock_period:-not read} ps in $sdc, $core_period ns in the runs)"
+            return 1
+        fi
         macros=$(summary $name macros)
         if [ "${macros%% *}" != 52 ] || ! awk -v list="${macros#* }" -v group="$(summary $name macro_group)" \
                 'BEGIN { exit !(group > 0 && (list - group) ^ 2 <= (1e-6 * group) ^ 2) }'; then
@@ -228,36 +237,49 @@ run_check() {
         grep -qx 'IDLE PASS' "$out/idle.log" || { verdict "FAIL (the idle run did not pass)"; return 1; }
         power idle power_idle/dut || { verdict "FAIL (power of the idle run)"; return 1; }
     fi
-    echo "netlists $top and $part, parasitics $top_spef and $part_spef, TT, $((SECONDS - start)) s"
+    echo "netlists $top and $part, parasitics $top_spef and $part_spef, TT, clk_core $core_period ns, $((SECONDS - start)) s"
     evaluate
 }
 
 # SELF-TEST
 # The idle slot given the workload's activity and the idle run with one root gate forced open must both fail
-# on the limit, while the inputs as they are pass.
+# on the limit, and an idle session on constraints at another core period must fail on the period, while the
+# inputs as they are pass.
 self_test() {
-    local dir=$out/self_test missed=0 case options
+    local dir=$out/self_test missed=0 case options case_sdc expected
     rm -rf "$dir"
-    mkdir -p "$dir"
+    mkdir -p "$dir/constraints"
     "$0" --part "$part" --top "$top" --part-spef "$part_spef" --top-spef "$top_spef" --out "$out" \
         > "$dir/good.log" 2>&1
     local good=$?
     echo "inputs as they are: $(tail -1 "$dir/good.log")"
-    for case in workload_as_idle gate_open; do
+
+    # A copy of the constraints whose core clock is 700 ps, against runs at the period asked for
+    cp constraints/*.sdc "$dir/constraints/"
+    sed -i -E 's/^set (core_)?period [0-9]+$/set \1period 700/' "$dir/constraints/$(basename "$sdc")"
+    if cmp -s "$sdc" "$dir/constraints/$(basename "$sdc")"; then
+        echo "$sdc sets no core period to change"
+        missed=1
+    fi
+    for case in workload_as_idle gate_open sdc_period; do
+        options=
+        case_sdc=$sdc
+        expected='^power: FAIL \(idle power .* above'
         case $case in
             workload_as_idle) options="--idle-activity workload" ;;
             gate_open) options="--open-gates 1" ;;
+            sdc_period) case_sdc=$dir/constraints/$(basename "$sdc") expected='^power: FAIL \(idle: clk_core period 700' ;;
         esac
         rm -rf "$dir/$case" && mkdir -p "$dir/$case"
         for file in workload workload.vcd workload.log workload.window workload.power.log workload.annotation.rpt; do
             ln -s "$(realpath "$out/$file")" "$dir/$case/$file"
         done
         ln -s "$(realpath "$out/idle")" "$dir/$case/idle"
-        "$0" --part "$part" --top "$top" --part-spef "$part_spef" --top-spef "$top_spef" --out "$dir/$case" --reuse \
-            $options > "$dir/$case.log" 2>&1
+        TOP_SDC=$case_sdc "$0" --part "$part" --top "$top" --part-spef "$part_spef" --top-spef "$top_spef" \
+            --out "$dir/$case" --reuse $options > "$dir/$case.log" 2>&1
         local status=$?
         grep -E '^idle standard|^FIGURE' "$dir/$case.log" | sed 's/^/  /'
-        if [ $status -ne 0 ] && grep -q '^power: FAIL (idle power .* above' "$dir/$case.log"; then
+        if [ $status -ne 0 ] && grep -qE "$expected" "$dir/$case.log"; then
             echo "$case: fails as it must"
         else
             echo "$case: NOT CAUGHT ($(tail -1 "$dir/$case.log"))"

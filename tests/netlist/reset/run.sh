@@ -7,6 +7,7 @@ here=tests/netlist/reset
 part=${PART_NETLIST:-build/osd_part/final.v}
 top=${TOP_NETLIST:-build/gemshorn/final.v}
 out=${RESET_OUT:-build/netlist/reset}
+source tests/netlist/period.sh
 levels="part top"
 self_test=0
 part_args=()
@@ -28,7 +29,8 @@ done
 mkdir -p "$out"
 
 # SELF-TEST
-# A control flop without its reset, and a reset held too short, must each make the check fail at both levels.
+# A control flop without its reset, and a reset held too short, must each make the check fail at both levels,
+# and the period check must fail on logs at another period or without one.
 run_self_test() {
     local caught=0 total=0 name dir status
     expect_fail() {
@@ -73,6 +75,11 @@ run_self_test() {
     done
     expect_fail part_short --part-only --part "$part" --part-reset-cycles 1
     expect_fail top_short --top-only --top "$top" --part "$part" --top-reset-ns 5
+    total=$((total + 1))
+    if period_self_test "$out/self_test/period"; then
+        echo "caught period"
+        caught=$((caught + 1))
+    fi
     if [ $caught -eq $total ]; then
         echo "reset self-test: PASS, $caught of $total bad inputs caught"
         return 0
@@ -109,6 +116,7 @@ level() {
         tail -5 "$dir/reset.log"
         return 1
     fi
+    check_period "$dir/reset.log" || return 1
     [[ $verdict == PASS* ]]
 }
 
@@ -118,15 +126,15 @@ run_check() {
     for name in $levels; do
         echo "== $name"
         case $name in
-            part) level part "${part_args[*]:-}" "$part" || failed=$((failed + 1)) ;;
-            top) level top "${top_args[*]:-}" "$top" "$part" || failed=$((failed + 1)) ;;
+            part) level part "+period_ns=$core_period ${part_args[*]:-}" "$part" || failed=$((failed + 1)) ;;
+            top) level top "+period_ns=$core_period ${top_args[*]:-}" "$top" "$part" || failed=$((failed + 1)) ;;
         esac
     done
     if [ $failed -eq 0 ]; then
-        echo "reset: PASS ($levels)"
+        echo "reset: PASS ($levels, clk_core $core_period ns)"
         return 0
     fi
-    echo "reset: FAIL, $failed of $(echo $levels | wc -w) levels ($levels)"
+    echo "reset: FAIL, $failed of $(echo $levels | wc -w) levels ($levels, clk_core $core_period ns)"
     return 1
 }
 

@@ -2,11 +2,21 @@
 `timescale 1ns/1ps
 module tb;
 
-  // Half periods of 470 and 471 ps keep the period at 941 ps on the 1 ps grid.
+  // The period is +period_ns (941 ps by default), split on the 1 ps grid into a low and a high half (470 and
+  // 471 ps at 941 ps). $rtoi truncates, where a cast to int would round 941.5 up to 942.
   logic clk = 1'b0;
-  always begin
-    #0.470 clk = 1'b1;
-    #0.471 clk = 1'b0;
+  real  period_ns = 0.941;
+  int   low_ps;
+  int   high_ps;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    high_ps = $rtoi(period_ns * 1000.0 + 0.5) - low_ps;
+    $display("clk_core period %0.3f ns", period_ns);
+    forever begin
+      #(low_ps / 1000.0) clk = 1'b1;
+      #(high_ps / 1000.0) clk = 1'b0;
+    end
   end
 
   int reset_cycles = 8;

@@ -4,12 +4,22 @@ module tb;
 
   localparam realtime REG_PERIOD = 10.0;
 
-  // Half periods of 470 and 471 ps keep the core period at 941 ps on the 1 ps grid.
+  // The core period is +period_ns (941 ps by default), split on the 1 ps grid into a low and a high half
+  // (470 and 471 ps at 941 ps). $rtoi truncates, where a cast to int would round 941.5 up to 942.
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
-  always begin
-    #0.470 clk_core = 1'b1;
-    #0.471 clk_core = 1'b0;
+  real  period_ns = 0.941;
+  int   core_low_ps;
+  int   core_high_ps;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    core_high_ps = $rtoi(period_ns * 1000.0 + 0.5) - core_low_ps;
+    $display("clk_core period %0.3f ns", period_ns);
+    forever begin
+      #(core_low_ps / 1000.0) clk_core = 1'b1;
+      #(core_high_ps / 1000.0) clk_core = 1'b0;
+    end
   end
   always #(REG_PERIOD / 2) clk_reg = ~clk_reg;
 
