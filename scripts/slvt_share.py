@@ -88,7 +88,7 @@ def check(arguments):
 
     print(f"{'level':<24} {'cells':>9} {'RVT':>9} {'LVT':>9} {'SLVT':>9} {'SRAM':>6} {'SLVT %':>7} {'macros':>7} {'fill/tap':>9}")
     for label, counts in ((f"{arguments.top} (own cells)", top), (f"{arguments.partition} (one)", partition),
-                          (f"total ({copies} partitions)", total)):
+                          ("whole design", total)):
         value = share(counts)
         shown = "n/a" if value is None else f"{value:.2f}"
         print(f"{label:<24} {counts['cells']:>9} {counts['RVT']:>9} {counts['LVT']:>9} {counts['SLVT']:>9} "
@@ -98,8 +98,9 @@ def check(arguments):
         elif value > arguments.limit:
             failures.append(f"{label}: {value:.2f}% SLVT cells, over {arguments.limit:g}%")
 
-    print(f"read {arguments.top_netlist} and {arguments.partition_netlist}; fill, tap and decap cells, "
-          f"register-file macros and the {arguments.partition} blocks are left out of the cell counts")
+    print(f"read {arguments.top_netlist} and {arguments.partition_netlist}; the whole design is the spine's own cells "
+          f"and {copies} copies of {arguments.partition}; fill, tap and decap cells and register-file macros are left "
+          f"out of the cell counts")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"slvt_share: {'FAIL' if failures else 'PASS'} (limit {arguments.limit:g}% of cells at each level and in total)")
@@ -107,12 +108,11 @@ def check(arguments):
 
 
 # SELF-TEST
-# The check must fail on a partition copy with every second RVT or LVT cell swapped to its SLVT twin.
-def self_test(arguments):
-    os.makedirs(arguments.work, exist_ok=True)
-    bad = os.path.join(arguments.work, f"{arguments.partition}.slvt.v")
+# The check must fail on a copy of either level with every second RVT or LVT cell swapped to its SLVT twin, and
+# name that level. The top's copy stays under the limit over the whole design, so only its own share fails.
+def swapped_copy(source_path, target_path):
     swapped = 0
-    with open(arguments.partition_netlist) as source, open(bad, "w") as target:
+    with open(source_path) as source, open(target_path, "w") as target:
         for line in source:
             match = re.match(r"^(\s*)(\w+_ASAP7_75t_)(R|L)(\s)", line)
             if match:
@@ -120,15 +120,31 @@ def self_test(arguments):
                 if swapped % 2 == 0:
                     line = f"{match.group(1)}{match.group(2)}SL{match.group(4)}{line[match.end():]}"
             target.write(line)
-    command = [sys.executable, os.path.abspath(__file__), "--top-netlist", arguments.top_netlist,
-               "--partition-netlist", bad, "--limit", str(arguments.limit)]
-    result = subprocess.run(command, capture_output=True, text=True)
-    print(result.stdout, end="")
-    caught = result.returncode == 1 and "slvt_share: FAIL" in result.stdout
-    os.remove(bad)
-    print(f"slvt_share self-test: {'PASS' if caught else 'FAIL'} "
-          f"(a partition copy with {swapped // 2} cells swapped to SLVT {'fails' if caught else 'was not caught'})")
-    return 0 if caught else 1
+    return swapped // 2
+
+
+def self_test(arguments):
+    os.makedirs(arguments.work, exist_ok=True)
+    missed = 0
+    for level, option, label in ((arguments.partition, "--partition-netlist", f"{arguments.partition} (one)"),
+                                 (arguments.top, "--top-netlist", f"{arguments.top} (own cells)")):
+        bad = os.path.join(arguments.work, f"{level}.slvt.v")
+        source = arguments.partition_netlist if option == "--partition-netlist" else arguments.top_netlist
+        swapped = swapped_copy(source, bad)
+        inputs = {"--top-netlist": arguments.top_netlist, "--partition-netlist": arguments.partition_netlist, option: bad}
+        command = [sys.executable, os.path.abspath(__file__), "--limit", str(arguments.limit),
+                   "--top", arguments.top, "--partition", arguments.partition]
+        for key, value in inputs.items():
+            command += [key, value]
+        result = subprocess.run(command, capture_output=True, text=True)
+        print(result.stdout, end="")
+        caught = (result.returncode == 1 and "slvt_share: FAIL" in result.stdout
+                  and f"FAIL {label}: " in result.stdout)
+        os.remove(bad)
+        print(f"{level} copy with {swapped} cells swapped to SLVT: {'fails as it must' if caught else 'NOT CAUGHT'}")
+        missed += not caught
+    print(f"slvt_share self-test: {'PASS' if not missed else 'FAIL'}")
+    return 1 if missed else 0
 
 
 def main():
