@@ -226,8 +226,8 @@ run_check() {
     prepare || return 1
     if [ $reuse -eq 0 ] || [ ! -s "$out/workload.vcd" ]; then
         simulate workload +test=workload +case=workload || { verdict "FAIL (workload run)"; return 1; }
-        grep -qx 'BENCH PASS' "$out/workload.log" || { verdict "FAIL (the workload run did not pass)"; return 1; }
     fi
+    grep -qx 'BENCH PASS' "$out/workload.log" || { verdict "FAIL (the workload run did not pass)"; return 1; }
     if [ $reuse -eq 0 ] || [ ! -s "$out/workload.power.log" ]; then
         power workload power_workload/tb/dut || { verdict "FAIL (power of the workload run)"; return 1; }
     fi
