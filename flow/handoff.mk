@@ -13,6 +13,11 @@ HANDOFF_MODES := func bist shift
 HANDOFF_PYTHON ?= python3
 HANDOFF_KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
+# A speed grade's constraints carry a suffix on the level's name (constraints/osd_part_1125.func.sdc), and its
+# libraries its own threshold flavours. The views keep the modules' names.
+HANDOFF_SDC_SUFFIX ?=
+HANDOFF_VT_FLAVORS ?= RVT LVT
+
 .PHONY: handoff handoff-osd_part handoff-gemshorn handoff-selftest
 handoff: handoff-osd_part handoff-gemshorn
 	@for log in $(wildcard $(HANDOFF_CHECKS)/*/*.log); do printf '%-44s %s\n' $$log "$$(tail -1 $$log)"; done
@@ -34,6 +39,8 @@ handoff_check = @mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; cat $(1); [
 # The top brings the partition's own hand-off views: its Liberty to time the blocks, its netlist and SPEF for
 # flat timing, its chain description.
 define handoff_level
+handoff_sdc_files_$(1) := $(wildcard constraints/$(1).*.sdc constraints/$(1)$(HANDOFF_SDC_SUFFIX).*.sdc)
+
 handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS \
 	$(HANDOFF_CHECKS)/$(1)/lef_gds.passed \
 	$(addprefix $(HANDOFF_CHECKS)/$(1)/liberty_,$(addsuffix .passed,$(HANDOFF_CORNERS))) \
@@ -56,10 +63,11 @@ $(HANDOFF)/$(1)/$(1).spef: $(2)/final.odb scripts/handoff_spef.tcl
 
 # LIBERTY AND LEF
 # One session a corner, each in a folder of its own; the slow corner's session writes the LEF too.
-$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/final.odb $(HANDOFF)/$(1)/$(1).spef flow/abstract.tcl $(wildcard constraints/$(1).*.sdc) \
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/final.odb $(HANDOFF)/$(1)/$(1).spef flow/abstract.tcl $$(handoff_sdc_files_$(1)) \
 		$(if $(3),$(HANDOFF)/$(3)/$(3)_%.lib)
 	@rm -rf $(HANDOFF_WORK)/$(1)/$$* && mkdir -p $(HANDOFF_WORK)/$(1)/$$*
-	BUILD_DIR=$(HANDOFF_WORK)/$(1)/$$* LEVEL=$(1) DB=$(2)/final.odb SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	BUILD_DIR=$(HANDOFF_WORK)/$(1)/$$* LEVEL=$(1) SDC_LEVEL=$(1)$(HANDOFF_SDC_SUFFIX) VT_FLAVORS="$(HANDOFF_VT_FLAVORS)" \
+		DB=$(2)/final.odb SPEF=$(HANDOFF)/$(1)/$(1).spef \
 		CORNER=$$(call handoff_upper,$$*) BLOCK_LIBS=$(if $(3),$(HANDOFF)/$(3)/$(3)_$$*.lib) \
 		$$(call layout,flow/abstract.tcl,$(HANDOFF_WORK)/$(1)/$$*/abstract.log)
 	mv $(HANDOFF_WORK)/$(1)/$$*/$(1)_$$*.lib $$@
@@ -70,10 +78,11 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_ss.lib ;
 # Each mode written whole from a session on the routed database, with the slack of each path group beside it
 # for the check.
 $(HANDOFF)/$(1)/$(1).%.sdc: $(2)/final.odb $(2)/final.spef scripts/handoff_sdc.tcl flow/common.tcl \
-		$(wildcard constraints/$(1).*.sdc) $(if $(3),$(HANDOFF)/$(3)/$(3)_ss.lib)
+		$$(handoff_sdc_files_$(1)) $(if $(3),$(HANDOFF)/$(3)/$(3)_ss.lib)
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	BUILD_DIR=$(HANDOFF_WORK)/$(1) LEVEL=$(1) MODE=$$* DB=$(2)/final.odb SPEF=$(2)/final.spef \
-		SDC=constraints/$(1).$$*.sdc OUT=$$@ FIGURES=$(HANDOFF_WORK)/$(1)/sdc.$$*.figures \
+		VT_FLAVORS="$(HANDOFF_VT_FLAVORS)" SDC=constraints/$(1)$(HANDOFF_SDC_SUFFIX).$$*.sdc OUT=$$@ \
+		FIGURES=$(HANDOFF_WORK)/$(1)/sdc.$$*.figures \
 		$(if $(3),PARTITION_LIB=$(HANDOFF)/$(3)/$(3)_ss.lib) \
 		$$(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc.$$*.log)
 
@@ -98,9 +107,10 @@ $(HANDOFF_CHECKS)/$(1)/lef_gds.passed: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/
 # Flat timing of the level's routed netlist and SPEF at each corner, which the Liberty of that corner must
 # match arc by arc; the partition's own netlist and SPEF stand under every instance at the top.
 $(HANDOFF_WORK)/$(1)/flat.%.txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef scripts/check_liberty.tcl \
-		$(wildcard constraints/$(1).*.sdc) $(if $(3),$(HANDOFF)/$(3)/$(3).v $(HANDOFF)/$(3)/$(3).spef)
+		$$(handoff_sdc_files_$(1)) $(if $(3),$(HANDOFF)/$(3)/$(3).v $(HANDOFF)/$(3)/$(3).spef)
 	@mkdir -p $$(@D)
-	LEVEL=$(1) CORNER=$$(call handoff_upper,$$*) NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef OUT=$$@ \
+	LEVEL=$(1) SDC_LEVEL=$(1)$(HANDOFF_SDC_SUFFIX) VT_FLAVORS="$(HANDOFF_VT_FLAVORS)" CORNER=$$(call handoff_upper,$$*) \
+		NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef OUT=$$@ \
 		$(if $(3),PART_NETLIST=$(HANDOFF)/$(3)/$(3).v PART_SPEF=$(HANDOFF)/$(3)/$(3).spef) \
 		$$(call layout,scripts/check_liberty.tcl,$(HANDOFF_WORK)/$(1)/flat.$$*.log)
 
@@ -114,7 +124,7 @@ $(HANDOFF_CHECKS)/$(1)/liberty_%.passed: $(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF_WO
 $(HANDOFF_CHECKS)/$(1)/sdc_%.passed: $(HANDOFF)/$(1)/$(1).%.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef
 	@mkdir -p $$(@D)
 	BUILD_DIR=$(HANDOFF_WORK)/$(1) LEVEL=$(1) MODE=$$* CHECK=1 NETLIST=$(HANDOFF)/$(1)/$(1).v \
-		SPEF=$(HANDOFF)/$(1)/$(1).spef OUT=$$< FIGURES=$(HANDOFF_WORK)/$(1)/sdc.$$*.figures \
+		VT_FLAVORS="$(HANDOFF_VT_FLAVORS)" SPEF=$(HANDOFF)/$(1)/$(1).spef OUT=$$< FIGURES=$(HANDOFF_WORK)/$(1)/sdc.$$*.figures \
 		$(if $(3),PARTITION_LIB=$(HANDOFF)/$(3)/$(3)_ss.lib) \
 		$$(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/$(1)/sdc_$$*.log)
 	@grep -E '^(setup|hold) |^check_sdc' $(HANDOFF_CHECKS)/$(1)/sdc_$$*.log
@@ -144,6 +154,17 @@ $(HANDOFF_CHECKS)/gemshorn/partition_views.passed: $(addprefix $(HANDOFF)/osd_pa
 	@mkdir -p $(@D)
 	@status=0; { $(call handoff_same_views,$(HANDOFF)/osd_part,$(HANDOFF_TOP_VIEWS)); } > $(basename $@).log; \
 		cat $(basename $@).log; [ $$status -eq 0 ] && touch $@
+
+# SPEED GRADE
+# The 1.125 GHz grade hands over its two levels in a folder of its own, from its own constraints and with SLVT
+# in the libraries. The hand-off runs in the grade's make of the top, which holds the rules of its final files.
+# The top was laid out against its own copies of the partition's views, which the check compares with the
+# grade's hand-off.
+.PHONY: grade-handoff
+grade-handoff: final-osd_part_1125 netlist-osd_part_1125 gemshorn_1125-final gemshorn_1125-netlist
+	$(MAKE) --no-print-directory handoff $(GRADE_TOP_VARIABLES) HANDOFF=build/handoff_1125 \
+		HANDOFF_PART_DIR=$(GRADE_PART) HANDOFF_TOP_DIR=$(GRADE_TOP) HANDOFF_SDC_SUFFIX=_1125 \
+		HANDOFF_VT_FLAVORS="$(GRADE_VT_FLAVORS)"
 
 # SELF-TEST
 # Every check must fail on a bad copy of the partition's views: the LEF with a pin moved and with a taller SIZE,
