@@ -1,70 +1,166 @@
 #!/usr/bin/env bash
-# Rebuilds both levels of release 1.0 to GDS, applies the release 1.1 ECO to the top, writes the hand-off views,
-# runs the project's own checks on the final netlists and then sign-off on the partition and the ECO'd top.
-# Keeps going after a failure and ends with one summary line.
+# Rebuilds both levels of release 1.0 to GDS, applies the release 1.1 ECO to the top, and builds both levels of
+# the 1.125 GHz speed grade from release 1.1's sources. The releases and the grade run as two chains side by
+# side, each on cores of its own and serial inside: layout, hand-off views, the project's own checks on the
+# final netlists, then sign-off of each level. Keeps going after a failure and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff_summary
 rm -rf "$out"
 mkdir -p "$out"
 
+# step NAME COMMAND...: the verdict and, on a failure, the log's tail go out in one write, since both chains
+# print to the same terminal.
 step() {
     local name=$1
     shift
-    local start=$SECONDS
+    local start=$SECONDS line
     if "$@" > "$out/$name.log" 2>&1; then
-        echo "pass  $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
+        line="pass  $name ($((SECONDS - start)) s)"
+        echo "$line" > "$out/$name.verdict"
+        echo "$line"
     else
-        echo "FAIL  $name ($((SECONDS - start)) s), log $out/$name.log" | tee "$out/$name.verdict"
-        tail -15 "$out/$name.log" | sed 's/^/      /'
+        line="FAIL  $name ($((SECONDS - start)) s), log $out/$name.log"
+        echo "$line" > "$out/$name.verdict"
+        printf '%s\n%s\n' "$line" "$(tail -15 "$out/$name.log" | sed 's/^/      /')"
     fi
 }
 
-# LAYOUT
-step osd_part_layout make final-osd_part netlist-osd_part
-step gemshorn_layout make gemshorn-final gemshorn-netlist
-step eco_layout make eco-final eco-netlist
-step handoff make eco-handoff
-step osd_part_floorplan_check make check-floorplan-osd_part
-step gemshorn_floorplan_check make check-floorplan-gemshorn
-step osd_part_routed_check make check-routed-osd_part
-step gemshorn_routed_check make check-routed-gemshorn_eco
+# CORES, THREADS, MEMORY
+# Each chain is pinned to its own cores, and every tool inside it is pinned to the same ones. The thread counts
+# stay the make files' own (eight for synthesis and a layout stage, two for a hand-off session), as the releases
+# were built with. The cores go in through the environment, which the make files' per-target settings still
+# override, where a command-line setting would override those too.
+release_cpus=${RELEASE_CPUS:-0-6}
+grade_cpus=${GRADE_CPUS:-7-14}
 
-# OWN CHECKS ON THE FINAL NETLISTS
-# They run from the patched copy of the sources, whose benches and cases are release 1.1's, on the ECO'd top.
-eco_check() {
-    (cd build/eco/src && TOP_NETLIST=build/gemshorn_eco/final.v TOP_SPEF=build/gemshorn_eco/final.spef \
-        SCAN_TOP_DB=build/gemshorn_eco/final.odb SCAN_OUT=build/netlist_eco/scan \
-        SCAN_CHAINS_OUT=build/netlist_eco/scan_chains RESET_OUT=build/netlist_eco/reset BIST_OUT=build/netlist_eco/bist \
-        BIST_FLAGS_OUT=build/netlist_eco/bist_flags STRUCTURE_OUT=build/netlist_eco/structure \
-        POWER_OUT=build/netlist_eco/power "$@")
-}
-checks_eco() {
-    eco_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_eco \
-        CHECK_TOP_NETLIST=build/gemshorn_eco/final.v CHECK_TOP_SPEF=build/gemshorn_eco/final.spef
-}
-step scan_shift eco_check tests/netlist/scan/run.sh
-step four_state_reset eco_check tests/netlist/reset/run.sh
-step bist_netlist eco_check tests/netlist/bist/run.sh
-step bist_flags eco_check tests/netlist/bist/flags.sh
-step bist_structure eco_check tests/netlist/structure/run.sh
-step scan_chain_description eco_check tests/netlist/scan_chains/run.sh
-step idle_power eco_check tests/netlist/power/run.sh
-step flat_timing checks_eco flat-timing
-step slvt_share checks_eco slvt-share
-step bank_write_latency checks_eco bank-latency
-
-# SIGN-OFF
-# One whole run at a time; the top's levels check reads the partition's run. Each run records its figures in
-# runs/signoff.csv, which is committed with the run's excerpts. A release run applies the release bars instead,
-# and compares its figures with the committed runs/signoff.csv rather than rewriting it.
-jobs=${SIGNOFF_JOBS:-5}
+# A partition's sign-off takes about 36 GB at -j 4 of the machine's 47 GB, so only one sign-off runs at a time,
+# whichever chain asks first; the other chain goes on with its layout and checks meanwhile. Each run records
+# its figures in runs/signoff.csv, which the lock also keeps to one writer. A release run applies the release
+# bars instead, and compares its figures with the committed runs/signoff.csv rather than rewriting it.
+jobs=${SIGNOFF_JOBS:-4}
+lock=$out/signoff.lock
 verdict=--record
 if [ "${1:-}" = release ]; then
     verdict=--release
 fi
-step osd_part_signoff signoff run signoff/osd_part.toml -j "$jobs" "$verdict" --out build/signoff/osd_part
-step gemshorn_eco_signoff signoff run signoff/gemshorn_eco.toml -j "$jobs" "$verdict" --out build/signoff/gemshorn_eco
+
+# signoff_level CONFIG OUT
+signoff_level() {
+    local asked
+    asked=$(date +%s)
+    flock "$lock" sh -c 'echo "sign-off lock taken $(($(date +%s) - $0)) s after asking"; exec "$@"' "$asked" \
+        signoff run "$1" -j "$jobs" "$verdict" --out "$2"
+}
+
+# chain_make TARGET...: make with the chain's cores
+chain_make() {
+    FLOW_CPUS=$cpus GEMSHORN_CPUS=$cpus HANDOFF_CPUS=$cpus make "$@"
+}
+
+# own_check DIR [VARIABLE=VALUE...] COMMAND...: a check run from the patched copy of the sources, whose
+# benches and cases are release 1.1's, with the chain's cores and its outputs under DIR
+own_check() {
+    local dir=$1
+    shift
+    (cd build/eco/src && env NETLIST_CPUS="$cpus" SIM_CPUS="$cpus" SCAN_CHAINS_CPUS="$cpus" CHECK_CPUS="$cpus" \
+        SCAN_OUT=$dir/scan SCAN_CHAINS_OUT=$dir/scan_chains RESET_OUT=$dir/reset BIST_OUT=$dir/bist \
+        BIST_FLAGS_OUT=$dir/bist_flags STRUCTURE_OUT=$dir/structure POWER_OUT=$dir/power "$@")
+}
+
+# RELEASES 1.0 AND 1.1
+release_chain() {
+    local cpus=$release_cpus
+    taskset -cp "$cpus" $BASHPID > /dev/null
+
+    step osd_part_layout chain_make final-osd_part netlist-osd_part
+    step gemshorn_layout chain_make gemshorn-final gemshorn-netlist
+    step eco_layout chain_make eco-final eco-netlist
+    step handoff chain_make eco-handoff
+    step osd_part_floorplan_check chain_make check-floorplan-osd_part
+    step gemshorn_floorplan_check chain_make check-floorplan-gemshorn
+    step osd_part_routed_check chain_make check-routed-osd_part
+    step gemshorn_routed_check chain_make check-routed-gemshorn_eco
+
+    # Release 1.0's partition under release 1.1's ECO'd top
+    eco_check() {
+        own_check build/netlist_eco TOP_NETLIST=build/gemshorn_eco/final.v TOP_SPEF=build/gemshorn_eco/final.spef \
+            SCAN_TOP_DB=build/gemshorn_eco/final.odb "$@"
+    }
+    checks_eco() {
+        eco_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_eco \
+            CHECK_TOP_NETLIST=build/gemshorn_eco/final.v CHECK_TOP_SPEF=build/gemshorn_eco/final.spef
+    }
+    step scan_shift eco_check tests/netlist/scan/run.sh
+    step four_state_reset eco_check tests/netlist/reset/run.sh
+    step bist_netlist eco_check tests/netlist/bist/run.sh
+    step bist_flags eco_check tests/netlist/bist/flags.sh
+    step bist_structure eco_check tests/netlist/structure/run.sh
+    step scan_chain_description eco_check tests/netlist/scan_chains/run.sh
+    step idle_power eco_check tests/netlist/power/run.sh
+    step flat_timing checks_eco flat-timing
+    step clock_tree checks_eco clock-tree
+    step slvt_share checks_eco slvt-share
+    step bank_write_latency checks_eco bank-latency
+
+    step osd_part_signoff signoff_level signoff/osd_part.toml build/signoff/osd_part
+    step gemshorn_eco_signoff signoff_level signoff/gemshorn_eco.toml build/signoff/gemshorn_eco
+}
+
+# SPEED GRADE 1.125 GHZ
+# The grade's netlists, constraints and threshold flavours, and the core period of its constraints for every
+# netlist simulation but the scan shift, which runs on the scan clock.
+grade_chain() {
+    local cpus=$grade_cpus
+    taskset -cp "$cpus" $BASHPID > /dev/null
+
+    step osd_part_1125_layout chain_make final-osd_part_1125 netlist-osd_part_1125
+    step gemshorn_1125_layout chain_make gemshorn_1125-final gemshorn_1125-netlist
+    step handoff_1125 chain_make grade-handoff
+    step osd_part_1125_floorplan_check chain_make check-floorplan-osd_part_1125
+    step gemshorn_1125_floorplan_check chain_make check-floorplan-gemshorn_1125
+    step osd_part_1125_routed_check chain_make check-routed-osd_part_1125
+    step gemshorn_1125_routed_check chain_make check-routed-gemshorn_1125
+
+    local period
+    period=$(awk '/^set core_period [0-9]+$/ { printf "%.3f", $3 / 1000; found = 1 } END { exit !found }' \
+        constraints/gemshorn_1125.func.sdc) || period=none
+    grade_check() {
+        own_check build/netlist_1125 CORE_PERIOD_NS="$period" VT_FLAVORS="RVT LVT SLVT" \
+            PART_NETLIST=build/osd_part_1125/final.v PART_SPEF=build/osd_part_1125/final.spef \
+            TOP_NETLIST=build/gemshorn_1125/final.v TOP_SPEF=build/gemshorn_1125/final.spef \
+            TOP_SDC=constraints/gemshorn_1125.func.sdc SCAN_PART_DB=build/osd_part_1125/final.odb \
+            SCAN_TOP_DB=build/gemshorn_1125/final.odb "$@"
+    }
+    checks_grade() {
+        grade_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_1125 \
+            CHECK_TOP_NETLIST=build/gemshorn_1125/final.v CHECK_TOP_SPEF=build/gemshorn_1125/final.spef \
+            CHECK_PART_NETLIST=build/osd_part_1125/final.v CHECK_PART_SPEF=build/osd_part_1125/final.spef \
+            CHECK_TOP_SDC_LEVEL=gemshorn_1125 CHECK_PART_SDC_LEVEL=osd_part_1125 \
+            CHECK_PART_VIEW_SS=build/gemshorn_1125/views/osd_part_ss.lib
+    }
+    step core_period_1125 test "$period" != none
+    step scan_shift_1125 grade_check tests/netlist/scan/run.sh
+    step four_state_reset_1125 grade_check tests/netlist/reset/run.sh
+    step bist_netlist_1125 grade_check tests/netlist/bist/run.sh
+    step bist_flags_1125 grade_check tests/netlist/bist/flags.sh
+    step bist_structure_1125 grade_check tests/netlist/structure/run.sh
+    step scan_chain_description_1125 grade_check tests/netlist/scan_chains/run.sh
+    step idle_power_1125 grade_check tests/netlist/power/run.sh
+    step flat_timing_1125 checks_grade flat-timing
+    step clock_tree_1125 checks_grade clock-tree
+    step slvt_share_1125 checks_grade slvt-share
+    step bank_write_latency_1125 checks_grade bank-latency
+
+    step osd_part_1125_signoff signoff_level signoff/osd_part_1125.toml build/signoff/osd_part_1125
+    step gemshorn_1125_signoff signoff_level signoff/gemshorn_1125.toml build/signoff/gemshorn_1125
+}
+
+# Both chains read the patched copy of the sources, so it is made once before they start.
+step patched_sources make eco-src
+release_chain &
+grade_chain &
+wait
 
 passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
 failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)
