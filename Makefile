@@ -174,9 +174,3 @@ pictures: build/osd_part/final.def build/gemshorn_eco/final.v
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/gemshorn_eco/final.def PNG=runs/gemshorn-routed.png \
 		RESOLUTION=0.6 PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef openroad -no_splash -exit flow/image.tcl \
 		> build/gemshorn/picture.log 2>&1
-
-# FLOORPLAN CHECKS OF THE SPEED GRADE'S TOP
-# The top's checks again, in the grade's make of the top, with SLVT among the cell views.
-.PHONY: check-floorplan-gemshorn_1125 check-routed-gemshorn_1125
-check-floorplan-gemshorn_1125 check-routed-gemshorn_1125: check-%-gemshorn_1125: $(ECO_SRC)/patched.stamp
-	$(MAKE) --no-print-directory check-$*-gemshorn $(GRADE_TOP_VARIABLES) VT_FLAVORS="$(GRADE_VT_FLAVORS)"

@@ -20,7 +20,7 @@ proc read_libraries {} {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
         }
-        # The kit has no typical view of the SLVT flops, so the flops and clock gates stay RVT and LVT.
+        # Flops and clock gates stay RVT and LVT: the grade's SLVT is planned for combinational cells only.
         if {$vt ne "SLVT"} { read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib }
     }
     foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {

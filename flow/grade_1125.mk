@@ -21,14 +21,17 @@ osd_part_1125_ENV += OUTLINE="149.688 239.490" PIN_PLACEMENT=flow/osd_part_1125/
 # The top's rules run again in a make of their own, with the grade's build folder, constraints, sources and
 # partition. The patched copy must exist first, because that make lists its sources when it starts.
 GRADE_TOP := build/gemshorn_1125
+# The partition that the top is laid out against; continuous integration gives the placed one, with no SPEF.
+GRADE_PARTITION_DB ?= $(GRADE_PART)/final.odb
+GRADE_PARTITION_SPEF ?= $(GRADE_PART)/final.spef
 GRADE_TOP_VARIABLES = GEMSHORN_BUILD=$(GRADE_TOP) GEMSHORN_SDC=constraints/gemshorn_1125.func.sdc \
 	GEMSHORN_MODE_SDC=constraints/gemshorn_1125.%.sdc \
 	GEMSHORN_CONSTRAINTS="$(wildcard constraints/gemshorn_1125.*.sdc) constraints/gemshorn.functional.sdc constraints/gemshorn.shift.sdc" \
 	GEMSHORN_SOURCES="$(ECO_SOURCES)" GEMSHORN_VT_FLAVORS="$(GRADE_VT_FLAVORS)" \
-	GEMSHORN_PARTITION_DB=$(GRADE_PART)/final.odb GEMSHORN_PARTITION_SPEF=$(GRADE_PART)/final.spef \
+	GEMSHORN_PARTITION_DB=$(GRADE_PARTITION_DB) GEMSHORN_PARTITION_SPEF=$(GRADE_PARTITION_SPEF) \
 	GEMSHORN_PARTITION_GDS=$(GRADE_PART)/final.gds GEMSHORN_PARTITION_SDC_LEVEL=osd_part_1125 \
 	GEMSHORN_PARTITION_CONSTRAINTS="$(wildcard constraints/osd_part_1125.*.sdc) constraints/osd_part.ports.sdc constraints/osd_part.shift.sdc" \
-	GEMSHORN_LAYOUT_OPTIONS="CLOCK_ENTRY=channel CLOCK_BUFFER=BUFx12_ASAP7_75t_L" \
+	GEMSHORN_LAYOUT_OPTIONS="CLOCK_ENTRY=channel CLOCK_BUFFER=BUFx12_ASAP7_75t_L SUPPLY_PINS_INSIDE=1" \
 	GEMSHORN_EXTRA_INPUTS="flow/grade_1125.mk flow/vt_plan.tcl"
 
 .PHONY: gemshorn_1125-views gemshorn_1125-synth gemshorn_1125-place gemshorn_1125-report gemshorn_1125-cts \

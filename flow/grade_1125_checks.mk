@@ -6,7 +6,8 @@
 # The grade's sign-off configuration includes a committed copy of the points that its grid stage writes.
 GRADE_POWER_SOURCES := signoff/gemshorn_1125.power.toml
 
-.PHONY: gemshorn_1125-power-sources check-power-sources-gemshorn_1125 check-floorplan-gemshorn_1125
+.PHONY: gemshorn_1125-power-sources check-power-sources-gemshorn_1125 check-floorplan-gemshorn_1125 \
+	check-routed-gemshorn_1125
 gemshorn_1125-power-sources: $(ECO_SRC)/patched.stamp
 	$(MAKE) --no-print-directory $(GRADE_TOP)/2_pdn.stamp $(GRADE_TOP_VARIABLES)
 	cp $(GRADE_TOP)/power_sources.toml $(GRADE_POWER_SOURCES)
@@ -16,8 +17,7 @@ check-power-sources-gemshorn_1125: $(ECO_SRC)/patched.stamp
 	@cmp $(GRADE_TOP)/power_sources.toml $(GRADE_POWER_SOURCES) \
 		&& echo "bump feed points: $(GRADE_POWER_SOURCES) matches the layout"
 
-# PLACED FLOORPLAN
-check-floorplan-gemshorn_1125: gemshorn_1125-place
-	BUILD_DIR=$(GRADE_TOP) PARTITION_LEF=$(GRADE_TOP)/views/osd_part.lef VT_FLAVORS="$(GRADE_VT_FLAVORS)" \
-		$(call layout,scripts/check_top_floorplan.tcl,$(GRADE_TOP)/check_top_floorplan.log)
-	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GRADE_TOP)/check_top_floorplan.log
+# FLOORPLAN CHECKS
+# The top's checks again, in the grade's make of the top, with SLVT among the cell views.
+check-floorplan-gemshorn_1125 check-routed-gemshorn_1125: check-%-gemshorn_1125: $(ECO_SRC)/patched.stamp
+	$(MAKE) --no-print-directory check-$*-gemshorn $(GRADE_TOP_VARIABLES) VT_FLAVORS="$(GRADE_VT_FLAVORS)"

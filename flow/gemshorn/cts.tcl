@@ -44,21 +44,21 @@ set scan_clock [[$block findBTerm clk_scan] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$scan_clock getName] -buffer_name clk_scan_port_buffer \
     -net_name clk_scan_buffered
 
-# CLOCK ENTRY BUFFERS
-# Clocks that enter through the west channel cross 150 um of it to the spine. A strong buffer at each pin, in
-# the rows kept there, drives that wire, so the clock does not reach the spine at the pace of the driver
-# outside. The scan clock's port buffer moves there too.
-if {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "channel"} {
-    foreach port {clk_core clk_reg} {
+# CLOCK ENTRY
+# Clocks that enter through the west channel cross 150 um of it to the spine. The entry rows at the three clock
+# pins are emptied, so that the tree's root buffers and the scan clock's port buffer stand at the pins and drive
+# that wire; the rows are filled again once the tree is built.
+set channel_entry [expr {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "channel"}]
+if {$channel_entry} {
+    source flow/gemshorn/clock_entry.tcl
+    set entry_heights {}
+    foreach port {clk_core clk_reg clk_scan} {
         set pin [[$block findBTerm $port] getBBox]
-        set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / [$block getDbUnitsPerMicron]}]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[[$block findBTerm $port] getNet] getName] \
-            -location [list 1.0 $y] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+        lappend entry_heights [expr {([$pin yMin] + [$pin yMax]) / 2}]
     }
-    set pin [[$block findBTerm clk_scan] getBBox]
-    set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+    open_entry_rows $entry_heights
     set scan_buffer [[lindex [[[$block findBTerm clk_scan] getNet] getITerms] 0] getInst]
-    $scan_buffer setLocation [ord::microns_to_dbu 1.0] [ord::microns_to_dbu $y]
+    $scan_buffer setLocation [ord::microns_to_dbu 2.0] [lindex $entry_heights 2]
 }
 detailed_placement
 
@@ -72,6 +72,9 @@ set clock_buffer [expr {[info exists ::env(CLOCK_BUFFER)] ? $::env(CLOCK_BUFFER)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 40 -no_gate_clones
 detailed_placement
+if {$channel_entry} {
+    refill_entry_rows
+}
 
 # TEST MODE TREE
 # Built over the clock gates where the tree builder left them.

@@ -144,7 +144,7 @@ set site_step [expr {round($site_width * $dbu)}]
 set keep_west [expr {int(ceil($spine_west * $dbu / $site_step)) * $site_step}]
 set keep_east [expr {int(floor($spine_east * $dbu / $site_step)) * $site_step}]
 # With the clocks brought in through the west channel, the channel keeps a short stretch of rows at the die
-# edge for their port buffers, and a soft blockage keeps global placement's cells out of it.
+# edge for their port buffers (flow/gemshorn/clock_entry.tcl).
 set entry_rows [expr {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "channel"}]
 set entry_end [expr {int(6.0 * $dbu / $site_step) * $site_step}]
 set entry_south [expr {round(($channel_south + 0.5) * $dbu)}]
@@ -166,13 +166,17 @@ foreach row [$block getRows] {
         odb::dbRow_create $block ${name}_entry $site 0 $y $orientation HORIZONTAL [expr {$entry_end / $site_step}] $site_step
     }
 }
-if {$entry_rows} {
-    [odb::dbBlockage_create $block 0 $entry_south $entry_end $entry_north] setSoft
-}
 
 # ROWS, TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.0 -halo_width_y 1.0
+
+# With a soft blockage alone, repair and the test control tree left their buffers and the clock muxes' select
+# inverters in the entry rows (run GT2), so their free sites are filled now.
+if {$entry_rows} {
+    source flow/gemshorn/clock_entry.tcl
+    foreach row [entry_rows] { fill_entry_row $row }
+}
 
 # SCAN PORTS OF THE SPINE
 # Spine chain k runs up the k-th eighth of the spine's width, so its ports stand at the two ends of that strip.

@@ -28,7 +28,7 @@ GEMSHORN_SYNTH_STAMP = $(if $(filter $(GEMSHORN_BUILD)/synth/gemshorn.v,$(GEMSHO
 
 GEMSHORN_VIEW_FILES := $(GEMSHORN_VIEWS)/osd_part.lef $(addprefix $(GEMSHORN_VIEWS)/osd_part_,ss.lib tt.lib ff.lib)
 GEMSHORN_COMMON := flow/common.tcl flow/gemshorn/gemshorn.mk flow/gemshorn/pins.tcl flow/gemshorn/modes.tcl \
-	flow/gemshorn/static_tree.tcl
+	flow/gemshorn/static_tree.tcl flow/gemshorn/clock_entry.tcl
 
 GEMSHORN_ENV = BUILD_DIR=$(GEMSHORN_BUILD) NETLIST=$(GEMSHORN_NETLIST) SDC=$(GEMSHORN_SDC) VT_FLAVORS="$(GEMSHORN_VT_FLAVORS)" \
 	$(GEMSHORN_LAYOUT_OPTIONS) \

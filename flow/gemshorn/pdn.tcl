@@ -55,15 +55,38 @@ add_pdn_connect -grid row_buffers -layers {M5 M6}
 pdngen
 
 # Straps that end on the die edge come out as pin shapes on every layer; the top's supply pins keep only
-# their M9 straps, where the bumps land.
+# their M9 straps, where the bumps land. The M9 straps run 9 nm past the die at the north and south ends; a
+# speed grade cuts them and its pin shapes back to the die, which release 1.0's grid keeps as it was.
+set inside [expr {[info exists ::env(SUPPLY_PINS_INSIDE)] && $::env(SUPPLY_PINS_INSIDE)}]
+set die [$block getDieArea]
+if {$inside} {
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+                if {[$sbox yMin] >= [$die yMin] && [$sbox yMax] <= [$die yMax] && [$sbox xMin] >= [$die xMin] && [$sbox xMax] <= [$die xMax]} continue
+                set layer [$sbox getTechLayer]
+                set shape [$sbox getWireShapeType]
+                set box [list [expr {max([$sbox xMin], [$die xMin])}] [expr {max([$sbox yMin], [$die yMin])}] \
+                    [expr {min([$sbox xMax], [$die xMax])}] [expr {min([$sbox yMax], [$die yMax])}]]
+                odb::dbSBox_destroy $sbox
+                odb::dbSBox_create $swire $layer {*}$box $shape
+            }
+        }
+    }
+}
 foreach net {VDD VSS} {
     set bterm [$block findBTerm $net]
     set kept {}
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "M9"} {
-                lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[[$box getTechLayer] getName] ne "M9"} continue
+            set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {$inside} {
+                set shape [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+                    [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
             }
+            lappend kept [list [$box getTechLayer] {*}$shape]
         }
         odb::dbBPin_destroy $bpin
     }
