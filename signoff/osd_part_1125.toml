@@ -40,7 +40,7 @@ sdc = ["constraints/osd_part_1125.shift.sdc"]
 # Power and static drop take the pile-up run's activity, a full-rate run of eight seeds in every quadrant at
 # 0.888 ns: the workload run stops on the locked bench's own interval bound at this period (listed as pending).
 [power]
-workload = "test=pileup"
+workload = "test=pileup,case=pileup,cases=cases,period_ns=0.888"
 
 [[macro]]
 name = "fakeregfile_128x64"
