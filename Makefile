@@ -150,6 +150,7 @@ include flow/handoff.mk
 include flow/gemshorn_eco/eco.mk
 include flow/grade_1125.mk
 include flow/grade_1125_checks.mk
+include tests/survivors/survivors.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place
