@@ -202,17 +202,21 @@ def main():
             print(f"{release['name']:8} {mutant:15} {role:22} {len(mine):>4} {total['core']:>12} "
                   f"{total['register']:>10} {total['top']:>6} {total['partitions']:>6} {hit:>8}  {state}")
             mismatches = total["top"] + total["partitions"]
+            complete = len(mine) == len(release["runs"])
             if mutant in SURVIVORS:
-                verdicts[(release["name"], mutant)] = mismatches == 0
+                verdicts[(release["name"], mutant)] = complete and mismatches == 0
                 if mine and total[EXERCISED[group][0]] == 0:
                     notes.append(f"{release['name']} {mutant}: its state never differed, so these runs do not "
                                  f"exercise it")
             elif mutant not in PROBES:
-                verdicts[(release["name"], mutant)] = mismatches > 0
+                verdicts[(release["name"], mutant)] = complete and mismatches > 0
 
     for (release, mutant), good in verdicts.items():
         if not good:
-            if mutant in SURVIVORS:
+            if not all(result["release"] != release or result["mutant"] != mutant or not result["problem"]
+                       for result in results):
+                failed.append(f"{release} {mutant}: not every run counts, so it has no verdict")
+            elif mutant in SURVIVORS:
                 failed.append(f"{release} {mutant}: the survivor changed an output")
             else:
                 failed.append(f"{release} {mutant}: the nearby mutant changed no output, so the comparison "
