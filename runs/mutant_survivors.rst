@@ -118,10 +118,67 @@ Without a mutant, every run of the three levels passes.
 Survivors that no test can reach
 --------------------------------
 
-Each of the four was also run beside an unmutated copy on the inputs of every bench run, at release 1.0 and
-release 1.1, in a harness outside the repository that compared every top-level output (and, for the partition
-and the clock gate, the partition's output ports) in every cycle. None differed. The harness was seen to fail on
-a nearby mutant that does change an output in each case. This is evidence, and the proofs are the steps below.
+Each of the four runs beside an unmutated copy of the design on the inputs of every bench run, at release 1.0
+and release 1.1, in ``make survivor-harness``. It compares every top-level output in every ``clk_core`` and
+``clk_reg`` cycle, and the output ports of all four partitions in every ``clk_core`` cycle. Next to each
+survivor it runs a nearby mutant of the same logic that does change an output, and it passes only if no
+survivor changes an output and every nearby mutant does. It also counts the cycles in which the state that the
+mutant changes differs between the copies. In the run of ``make survivor-harness`` on commit d29dacf it passed,
+with these figures per mutant (sums over the runs of a release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - role
+     - release 1.0, 11 runs
+     - release 1.1, 12 runs
+     - state that differs, 1.0 and 1.1
+   * - ``spine_row_buffer.sv:47``
+     - survivor
+     - no mismatch
+     - no mismatch
+     - ``flush_word`` in 70,106 and 76,337 cycles, never while ``flush_active``
+   * - ``spine_row_buffer.sv:52``
+     - nearby
+     - 22,984 mismatches in 6 runs
+     - 108,539 mismatches in 7 runs
+     - ``flush_word`` in 941 and 1,493 cycles
+   * - ``spine_part_port.sv:121``
+     - survivor
+     - no mismatch
+     - no mismatch
+     - partition 0's gate open in 36,869 and 82,838 extra cycles
+   * - ``spine_part_port.sv:111``, ``busy`` left out of ``work_now``
+     - nearby
+     - 237,064 mismatches in 11 runs
+     - 559,696 mismatches in 12 runs
+     - ``linger`` in 55,668 and 102,177 cycles
+   * - ``part_update.sv:93``
+     - survivor
+     - no mismatch
+     - no mismatch
+     - ``numerator`` in 14,343 and 19,789 cycles, no STORE read of a differing entry
+   * - ``part_update.sv:93``, written in pass 2
+     - nearby
+     - 116,274 mismatches in 11 runs
+     - 302,461 mismatches in 12 runs
+     - 2,652 and 4,860 STORE reads of a differing entry
+   * - ``part_reciprocal.sv:34``
+     - survivor
+     - no mismatch
+     - no mismatch
+     - ``step`` never differs
+   * - ``part_reciprocal.sv:36``, ``start`` stuck at 0
+     - nearby
+     - 278,019 mismatches in 11 runs
+     - 600,651 mismatches in 12 runs
+     - ``step`` in 4,534 and 7,904 cycles
+
+Each mutant was compared over 135,646 ``clk_core`` and 12,821 ``clk_reg`` cycles at release 1.0 and over
+230,224 and 21,730 at release 1.1. A mismatch is counted once for the top and once for each partition in every
+cycle where they differ. The bench passed in all 207 runs. The reciprocal survivor's state never differed, so
+these runs do not exercise it at all. The comparison is evidence, and the proofs are the steps below.
 
 **Closing-pass word of the row buffer** (``spine_row_buffer.sv:47``). With the mutant, quadrant 1's
 ``flush_word`` takes 2 in place of 0 on ``clear`` (a core reset or the restart after BIST).
@@ -136,9 +193,45 @@ a nearby mutant that does change an output in each case. This is evidence, and t
    read. ``bist_mode`` does not enter this logic, and ``clear`` together with ``flush_start`` takes the ``clear``
    branch in both designs.
 
-A two-copy equivalence proof of the row buffer alone (the macro cut out, its read data free, every input free,
-both copies from the same all-zero state) passed with PDR and with 24-step k-induction, and failed at step 2
-when the ``flush_start`` load was mutated instead. No run of any length shows this mutant.
+``make survivor-proof`` is a two-copy equivalence proof of the row buffer alone (the macro cut out, its read
+data free, every input free, both copies from the same all-zero state). It compares the row buffer's ports,
+and in a second pair of tasks also ``flush_active`` and, while it is set, ``flush_word`` and ``flush_row``. The
+same proof on the nearby mutant of the ``flush_start`` load (line 52) must end on a counterexample. In the run
+on commit d29dacf (15 s in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - engine
+     - result
+     - time
+   * - ports
+     - PDR
+     - proved
+     - 1 s
+   * - ports
+     - k-induction, 24 steps
+     - proved
+     - 5 s
+   * - ports and closing-pass state
+     - PDR
+     - proved
+     - 2 s
+   * - ports and closing-pass state
+     - k-induction, 24 steps
+     - proved
+     - 1 s
+   * - nearby mutant, ports
+     - PDR
+     - counterexample at step 2
+     - 1 s
+   * - nearby mutant, ports
+     - k-induction, 24 steps
+     - counterexample at step 2
+     - 0 s
+
+No run of any length shows this mutant.
 
 **Work flag of partition 0** (``spine_part_port.sv:121``). With the mutant, ``linger`` never counts down, so
 ``part_work[0]`` stays high from the first work until a core reset.
@@ -181,9 +274,11 @@ cycle of pass 1, valid or not.
    once, and one cycle later the update's and the divider's valid chains, so no quotient is in flight when the
    idle writes begin.
 
-So every extra write is overwritten before it is read, for any reset length. The harness also moved a core
-reset over 101 points of an event, with the full reset length and with the partition's reset cut to 8 cycles,
-and saw no difference at the ports and no read of a changed entry.
+So every extra write is overwritten before it is read, for any reset length. A changed copy of the bench,
+outside the repository, also moved a core reset over 101 points of an event, with the full reset length and
+with the partition's reset cut to 8 cycles, and saw no difference at the ports and no read of a changed entry.
+That sweep needs a change to the bench, so it cannot be rerun from the repository and ``make survivor-harness``
+covers only the bench's own reset points.
 
 **Reciprocal step register** (``part_reciprocal.sv:34``). With the mutant, lane 7's 12-stage ``step`` shift
 register keeps shifting during the lane reset in place of clearing.
@@ -200,8 +295,30 @@ register keeps shifting during the lane reset in place of clearing.
    sequencer in pass 1), its multiplier result only for an issued pair, and each holding register is loaded by
    its own weight before it is read. None of these comes before a new event has arrived in full.
 
-No run of any length shows it at the top. The harness ran 102 cases with partition 0's reset cut to 8 cycles
-during lane 7's share pass, 25 of which left ``step`` set after the release, and saw no difference at the ports.
+No run of any length shows it at the top. A changed copy of the bench, outside the repository, ran 102 cases
+with partition 0's reset cut to 8 cycles during lane 7's share pass, 25 of which left ``step`` set after the
+release, and saw no difference at the ports. That sweep cannot be rerun from the repository. Over the bench's
+own runs ``make survivor-harness`` never sees lane 7's ``step`` differ, because no bench run resets the
+partition while a weight is in flight, so its clean result for this survivor shows nothing.
+
+Both targets fail on a bad input. Besides the nearby mutants above, the following were run on commit d29dacf,
+and each ended in a failure of the target: a source tree without the row buffer, a row buffer whose edited line
+reads otherwise, no ``sby`` on the path, a one-second limit on each proof task or each simulation, a design
+file that does not exist, a row buffer in which ``clear`` holds ``flush_active`` (so the survivor does reach the
+ports), and the two row buffer mutants with their roles swapped. From these runs:
+
+::
+
+    mutants: no build/nowhere/rtl/spine/spine_row_buffer.sv
+    proof: FAIL (no copies to compare) (0 s)
+    proof: FAIL (no sby on PATH) (0 s)
+    FAIL  pdr: wanted PASS, got FAIL, counterexample at step 5 (sby exit 2), log build/demo/s4/proof/pdr.log
+    FAIL  pdr: no end within 1 s, log build/demo/s5/proof/pdr.log
+    harness: FAIL (release 1.1: no design file build/nowhere/design.json)
+    harness: FAIL (release 1.0: mutants: .../spine_row_buffer.sv:49 reads "      flush_word   <= 3'd0;", not
+    "      flush_word   <= '0;")
+    1.0 row_buffer_52: the survivor changed an output
+    1.0 row_buffer_47: the nearby mutant changed no output, so the comparison shows nothing for row_buffer_52
 
 Figures
 -------
@@ -247,6 +364,22 @@ Not checked, or weak
 
 - The four survivors above stay survivors in sign-off's report. Their answer is the reasoning here, not a test.
   The row buffer's has a proof of its own; the work flag's rests on reasoning and on simulation only.
+- The row buffer's proof covers the row buffer alone, from one common start state. The harness also starts
+  both copies with every register at 0, as sign-off's bench runs do.
+- Over the bench runs the reciprocal survivor is not exercised at all: lane 7's ``step`` never differs between
+  the copies. The short partition resets and the reset sweep that did exercise it, and the numerator write's
+  reset sweep, were run on a changed copy of the bench and cannot be rerun from the repository.
+- The harness's probe reloads ``linger`` with 1 in place of 15, so partition 0's gate closes one edge after the
+  work flag falls. ``linger`` then differed in 90,800 cycles at release 1.0 and 138,761 at release 1.1, and no
+  compared output changed in any run. No run therefore shows the linger length in either direction, and step 3
+  of the work flag's reasoning (the pipelines settle within the 17 edges) is not checked by simulation.
+- The harness runs on the simulator's Verilator-compatible build with the kit's cell models, not on sign-off's
+  own simulator and cell models. That simulator reports that it keeps one over-wide index uncut
+  (``spine_cluster_sorter.sv:183``), as the standard says; both copies get the same handling, and the bench
+  passed in every run.
+- ``make survivor-proof`` takes under 20 s and can join continuous integration. ``make survivor-harness`` takes
+  8 to 10 minutes on two cores (500 s and 601 s in its two runs) and is run by hand, so a change to the bench or
+  the RTL that breaks a survivor's comparison is seen only when someone runs it.
 - The BIST reopening rule was found on the RTL by simulation before it went into the note, and no proof backs
   it. The bench checks it at the 17 starts its runs write.
 - The monitor takes the first rise after at least 1,280 cycles with every ready low as the reopening. A longer
