@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci signoff release pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci signoff release grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
@@ -19,6 +19,10 @@ signoff:
 # The same from a clean clone, with the release bars: nothing may be open.
 release:
 	scripts/signoff.sh release
+
+# The speed grade's own checks alone, on its final netlists as they are built.
+grade-checks:
+	scripts/signoff.sh grade-checks
 
 # Unit benches of the spine's BIST controller and register handshake.
 unit-control:

@@ -6,6 +6,9 @@
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff_summary
+if [ "${1:-}" = grade-checks ]; then
+    out=build/checks_1125_summary
+fi
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -121,7 +124,13 @@ grade_chain() {
     step gemshorn_1125_floorplan_check chain_make check-floorplan-gemshorn_1125
     step osd_part_1125_routed_check chain_make check-routed-osd_part_1125
     step gemshorn_1125_routed_check chain_make check-routed-gemshorn_1125
+    grade_checks
+    step osd_part_1125_signoff signoff_level signoff/osd_part_1125.toml build/signoff/osd_part_1125
+    step gemshorn_1125_signoff signoff_level signoff/gemshorn_1125.toml build/signoff/gemshorn_1125
+}
 
+# The grade's own checks on its final netlists, also run alone (make grade-checks) on netlists already built.
+grade_checks() {
     local period
     period=$(awk '/^set core_period [0-9]+$/ { printf "%.3f", $3 / 1000; found = 1 } END { exit !found }' \
         constraints/gemshorn_1125.func.sdc) || period=none
@@ -146,21 +155,24 @@ grade_chain() {
     step bist_flags_1125 grade_check tests/netlist/bist/flags.sh
     step bist_structure_1125 grade_check tests/netlist/structure/run.sh
     step scan_chain_description_1125 grade_check tests/netlist/scan_chains/run.sh
-    step idle_power_1125 grade_check tests/netlist/power/run.sh
+    step idle_power_1125 grade_check env WORKLOAD_TEST=pileup tests/netlist/power/run.sh
     step flat_timing_1125 checks_grade flat-timing
     step clock_tree_1125 checks_grade clock-tree
     step slvt_share_1125 checks_grade slvt-share
     step bank_write_latency_1125 checks_grade bank-latency
-
-    step osd_part_1125_signoff signoff_level signoff/osd_part_1125.toml build/signoff/osd_part_1125
-    step gemshorn_1125_signoff signoff_level signoff/gemshorn_1125.toml build/signoff/gemshorn_1125
 }
 
 # Both chains read the patched copy of the sources, so it is made once before they start.
 step patched_sources make eco-src
-release_chain &
-grade_chain &
-wait
+if [ "${1:-}" = grade-checks ]; then
+    cpus=$grade_cpus
+    taskset -cp "$cpus" $BASHPID > /dev/null
+    grade_checks
+else
+    release_chain &
+    grade_chain &
+    wait
+fi
 
 passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
 failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)
