@@ -462,3 +462,87 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - n/a
      - n/a
      - mutant_survivors
+   * - G1
+     - osd_part_1125
+     - bedddb9
+     - routed
+     - 113,190
+     - +16.1
+     - 0
+     - +5.9
+     - 13
+     - 0
+     - 149.7 x 239.5
+     - grade_1125
+   * - G2
+     - osd_part_1125
+     - 613f177
+     - routed, GDS
+     - 111,962
+     - +23.3
+     - 0
+     - +8.3
+     - 5
+     - 0
+     - 149.7 x 239.5
+     - grade_1125
+   * - GT1
+     - gemshorn_1125
+     - 613f177 less the channel's port rows
+     - routed, GDS
+     - 44,733
+     - +28.2
+     - 0
+     - +8.7
+     - 1
+     - 0
+     - 333.4 x 491.1
+     - grade_1125
+   * - GT2
+     - gemshorn_1125
+     - a8e7333 (not kept)
+     - routed, GDS
+     - 47,049
+     - +20.6
+     - 0
+     - +9.9
+     - 87
+     - 0
+     - 333.4 x 491.1
+     - grade_1125
+   * - GT4
+     - gemshorn_1125
+     - 4e7aaff less the M9 cut
+     - routed, GDS
+     - 46,285
+     - +11.4
+     - 0
+     - +7.1
+     - 66
+     - 0
+     - 333.4 x 491.1
+     - grade_1125
+   * - GT5
+     - gemshorn_1125
+     - 4e7aaff
+     - routed, GDS, own checks (make grade-checks)
+     - 46,285
+     - +11.4; +11.4 flat
+     - 0
+     - +7.1; +7.1 flat
+     - 66
+     - 0
+     - 333.4 x 491.1
+     - grade_1125
+   * - SG2
+     - osd_part_1125
+     - bca93da (G2)
+     - whole sign-off: SIGNOFF OPEN on the locked bench's bound
+     - 111,962
+     - +31.2 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 5
+     - 0
+     - 149.7 x 239.5
+     - grade_1125

@@ -64,15 +64,38 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 - The drop analysis is static only; dynamic drop and current density are judged by no check.
 - The constraints source their budgets' reference pin from the sign-off command's SDC helper; a chip team without it must name a register clock pin of its own (integration notes, "Known limitations").
 
+## Speed grade 1.125 GHz (release 2.0 in progress)
+
+<img src="runs/osd_part_1125-routed.png" width="120" alt="osd_part_1125 routed"> <img src="runs/gemshorn_1125-routed.png" width="160" alt="gemshorn_1125 routed">
+
+The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_part_1125` and `gemshorn_1125` (runs G2 and GT5 in `runs/runs.rst`, the clocks entering through the west channel), with release 1.1's outlines and partition pin order and no RTL change (run record "Speed grade 1.125 GHz"). **It is not signed off.** The partition's whole sign-off (SG2) ends SIGNOFF OPEN: at 0.888 ns the locked bench's workload run measures 441 core cycles between events against the bench's own bound of 440 (release 1.1's 437 plus three), which fails bench and gatesim and keeps coverage and mutants from starting; the grade's limit of 449 is met. Those items stand in `tb/pending` with their figures. The top's sign-off, `make signoff` over the four levels and the release record have not been run. Releases 1.0 and 1.1 are unchanged.
+
+| target | limit | result | run |
+|---|---|---|---|
+| partition setup / hold, extracted, every mode | 888 ps; SS setup, FF hold | +31.2 ps / +7.6 ps | SG2 sign-off |
+| flat timing across both levels, func, BIST, shift | met | func SS setup +11.4 ps, FF hold +7.1 ps; every mode passes | GT5 check |
+| throughput (`event_cycles`, RTL bench at 0.888 ns) | at most 449 | 441 (the bench's own bound of 440 fails) | SG2 sign-off |
+| BIST on the routed netlists at 0.888 ns | under 2,000 cycles | 1,300, flags read back | GT5 check |
+| clock arrival at the spine's registers, SS | shorter than release 1.1's (741.7 ps by the same script) | 505.7 ps mean, 56.3 ps skew over all registers; partition 288.4 ps from its pin | GT5 check |
+| SLVT share | at most 35% at each level and in all | spine 1.04%, partition 0.49%, whole 0.54% | GT5 check |
+| idle standard-cell power | at most 15% of workload | 5.8% (pile-up run as the workload) | GT5 check |
+| static IR drop, partition | 0.5% per rail | passes (est.) | SG2 sign-off |
+| latency, input port to bank write | at most 5 cycles | 4 | GT5 check |
+| scan shift through all 72 chains | every chain | partition passes; top gave no verdict within the check's time (listed) | GT5 check |
+| top's M9 supply pins | inside the die | inside (release 1.0 overhangs 9 nm) | GT5 |
+
 ## Build and test
 
 The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, applies the release 1.1 patch to a copy of the sources and runs that copy's model checks, case comparison, unit benches and the function checks of the ECO's sign-off configuration, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. Its last line is `ci: N passed, N failed`.
+It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, applies the release 1.1 patch to a copy of the sources and runs that copy's model checks, case comparison, unit benches and the function checks of the ECO's sign-off configuration, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. It does the same for the 1.125 GHz grade (function checks, placement of both levels, floorplan and equivalence checks, bump feed points, early sign-off), on cores of its own. Its last line is `ci: N passed, N failed`.
 
-    make signoff                                   # release 1.0 to GDS, the 1.1 ECO, own checks, sign-off of the partition and the ECO'd top
+    make signoff                                   # releases 1.0/1.1 and the 1.125 GHz grade side by side: GDS, own checks, sign-off of four levels
+    make grade-checks                              # the grade's own checks on its built netlists
+    make final-osd_part_1125 gemshorn_1125-final   # the grade's partition and top to GDS
+    make survivor-proof survivor-harness           # the rerunnable evidence behind the mutant survivors
     make release                                   # the same with the release bars
     make eco-handoff                               # hand-off views of the partition and the ECO'd top
     make handoff                                   # hand-off views of release 1.0's levels
@@ -126,5 +149,5 @@ The sign-off command does not measure these; the project's own scripts do, on th
 | `eco/` | the release 1.1 source patch and the description of the patched design |
 | `tools/` | the make include and scripts that name the team's tools |
 | `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits; the open items stand in `tb/pending` |
 | `runs/` | the table of runs and a record of each run that decided something |
