@@ -27,6 +27,24 @@ and wires. The spine's eight scan chains are one flop longer each (1,346 to 1,34
 of the top is new too; the pattern length grows by one shift cycle. Release 1.0 is still built by ``make`` from
 the same checkout, and is named by its commit, 09ff5e7.
 
+Speed grade 1.125 GHz
+---------------------
+
+A second grade of the same block runs ``clk_core`` at 888 ps (1.125 GHz), so that 16 units serve an endcap. It is
+built from release 1.1's sources as the levels ``osd_part_1125`` and ``gemshorn_1125`` (run record "Speed grade
+1.125 GHz"), with release 1.1's outline, partition pin order, ports, registers and cycle behaviour. It is not
+signed off yet. What differs at the boundary:
+
+- ``clk_core``, ``clk_reg`` and ``clk_scan`` enter on M4 at the west edge, level with the middle of the die (y =
+  244.1 to 247.1 um), through the channel between ``u_part0`` and ``u_part1``, in place of the south end. A
+  buffer at each pin drives the channel.
+- The constraints are ``constraints/*_1125.*.sdc``. The I/O budgets are release 1.1's. The budgets that follow
+  the core period scale with it: the scan inputs at 311 ps, the scan outputs at 89 ps, and the partition's ports
+  at 35% of 888 ps.
+- ``clk_core`` reaches the spine's registers about 506 ps after the pin at SS, against about 742 ps in release
+  1.1 (GT5, the project's clock report), so the chip's tree balances to a shorter insertion delay.
+- SLVT cells are used (about 0.5% of cells), so the chip's leakage corner must include the SLVT library.
+
 Hand-off views
 --------------
 
