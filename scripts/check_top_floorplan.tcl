@@ -82,7 +82,8 @@ if {$buffers != 4} {
 }
 
 # PINS
-# Top signal pins enter at the spine's north and south ends; each supply has pins on M9.
+# Top signal pins enter at the spine's north and south ends, or at the die's side edge through a channel
+# between two partitions; each supply has pins on M9.
 set misplaced {}
 set wrong_layers {}
 set top_supply [dict create]
@@ -100,7 +101,17 @@ foreach bterm [$block getBTerms] {
             set at_end [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
             set in_spine [expr {[dict size $boxes] < 4 ||
                 ([$box xMin] >= $spine_west - $edge_tolerance && [$box xMax] <= $spine_east + $edge_tolerance)}]
-            if {!$at_end || !$in_spine} { lappend misplaced [$bterm getName] }
+            set in_channel 0
+            if {[dict size $boxes] == 4} {
+                foreach {north south} {u_part0 u_part1 u_part2 u_part3} {
+                    set low [[dict get $boxes $south] yMax]
+                    set high [[dict get $boxes $north] yMin]
+                    if {([$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]) && [$box yMin] >= $low && [$box yMax] <= $high} {
+                        set in_channel 1
+                    }
+                }
+            }
+            if {!($at_end && $in_spine) && !$in_channel} { lappend misplaced [$bterm getName] }
         }
     }
 }
@@ -108,9 +119,9 @@ foreach supply {VDD VSS} {
     if {![dict exists $top_supply $supply]} { fail "$supply has no pin on M9" }
 }
 if {[llength $misplaced]} {
-    fail "[llength $misplaced] signal pins off the spine's ends: [join [lrange [lsort -unique $misplaced] 0 7] {, }]"
+    fail "[llength $misplaced] signal pins off the spine's ends and the channels: [join [lrange [lsort -unique $misplaced] 0 7] {, }]"
 } else {
-    pass "signal pins: all at the spine's north and south ends"
+    pass "signal pins: all at the spine's north and south ends or in a channel"
 }
 
 # ROUTING LAYERS
