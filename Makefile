@@ -155,6 +155,7 @@ include flow/gemshorn_eco/eco.mk
 include flow/grade_1125.mk
 include flow/grade_1125_checks.mk
 include tests/survivors/survivors.mk
+include tests/interval/interval.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place

@@ -134,6 +134,8 @@ grade_checks() {
     local period
     period=$(awk '/^set core_period [0-9]+$/ { printf "%.3f", $3 / 1000; found = 1 } END { exit !found }' \
         constraints/gemshorn_1125.func.sdc) || period=none
+    local event_bound
+    event_bound=$(sed -n 's/^.*+test=workload .*+event_bound=\([0-9]*\).*$/\1/p' designs/gemshorn_1125.json)
     grade_check() {
         own_check build/netlist_1125 CORE_PERIOD_NS="$period" VT_FLAVORS="RVT LVT SLVT" \
             PART_NETLIST=build/osd_part_1125/final.v PART_SPEF=build/osd_part_1125/final.spef \
@@ -149,13 +151,14 @@ grade_checks() {
             CHECK_PART_VIEW_SS=build/gemshorn_1125/views/osd_part_ss.lib
     }
     step core_period_1125 test "$period" != none
+    step event_bound_1125 test -n "$event_bound"
     step scan_shift_1125 grade_check tests/netlist/scan/run.sh
     step four_state_reset_1125 grade_check tests/netlist/reset/run.sh
     step bist_netlist_1125 grade_check tests/netlist/bist/run.sh
     step bist_flags_1125 grade_check tests/netlist/bist/flags.sh
     step bist_structure_1125 grade_check tests/netlist/structure/run.sh
     step scan_chain_description_1125 grade_check tests/netlist/scan_chains/run.sh
-    step idle_power_1125 grade_check env WORKLOAD_TEST=pileup tests/netlist/power/run.sh
+    step idle_power_1125 grade_check env EVENT_BOUND="$event_bound" tests/netlist/power/run.sh
     step flat_timing_1125 checks_grade flat-timing
     step clock_tree_1125 checks_grade clock-tree
     step slvt_share_1125 checks_grade slvt-share

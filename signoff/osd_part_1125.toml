@@ -37,11 +37,6 @@ sdc = ["constraints/osd_part_1125.bist.sdc"]
 name = "shift"
 sdc = ["constraints/osd_part_1125.shift.sdc"]
 
-# Power and static drop take the pile-up run's activity, a full-rate run of eight seeds in every quadrant at
-# 0.888 ns: the workload run stops on the locked bench's own interval bound at this period (listed as pending).
-[power]
-workload = "test=pileup,case=pileup,cases=cases,period_ns=0.888"
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]

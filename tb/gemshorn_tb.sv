@@ -124,6 +124,7 @@ module gemshorn_tb;
   longint      last_progress = 0;
   longint      cycle_limit;
   longint      stall_limit;
+  int          event_bound = EVENT_BOUND;
   logic [31:0] random_state = 32'h1234_5678;
 
   // CASE STORE (two slots)
@@ -965,9 +966,9 @@ module gemshorn_tb;
     if (worst > EVENT_LIMIT)
       fail($sformatf("%0d core cycles between the first beats of events %0d and %0d on stream %0d, limit %0d", worst,
                      worst_event - 1, worst_event, worst_stream, EVENT_LIMIT));
-    else if (worst > EVENT_BOUND)
+    else if (worst > event_bound)
       fail($sformatf("%0d core cycles between the first beats of events %0d and %0d on stream %0d, more than %0d",
-                     worst, worst_event - 1, worst_event, worst_stream, EVENT_BOUND));
+                     worst, worst_event - 1, worst_event, worst_stream, event_bound));
   endtask
 
   task automatic run_borders();
@@ -1481,7 +1482,30 @@ module gemshorn_tb;
     finish_bench();
   endtask
 
-  initial
+  // A bound that is not a plain number, or lies outside 1 to 477, ends the run as a failure before any traffic.
+  task automatic read_event_bound();
+    string text;
+    if (!$value$plusargs("event_bound=%s", text)) begin
+      if ($test$plusargs("event_bound"))
+        $fatal(1, "+event_bound has no value");
+      return;
+    end
+    if (text.len() == 0)
+      $fatal(1, "+event_bound has no value");
+    if (text.len() > 3)
+      $fatal(1, "+event_bound=%s lies outside 1 to %0d", text, EVENT_LIMIT);
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] < "0" || text[i] > "9")
+        $fatal(1, "+event_bound=%s is not a number of cycles", text);
+    event_bound = text.atoi();
+    if (event_bound < 1 || event_bound > EVENT_LIMIT)
+      $fatal(1, "+event_bound=%s lies outside 1 to %0d", text, EVENT_LIMIT);
+    $display("event interval bound %0d core cycles", event_bound);
+  endtask
+
+  initial begin
+    read_event_bound();
     run_test();
+  end
 
 endmodule

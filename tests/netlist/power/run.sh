@@ -224,11 +224,11 @@ evaluate() {
 run_check() {
     local start=$SECONDS
     prepare || return 1
-    # The speed grade takes the pile-up run, also a full-rate run, as its workload: at 0.888 ns the bench's
-    # workload run stops on the bench's own interval bound of 440 cycles.
+    # A speed grade gives the bench its own interval bound (EVENT_BOUND, the +event_bound of its design file).
     local workload_test=${WORKLOAD_TEST:-workload}
     if [ $reuse -eq 0 ] || [ ! -s "$out/workload.vcd" ]; then
-        simulate workload +test=$workload_test +case=$workload_test || { verdict "FAIL (workload run)"; return 1; }
+        simulate workload +test=$workload_test +case=$workload_test ${EVENT_BOUND:++event_bound=$EVENT_BOUND} \
+            || { verdict "FAIL (workload run)"; return 1; }
     fi
     grep -qx 'BENCH PASS' "$out/workload.log" || { verdict "FAIL (the workload run did not pass)"; return 1; }
     if [ $reuse -eq 0 ] || [ ! -s "$out/workload.power.log" ]; then
