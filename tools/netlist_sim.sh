@@ -9,4 +9,5 @@ top=$2
 shift 2
 
 # Timing checks and specify paths are off, so the cell models act at zero delay from X.
-exec "$simulator" sim -f "$file_list" --top "$top" -nospecify --threads "${SIM_THREADS:-1}" "$@"
+exec "$simulator" sim -f "$file_list" --top "$top" -nospecify --threads "${SIM_THREADS:-1}" \
+    --build-threads "${SIM_BUILD_THREADS:-1}" "$@"
