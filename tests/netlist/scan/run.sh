@@ -21,6 +21,14 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$out"
 
+# Every level's folder is emptied before it runs, so a second run on the same folder would remove the first
+# one's logs under it. The second run fails at once instead.
+exec 9> "$out/.lock"
+if ! flock -n 9; then
+    echo "scan: FAIL, $out is in use by another run"
+    exit 1
+fi
+
 # SELF-TEST
 # Each broken copy of a netlist must make the check fail. The copies of the partition run the whole check on
 # the partition alone. The synchronizer rule is a matter of the trace, and the top's synchronizers are in the
@@ -88,9 +96,13 @@ level() {
     # SHIFT
     { cat "$out/cells/cells.f"; realpath "$@" "$dir/chain_table.sv" $here/shift_checker.sv $here/tb_shift_$name.sv; } \
         > "$dir/files.f"
+    # The top's shift took 204 s on the routed netlists of the 1.125 GHz grade (102,000 scan flops), with a
+    # sign-off running on other cores, and 175 s with the build on seven threads. The limit is five times that.
     local start=$SECONDS
-    timeout "${SIM_TIMEOUT:-3600}" ${SIM_CPUS:+taskset -c $SIM_CPUS} tools/netlist_sim.sh "$dir/files.f" tb \
-        > "$dir/shift.log" 2>&1
+    local build_threads=1
+    [ -n "${SIM_CPUS:-}" ] && build_threads=$(taskset -c "$SIM_CPUS" nproc)
+    SIM_BUILD_THREADS=$build_threads timeout "${SIM_TIMEOUT:-900}" ${SIM_CPUS:+taskset -c $SIM_CPUS} \
+        tools/netlist_sim.sh "$dir/files.f" tb > "$dir/shift.log" 2>&1
     local simulated=$?
     grep -E '^chain [0-9]+: bit' "$dir/shift.log" | head -8
     local verdict
