@@ -79,7 +79,7 @@ every view before it finishes. The partition's views are needed only for flat ti
      - linked in the flat timing and constraint sessions with no missing cell; ports equal the Liberty and LEF pins
    * - parasitics
      - ``gemshorn.spef``, ``osd_part.spef``
-     - extracted from the final database in a session of its own
+     - the routed stage's extraction, from which the top also wrote its copies of the partition's views
      - every driver with a load is annotated on the hand-off netlist, and the constraint check reproduces the
        layout's slack from it
    * - constraints

@@ -56,10 +56,12 @@ $(HANDOFF)/$(1)/$(1).v: $(2)/final.v
 	cp $$< $$@
 
 # PARASITICS
-$(HANDOFF)/$(1)/$(1).spef: $(2)/final.odb scripts/handoff_spef.tcl
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	BUILD_DIR=$(HANDOFF_WORK)/$(1) DB=$(2)/final.odb OUT=$$@ \
-		$$(call layout,scripts/handoff_spef.tcl,$(HANDOFF_WORK)/$(1)/spef.log)
+# The routed stage's own extraction, from which the level above wrote its copies of this level's views. A
+# second extraction of the saved database numbers the instances differently and moved a few table entries of
+# the grade's partition views by 0.01 ps.
+$(HANDOFF)/$(1)/$(1).spef: $(2)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # LIBERTY AND LEF
 # One session a corner, each in a folder of its own; the slow corner's session writes the LEF too.
