@@ -44,6 +44,7 @@ osd_part,synth_cells,98448
 osd_part,timed_endpoints,147483
 osd_part,wire_length_um,786660
 osd_part_1125,bench_bist_cycles,1300
+osd_part_1125,bench_event_cycles,441
 osd_part_1125,cell_area_um2,18999.5
 osd_part_1125,core_area_um2,35848.8
 osd_part_1125,die_area_um2,35848.8
@@ -51,7 +52,7 @@ osd_part_1125,excepted_endpoints,0
 osd_part_1125,exceptions,6
 osd_part_1125,hold_slack_ns,0.007582
 osd_part_1125,period_ns,0.888
-osd_part_1125,power_mw,102.702
+osd_part_1125,power_mw,98.6509
 osd_part_1125,setup_slack_ns,0.031217
 osd_part_1125,synth_cells,98330
 osd_part_1125,timed_endpoints,147483
