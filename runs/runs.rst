@@ -546,3 +546,27 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 149.7 x 239.5
      - grade_1125
+   * - SG3
+     - osd_part_1125
+     - d2b9a86 (G2)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 checks
+     - 111,962
+     - +31.2 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 5
+     - 0
+     - 149.7 x 239.5
+     - grade_1125
+   * - SGT1
+     - gemshorn_1125
+     - b1cc219 (GT5, G2)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 checks
+     - 46,285
+     - +19.0 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 66
+     - 0
+     - 333.4 x 491.1
+     - grade_1125
