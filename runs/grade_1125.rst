@@ -6,8 +6,7 @@ The grade lays out release 1.1's sources afresh at 888 ps as two new levels, ``o
 with positive slack at the first attempt after the clock changes below (runs G2 and GT5). The bench's interval
 bound, set at 941 ps, failed at 0.888 ns for a reason of the bench's start-up and not of the design (below), and
 now comes from the grade's design files. With it, both levels give SIGNOFF PASS in whole runs with ``--record``
-(SG3, SGT1), the partition also under the release bars (SG4), and the grade's own checks pass on the same
-netlists. The top's release run is SGT3 (below).
+(SG3, SGT1) and under the release bars (SG4, SGT3), and the grade's own checks pass on the same netlists.
 ``make signoff`` over the four levels from a clean clone has not been run for the grade.
 
 Paths at 941 ps that set the plan
@@ -278,8 +277,8 @@ levels check read the partition's ``--record`` run.
      - stopped
    * - SGT3
      - top, 8706eb2, ``-j 6 --release``
-     - not known when this was committed
-     - running
+     - SIGNOFF PASS, 30 checks, record 17 of 17
+     - 62 min
 
 The layouts and the grade's sources are the same in every run. The commits differ only in documents, the
 recorded figures and the own checks' scripts (the scan check's lock and the hand-off's SPEF). b1cc219 and
@@ -330,7 +329,7 @@ the same full disk (five steps failed on writes). We removed old work folders ou
 
 The partition's power fell from SG2's 102.7 mW (pile-up run) to 98.7 mW on the workload run.
 
-``make grade-checks`` on G2 and GT5 (d2b9a86), 14 steps, all passed:
+``make grade-checks`` on G2 and GT5, 14 steps, all passed on d2b9a86 and again on 8706eb2 with the same figures:
 
 - flat timing in func, BIST and shift with both SPEFs: func SS setup +11.4 ps, FF hold +7.1 ps, boundary
   +73.2 / +35.2 ps;

@@ -570,3 +570,39 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - grade_1125
+   * - SG4
+     - osd_part_1125
+     - b1cc219 (G2)
+     - whole sign-off with ``--release``: SIGNOFF PASS, 29 checks, record 16 of 16
+     - 111,962
+     - +31.2 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 5
+     - 0
+     - 149.7 x 239.5
+     - grade_1125
+   * - SGT2
+     - gemshorn_1125
+     - 8706eb2 (GT5, G2)
+     - whole sign-off with ``--release``: no verdict, the build disk filled during DRC
+     - 46,285
+     - +19.0 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 66
+     - n/a
+     - 333.4 x 491.1
+     - grade_1125
+   * - SGT3
+     - gemshorn_1125
+     - 8706eb2 (GT5, G2)
+     - whole sign-off with ``--release``: SIGNOFF PASS, 30 checks, record 17 of 17
+     - 46,285
+     - +19.0 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 66
+     - 0
+     - 333.4 x 491.1
+     - grade_1125

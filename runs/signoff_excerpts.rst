@@ -4,6 +4,93 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Runs SG4 and SGT3: the 1.125 GHz grade under the release bars
+--------------------------------------------------------------
+
+Whole runs of the grade's levels on their layouts G2 and GT5, each with ``--release`` after a ``--record`` run
+that passed (SG3 on d2b9a86, SGT1 on b1cc219). The top's levels check read SG3's report.
+
+Partition (``signoff run signoff/osd_part_1125.toml -j 4 --release``, b1cc219), 4,546 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 67 s
+   PASS  structure    6 of 6 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 113 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  crossings    4 of 4 items passed, 764 s
+   PASS  rtl          6 of 6 items passed, 780 s
+   PASS  bench        15 of 15 items passed, 782 s
+   PASS  lvs          7 of 7 items passed, 818 s
+   PASS  electrical   19 of 19 items passed, 1650 s
+   PASS  parasitics   3 of 3 items passed, 1658 s
+   PASS  slack        54 of 54 items passed, 1664 s
+   PASS  corners      14 of 14 items passed, 1664 s
+   PASS  macros       11 of 11 items passed, 2243 s
+   PASS  power        3 of 3 items passed, 2342 s
+   PASS  coverage     3 of 3 items passed, 2365 s
+   PASS  exceptions   3 of 3 items passed, 3209 s
+   PASS  constrained  26 of 26 items passed, 3210 s
+   PASS  clocks       15 of 15 items passed, 3210 s
+   PASS  sdc          29 of 29 items passed, 3210 s
+   PASS  routing      6 of 6 items passed, 3501 s
+   PASS  ir           2 of 2 items passed, 3762 s
+   PASS  gatesim      24 of 24 items passed, 4116 s
+   PASS  drc          3 of 3 items passed, 4292 s
+   PASS  mutants      2 of 2 items passed, 4533 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_event_cycles=441 bench_bist_cycles=1300 synth_cells=98330 die_area_um2=35849 core_area_um2=35849 cell_area_um2=19000 wire_length_um=7.7699e+05 power_mw=98.651 period_ns=0.888 setup_slack_ns=0.031217 hold_slack_ns=0.007582 timed_endpoints=1.4748e+05 exceptions=6 excepted_endpoints=0
+   SIGNOFF PASS osd_part_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (``signoff run signoff/gemshorn_1125.toml -j 6 --release``, 8706eb2), 3,705 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  crossings    8 of 8 items passed, 98 s
+   PASS  macros       11 of 11 items passed, 655 s
+   PASS  rtl          6 of 6 items passed, 691 s
+   PASS  equiv        6 of 6 items passed, 699 s
+   PASS  parasitics   3 of 3 items passed, 771 s
+   PASS  electrical   19 of 19 items passed, 772 s
+   PASS  slack        63 of 63 items passed, 778 s
+   PASS  corners      14 of 14 items passed, 778 s
+   PASS  routing      6 of 6 items passed, 832 s
+   PASS  bench        17 of 17 items passed, 835 s
+   PASS  power        5 of 5 items passed, 911 s
+   PASS  coverage     3 of 3 items passed, 955 s
+   PASS  lvs          7 of 7 items passed, 1023 s
+   PASS  ir           2 of 2 items passed, 1123 s
+   PASS  gatesim      24 of 24 items passed, 1405 s
+   PASS  exceptions   3 of 3 items passed, 1972 s
+   PASS  constrained  26 of 26 items passed, 1973 s
+   PASS  clocks       21 of 21 items passed, 1973 s
+   PASS  sdc          31 of 31 items passed, 1973 s
+   PASS  mutants      2 of 2 items passed, 2278 s
+   PASS  drc          3 of 3 items passed, 3697 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_event_cycles=441 bench_bist_cycles=1300 synth_cells=31906 die_area_um2=1.6374e+05 core_area_um2=89217 cell_area_um2=7918.7 wire_length_um=4.7809e+05 power_mw=440.53 period_ns=0.888 setup_slack_ns=0.018987 hold_slack_ns=0.006896 timed_endpoints=72562 exceptions=17 excepted_endpoints=304 max_delays_ns=10.888
+   SIGNOFF PASS gemshorn_1125: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+SGT2, the top's first release run on 8706eb2, had passed every check but DRC, record included, when the build
+disk filled; SGT3 ran again with the same inputs.
+
 Run R2: make release of f8979c3, release 1.1
 ---------------------------------------------
 

@@ -68,12 +68,12 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 
 <img src="runs/osd_part_1125-routed.png" width="120" alt="osd_part_1125 routed"> <img src="runs/gemshorn_1125-routed.png" width="160" alt="gemshorn_1125 routed">
 
-The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_part_1125` and `gemshorn_1125` (runs G2 and GT5 in `runs/runs.rst`, the clocks entering through the west channel), with release 1.1's outlines and partition pin order and no RTL change (run record "Speed grade 1.125 GHz"). **The partition `osd_part_1125` is signed off: SIGNOFF PASS under the release bars (run SG4, commit b1cc219). The top `gemshorn_1125` gave SIGNOFF PASS in its whole `--record` run (SGT1, b1cc219); its release run SGT2 stopped on a full build disk, and its rerun SGT3 on 8706eb2 gave: not known when this was committed.** `make grade-checks` passed all 14 steps on the same netlists (d2b9a86), and `make grade-handoff` passed. The bench's workload interval bound is 444 cycles for the grade (`+event_bound`, its 441 at 0.888 ns plus three), since the interval depends on the core period through the bench's start-up alone; `make interval-sweep` gives 436 to 444 cycles at 0.880 to 0.896 ns, within the grade's limit of 449. Release 2.0 itself, `make release` over four levels from a clean clone, has not been run. Releases 1.0 and 1.1 are unchanged.
+The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_part_1125` and `gemshorn_1125` (runs G2 and GT5 in `runs/runs.rst`, the clocks entering through the west channel), with release 1.1's outlines and partition pin order and no RTL change (run record "Speed grade 1.125 GHz"). **Both grade levels are signed off on these layouts: SIGNOFF PASS under the release bars for `osd_part_1125` (run SG4, commit b1cc219) and for `gemshorn_1125` (run SGT3, commit 8706eb2; the two commits differ only by the top's recorded figures), after whole `--record` runs that also passed (SG3, SGT1).** `make grade-checks` passed all 14 steps on the same netlists (d2b9a86, and again on 8706eb2), and `make grade-handoff` passed. The bench's workload interval bound is 444 cycles for the grade (`+event_bound`, its 441 at 0.888 ns plus three), since the interval depends on the core period through the bench's start-up alone; `make interval-sweep` gives 436 to 444 cycles at 0.880 to 0.896 ns, within the grade's limit of 449. Release 2.0 itself, `make release` over four levels from a clean clone, has not been run. Releases 1.0 and 1.1 are unchanged.
 
 | target | limit | result | run |
 |---|---|---|---|
 | sign-off, `osd_part_1125` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed under the release bars, record 16 of 16 | SG4 sign-off |
-| sign-off, `gemshorn_1125` | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 checks (SGT1); under the release bars: not known when this was committed | SGT1, SGT3 sign-off |
+| sign-off, `gemshorn_1125` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed under the release bars, record 17 of 17 | SGT3 sign-off |
 | partition setup / hold, extracted, every mode | 888 ps; SS setup, FF hold | +31.2 ps / +7.6 ps | SG3 sign-off |
 | top setup / hold, extracted, every mode | same | +19.0 ps / +6.9 ps; 63 of 63 slack items | SGT1 sign-off |
 | flat timing across both levels, func, BIST, shift | met | func SS setup +11.4 ps, FF hold +7.1 ps; every mode passes | grade check |
