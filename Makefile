@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci signoff release grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci signoff release release-1.1 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
@@ -16,9 +16,16 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# The same from a clean clone, with the release bars: nothing may be open.
+# The same from a clean clone, with the release bars: nothing may be open. Its two chains also run alone, each
+# from a clean clone of the same commit: releases 1.0 and 1.1 (about 3 hours) and the grade (3 to 3.5 hours).
 release:
 	scripts/signoff.sh release
+
+release-1.1:
+	scripts/signoff.sh release-1.1
+
+release-grade:
+	scripts/signoff.sh release-grade
 
 # The speed grade's own checks alone, on its final netlists as they are built.
 grade-checks:

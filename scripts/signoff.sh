@@ -2,13 +2,40 @@
 # Rebuilds both levels of release 1.0 to GDS, applies the release 1.1 ECO to the top, and builds both levels of
 # the 1.125 GHz speed grade from release 1.1's sources. The releases and the grade run as two chains side by
 # side, each on cores of its own and serial inside: layout, hand-off views, the project's own checks on the
-# final netlists, then sign-off of each level. Keeps going after a failure and ends with one summary line.
+# final netlists, then sign-off of each level. Either chain also runs alone (release-1.1, release-grade), so a
+# release can be made as two runs of one commit. Keeps going after a failure and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
+mode=${1:-signoff}
+case $mode in
+    signoff | release) chains="release grade" ;;
+    release-1.1) chains=release ;;
+    release-grade) chains=grade ;;
+    grade-checks) chains= ;;
+    *) echo "unknown mode: $mode"; exit 2 ;;
+esac
 out=build/signoff_summary
-if [ "${1:-}" = grade-checks ]; then
+if [ "$mode" = grade-checks ]; then
     out=build/checks_1125_summary
 fi
+
+# BUILD FOLDER SPACE
+# Measured at the end of the last whole runs, when nothing of a chain had been removed yet: 17.2 GB for
+# releases 1.0 and 1.1 (S3's build folder, the two sign-off folders 8.8 GB of it) and 16.3 GB for the grade
+# (SG3's and SGT1's, sign-off 8.7 GB). A top's DRC holds a further 2.8 GB while it runs, and run SGT2 stopped
+# on a full disk there, so each chain asks for 10 GB more than it leaves.
+declare -A need_gb=([release]=28 [grade]=27)
+mkdir -p build/
+needed=0
+for chain in $chains; do
+    needed=$((needed + need_gb[$chain]))
+done
+free_gb=$(df --output=avail -B 1G build/ | tail -1 | tr -d ' ')
+if [ "$free_gb" -lt "$needed" ]; then
+    echo "signoff: $mode needs $needed GB free in the build folder ($(readlink -f build)), which has $free_gb GB"
+    exit 1
+fi
+
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -37,22 +64,25 @@ step() {
 release_cpus=${RELEASE_CPUS:-0-6}
 grade_cpus=${GRADE_CPUS:-7-14}
 
-# A partition's sign-off takes about 36 GB at -j 4 of the machine's 47 GB, so only one sign-off runs at a time,
-# whichever chain asks first; the other chain goes on with its layout and checks meanwhile. Each run records
-# its figures in runs/signoff.csv, which the lock also keeps to one writer. A release run applies the release
-# bars instead, and compares its figures with the committed runs/signoff.csv rather than rewriting it.
+# A partition's sign-off took up to 33 GB at -j 4 of the machine's 47 GB, and two side by side 39 GB (runs SG3,
+# SG4 and SGT2, sampled every 30 s). The own checks build their netlist simulations with one compiler a core
+# (3.5 GB each seen) and run them in up to 6.4 GB. So a sign-off runs alone: it takes a lock that is shared by
+# the own checks of either chain and exclusive to one sign-off, whichever chain asks first. The lock is the machine's, not the build
+# folder's, so that chains run from two clones keep to it too. Layouts go on beside a sign-off. Each run
+# records its figures in runs/signoff.csv; a release run applies the release bars instead, and compares its
+# figures with the committed runs/signoff.csv rather than rewriting it.
 jobs=${SIGNOFF_JOBS:-4}
-lock=$out/signoff.lock
+lock=${SIGNOFF_LOCK:-/tmp/gemshorn_signoff.lock}
 verdict=--record
-if [ "${1:-}" = release ]; then
-    verdict=--release
-fi
+case $mode in
+    release*) verdict=--release ;;
+esac
 
 # signoff_level CONFIG OUT
 signoff_level() {
     local asked
     asked=$(date +%s)
-    flock "$lock" sh -c 'echo "sign-off lock taken $(($(date +%s) - $0)) s after asking"; exec "$@"' "$asked" \
+    flock -x "$lock" sh -c 'echo "sign-off lock taken $(($(date +%s) - $0)) s after asking"; exec "$@"' "$asked" \
         signoff run "$1" -j "$jobs" "$verdict" --out "$2"
 }
 
@@ -66,7 +96,7 @@ chain_make() {
 own_check() {
     local dir=$1
     shift
-    (cd build/eco/src && env NETLIST_CPUS="$cpus" SIM_CPUS="$cpus" SCAN_CHAINS_CPUS="$cpus" CHECK_CPUS="$cpus" \
+    (cd build/eco/src && flock -s "$lock" env NETLIST_CPUS="$cpus" SIM_CPUS="$cpus" SCAN_CHAINS_CPUS="$cpus" CHECK_CPUS="$cpus" \
         SCAN_OUT=$dir/scan SCAN_CHAINS_OUT=$dir/scan_chains RESET_OUT=$dir/reset BIST_OUT=$dir/bist \
         BIST_FLAGS_OUT=$dir/bist_flags STRUCTURE_OUT=$dir/structure POWER_OUT=$dir/power "$@")
 }
@@ -167,13 +197,14 @@ grade_checks() {
 
 # Both chains read the patched copy of the sources, so it is made once before they start.
 step patched_sources make eco-src
-if [ "${1:-}" = grade-checks ]; then
+if [ "$mode" = grade-checks ]; then
     cpus=$grade_cpus
     taskset -cp "$cpus" $BASHPID > /dev/null
     grade_checks
 else
-    release_chain &
-    grade_chain &
+    for chain in $chains; do
+        ${chain}_chain &
+    done
     wait
 fi
 
