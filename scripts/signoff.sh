@@ -101,6 +101,17 @@ own_check() {
         BIST_FLAGS_OUT=$dir/bist_flags STRUCTURE_OUT=$dir/structure POWER_OUT=$dir/power "$@")
 }
 
+# digest NAME LEVEL...: the layouts' checksums, so that a rebuild can be compared byte for byte
+digest() {
+    local name=$1
+    shift
+    local files=()
+    for level in "$@"; do
+        files+=(build/$level/final.def build/$level/final.gds)
+    done
+    step "$name" sh -c 'scripts/layout_digest.py "$@" > "$0"' "$out/$name.sha256" "${files[@]}"
+}
+
 # RELEASES 1.0 AND 1.1
 release_chain() {
     local cpus=$release_cpus
@@ -109,6 +120,7 @@ release_chain() {
     step osd_part_layout chain_make final-osd_part netlist-osd_part
     step gemshorn_layout chain_make gemshorn-final gemshorn-netlist
     step eco_layout chain_make eco-final eco-netlist
+    digest layout_digest osd_part gemshorn gemshorn_eco
     step handoff chain_make eco-handoff
     step osd_part_floorplan_check chain_make check-floorplan-osd_part
     step gemshorn_floorplan_check chain_make check-floorplan-gemshorn
@@ -149,6 +161,7 @@ grade_chain() {
 
     step osd_part_1125_layout chain_make final-osd_part_1125 netlist-osd_part_1125
     step gemshorn_1125_layout chain_make gemshorn_1125-final gemshorn_1125-netlist
+    digest layout_digest_1125 osd_part_1125 gemshorn_1125
     step handoff_1125 chain_make grade-handoff
     step osd_part_1125_floorplan_check chain_make check-floorplan-osd_part_1125
     step gemshorn_1125_floorplan_check chain_make check-floorplan-gemshorn_1125
