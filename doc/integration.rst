@@ -8,8 +8,8 @@ as a macro and never sees the partitions as separate blocks, except for flat tim
 The ports and registers are in the interface note, and the function and test plan in the specification. These
 notes give what the chip team needs beyond them.
 
-This is release 1.1. The state of each level and every open item are listed at the end (section "Known
-limitations").
+This is release 2.0, which holds release 1.1 and the 1.125 GHz grade. The state of each level and every open
+item are listed at the end (section "Known limitations").
 
 Changes in release 1.1
 ----------------------
@@ -27,23 +27,74 @@ and wires. The spine's eight scan chains are one flop longer each (1,346 to 1,34
 of the top is new too; the pattern length grows by one shift cycle. Release 1.0 is still built by ``make`` from
 the same checkout, and is named by its commit, 09ff5e7.
 
-Speed grade 1.125 GHz
----------------------
+Changes in release 2.0
+----------------------
 
-A second grade of the same block runs ``clk_core`` at 888 ps (1.125 GHz), so that 16 units serve an endcap. It is
-built from release 1.1's sources as the levels ``osd_part_1125`` and ``gemshorn_1125`` (run record "Speed grade
-1.125 GHz"), with release 1.1's outline, partition pin order, ports, registers and cycle behaviour. It is not
-signed off yet. What differs at the boundary:
+Release 2.0 adds a second speed grade of the block, in which ``clk_core`` runs at 888 ps (1.125 GHz) so that 16
+units serve an endcap. The grade is built from release 1.1's sources, with no RTL change, as the levels
+``osd_part_1125`` and ``gemshorn_1125`` (run record "Speed grade 1.125 GHz"). Its ports, registers, reset
+behaviour and cycle timing are release 1.1's, and its block keeps the cell name ``gemshorn``, so the chip takes
+one grade or the other. Release 1.1 at 941 ps is part of release 2.0 unchanged, rebuilt to the same layout (run
+record "Release 2.0").
 
-- ``clk_core``, ``clk_reg`` and ``clk_scan`` enter on M4 at the west edge, level with the middle of the die (y =
-  244.1 to 247.1 um), through the channel between ``u_part0`` and ``u_part1``, in place of the south end. A
-  buffer at each pin drives the channel.
-- The constraints are ``constraints/*_1125.*.sdc``. The I/O budgets are release 1.1's. The budgets that follow
-  the core period scale with it: the scan inputs at 311 ps, the scan outputs at 89 ps, and the partition's ports
-  at 35% of 888 ps.
-- ``clk_core`` reaches the spine's registers about 506 ps after the pin at SS, against about 742 ps in release
-  1.1 (GT5, the project's clock report), so the chip's tree balances to a shorter insertion delay.
-- SLVT cells are used (about 0.5% of cells), so the chip's leakage corner must include the SLVT library.
+The grade's clocks and budgets:
+
+- The core period is 888 ps, with 28 ps of setup and 8 ps of hold uncertainty, as at 941 ps. ``clk_reg`` and
+  ``clk_scan`` stay at 10 ns.
+- The three clocks enter on M4 at the west edge, through the channel between ``u_part0`` and ``u_part1``, in
+  place of the south end of the spine. A buffer at each pin drives the channel.
+- The I/O budgets of the cell streams (420 ps), the cluster stream (380 ps) and the register port (5 ns) are
+  release 1.1's. The budgets that follow the core period scale with it: the scan inputs at 311 ps, the scan
+  outputs at 89 ps, and the partition's ports at 35% of 888 ps. The constraints are
+  ``constraints/*_1125.*.sdc``.
+- Standard cells are RVT and LVT as in release 1.1, with SLVT added on the paths that needed it (1.04% of the
+  spine's cells, 0.49% of the partition's). The chip's leakage and timing corners must include the SLVT library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin, west edge, M4
+     - mean arrival at the top's registers, SS / TT / FF (release 1.1)
+     - partitions: arrival at their ``clk_core`` pins, then mean arrival at their registers from the pin, SS
+   * - ``clk_core``
+     - y = 245.580 um
+     - 501 / 375 / 304 ps (736 / 530 / 410 ps)
+     - 206 to 211 ps (release 1.1: 323 to 326 ps), then 280 ps (release 1.1: 393 ps)
+   * - ``clk_reg``
+     - y = 244.092 um
+     - 513 / 375 / 296 ps (740 / 514 / 385 ps)
+     -
+   * - ``clk_scan``
+     - y = 247.068 um
+     - 589 / 428 / 337 ps in shift (848 / 594 / 448 ps)
+     - through the same pins
+
+The top's arrivals and the partition's from its pin are the sign-off command's means over each level's registers
+in the functional mode, the scan clock's in shift (run R4 for the grade, R2 for release 1.1). The arrivals at the
+partitions' pins come from the project's clock report (runs R4 and R3). The chip's tree takes
+``clk_core`` and ``clk_reg`` as sinks with the insertion delay of the grade's Liberty views, as for release 1.1
+(section "Latency").
+
+What stays as in release 1.1:
+
+- Port names, directions and widths, the pin sides of every signal (north and south ends of the spine, within x
+  = 152.7 to 180.7 um) but the three clocks, and the outlines: 333.396 x 491.130 um at the top, 149.688 x
+  239.490 um for the partition.
+- The partition's pins, every one at the same place, on the same layer and in the same order (255 of 255).
+- The supply grid on M7 to M9 and the bump feed points. Only the 66 M9 straps, which are also the supply pins, now
+  end at the die edge, where release 1.1's overhang it by 9 nm.
+- The number of scan chains (eight in the spine, sixteen in each partition), their ports and the test modes. The
+  chains are stitched by location in each layout, so the grade has its own chain description.
+
+The top's signal pins are placed by the layout run within those windows, so 412 of the 562 signal pins other
+than the clocks stand elsewhere than in release 1.1. The chip takes them from the grade's LEF.
+
+``make grade-handoff`` writes the grade's views to ``build/handoff_1125/gemshorn/`` and
+``build/handoff_1125/osd_part/``, under the same file names as release 1.1's (``gemshorn.gds``, ``gemshorn.lef``,
+``gemshorn_ss.lib``, ``gemshorn_tt.lib``, ``gemshorn_ff.lib``, ``gemshorn.v``, ``gemshorn.spef``,
+``gemshorn.func.sdc``, ``gemshorn.bist.sdc``, ``gemshorn.shift.sdc``, ``gemshorn.scan_chains.txt`` and
+``SHA256SUMS``, and the same for ``osd_part``), and checks them as in section "Hand-off views".
 
 Hand-off views
 --------------

@@ -606,3 +606,15 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - grade_1125
+   * - R4
+     - osd_part_1125, gemshorn_1125
+     - 9f93d59 (G2, GT5 rebuilt), ``make release-grade`` from a clean clone
+     - GDS, hand-off views, own checks, whole sign-off of both levels under the release bars: SIGNOFF PASS at both, release 2.0's grade chain
+     - 111,962; 46,285
+     - +31.2; +19.0 (sign-off, SS)
+     - 0
+     - +7.6; +6.9 (sign-off, FF)
+     - 5; 66
+     - 0; 0
+     - 149.7 x 239.5; 333.4 x 491.1
+     - release_2_0, signoff_excerpts

@@ -4,6 +4,90 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Run R4: make release-grade of 9f93d59, release 2.0's grade chain
+----------------------------------------------------------------
+
+The grade's chain of ``make release`` from a clean clone with an empty build folder (run record "Release 2.0").
+It rebuilt G2 and GT5 to the same DEF, and both sign-offs gave the figures of SG4 and SGT3.
+
+Partition (``signoff run signoff/osd_part_1125.toml -j 4 --release``), 4,656 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 47 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  structure    6 of 6 items passed, 87 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 227 s
+   PASS  lvs          7 of 7 items passed, 550 s
+   PASS  crossings    4 of 4 items passed, 561 s
+   PASS  rtl          6 of 6 items passed, 1331 s
+   PASS  equiv        6 of 6 items passed, 1804 s
+   PASS  coverage     3 of 3 items passed, 1808 s
+   PASS  parasitics   3 of 3 items passed, 2069 s
+   PASS  electrical   19 of 19 items passed, 2069 s
+   PASS  slack        54 of 54 items passed, 2077 s
+   PASS  corners      14 of 14 items passed, 2077 s
+   PASS  macros       11 of 11 items passed, 2347 s
+   PASS  bench        15 of 15 items passed, 2420 s
+   PASS  power        3 of 3 items passed, 2555 s
+   PASS  exceptions   3 of 3 items passed, 3665 s
+   PASS  constrained  26 of 26 items passed, 3666 s
+   PASS  clocks       15 of 15 items passed, 3667 s
+   PASS  sdc          29 of 29 items passed, 3667 s
+   PASS  routing      6 of 6 items passed, 3696 s
+   PASS  ir           2 of 2 items passed, 3827 s
+   PASS  gatesim      24 of 24 items passed, 4298 s
+   PASS  drc          3 of 3 items passed, 4350 s
+   PASS  mutants      2 of 2 items passed, 4558 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_event_cycles=441 bench_bist_cycles=1300 synth_cells=98330 die_area_um2=35849 core_area_um2=35849 cell_area_um2=19000 wire_length_um=7.7699e+05 power_mw=98.651 period_ns=0.888 setup_slack_ns=0.031217 hold_slack_ns=0.007582 timed_endpoints=1.4748e+05 exceptions=6 excepted_endpoints=0
+   SIGNOFF PASS osd_part_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (``signoff run signoff/gemshorn_1125.toml -j 4 --release``), 4,904 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  grid         7 of 7 items passed, 55 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  crossings    8 of 8 items passed, 668 s
+   PASS  rtl          6 of 6 items passed, 724 s
+   PASS  routing      6 of 6 items passed, 822 s
+   PASS  lvs          7 of 7 items passed, 884 s
+   PASS  bench        17 of 17 items passed, 1081 s
+   PASS  parasitics   3 of 3 items passed, 1131 s
+   PASS  electrical   19 of 19 items passed, 1131 s
+   PASS  slack        63 of 63 items passed, 1134 s
+   PASS  corners      14 of 14 items passed, 1134 s
+   PASS  macros       11 of 11 items passed, 1212 s
+   PASS  power        5 of 5 items passed, 1220 s
+   PASS  coverage     3 of 3 items passed, 1503 s
+   PASS  ir           2 of 2 items passed, 1666 s
+   PASS  exceptions   3 of 3 items passed, 2232 s
+   PASS  clocks       21 of 21 items passed, 2232 s
+   PASS  constrained  26 of 26 items passed, 2232 s
+   PASS  sdc          31 of 31 items passed, 2233 s
+   PASS  gatesim      24 of 24 items passed, 2326 s
+   PASS  mutants      2 of 2 items passed, 3109 s
+   PASS  drc          3 of 3 items passed, 4853 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_event_cycles=441 bench_bist_cycles=1300 synth_cells=31906 die_area_um2=1.6374e+05 core_area_um2=89217 cell_area_um2=7918.7 wire_length_um=4.7809e+05 power_mw=440.53 period_ns=0.888 setup_slack_ns=0.018987 hold_slack_ns=0.006896 timed_endpoints=72562 exceptions=17 excepted_endpoints=304 max_delays_ns=10.888
+   SIGNOFF PASS gemshorn_1125: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Runs SG4 and SGT3: the 1.125 GHz grade under the release bars
 --------------------------------------------------------------
 

@@ -68,7 +68,7 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 
 <img src="runs/osd_part_1125-routed.png" width="120" alt="osd_part_1125 routed"> <img src="runs/gemshorn_1125-routed.png" width="160" alt="gemshorn_1125 routed">
 
-The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_part_1125` and `gemshorn_1125` (runs G2 and GT5 in `runs/runs.rst`, the clocks entering through the west channel), with release 1.1's outlines and partition pin order and no RTL change (run record "Speed grade 1.125 GHz"). **Both grade levels are signed off on these layouts: SIGNOFF PASS under the release bars for `osd_part_1125` (run SG4, commit b1cc219) and for `gemshorn_1125` (run SGT3, commit 8706eb2; the two commits differ only by the top's recorded figures), after whole `--record` runs that also passed (SG3, SGT1).** `make grade-checks` passed all 14 steps on the same netlists (d2b9a86, and again on 8706eb2), and `make grade-handoff` passed. The bench's workload interval bound is 444 cycles for the grade (`+event_bound`, its 441 at 0.888 ns plus three), since the interval depends on the core period through the bench's start-up alone; `make interval-sweep` gives 436 to 444 cycles at 0.880 to 0.896 ns, within the grade's limit of 449. Release 2.0 itself, `make release` over four levels from a clean clone, has not been run. Releases 1.0 and 1.1 are unchanged.
+The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_part_1125` and `gemshorn_1125` (runs G2 and GT5 in `runs/runs.rst`, the clocks entering through the west channel), with release 1.1's outlines and partition pin order and no RTL change (run record "Speed grade 1.125 GHz"). **Both grade levels are signed off on these layouts: SIGNOFF PASS under the release bars for `osd_part_1125` (run SG4, commit b1cc219) and for `gemshorn_1125` (run SGT3, commit 8706eb2; the two commits differ only by the top's recorded figures), after whole `--record` runs that also passed (SG3, SGT1).** `make grade-checks` passed all 14 steps on the same netlists (d2b9a86, and again on 8706eb2), and `make grade-handoff` passed. The bench's workload interval bound is 444 cycles for the grade (`+event_bound`, its 441 at 0.888 ns plus three), since the interval depends on the core period through the bench's start-up alone; `make interval-sweep` gives 436 to 444 cycles at 0.880 to 0.896 ns, within the grade's limit of 449. Run R4, `make release-grade` of commit 9f93d59 from a clean clone with an empty build folder, rebuilt both grade levels to the same DEF, passed all 22 steps before sign-off (layouts, checksums, hand-off views and their checks, floorplan and routed checks, the 13 own checks) and gave SIGNOFF PASS under the release bars for both levels, with SG4's and SGT3's figures (run record "Release 2.0"). Releases 1.0 and 1.1 are unchanged.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -92,8 +92,7 @@ The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_par
 
 ### Open items of the grade
 
-- Release 2.0 has not been made: neither `make signoff` nor `make release` has run over the four levels from a clean clone with the grade.
-- The sign-off runs and the own checks ran on commits d2b9a86 to 8706eb2, whose trees differ only in documents, recorded figures and two own-check scripts (the scan check's folder lock, the hand-off's SPEF), not in the layouts, sources, bench or sign-off configurations.
+- Release 2.0 is not made yet: the grade's chain passed (R4), and the chain of releases 1.0 and 1.1 on the same commit (R3) had not ended when this was written.
 - The SLVT plan's swaps are mostly undone by the sizing after the tree, which cannot pick the barred flavour: 548 of the partition's 4,983 remain.
 - The grade's bump feed points (`signoff/gemshorn_1125.power.toml`) are release 1.1's, equal to the grade's grid stage output.
 - Every grade run starts its events at one phase of the cluster sorter's nine-cycle stall window; only the period sweep moves that phase, and it gives at most 444 cycles.
@@ -113,7 +112,9 @@ It runs the model's self-checks, regenerates the test cases and compares them, r
     make interval-sweep                            # RTL workload run at 0.880 to 0.896 ns against the grade's interval limit
     make final-osd_part_1125 gemshorn_1125-final   # the grade's partition and top to GDS
     make survivor-proof survivor-harness           # the rerunnable evidence behind the mutant survivors
-    make release                                   # the same with the release bars
+    make release                                   # the same with the release bars, from a clean clone
+    make release-1.1                               # its first chain alone: releases 1.0 and 1.1, two sign-offs (about 3 h)
+    make release-grade                             # its second chain alone: the 1.125 GHz grade, two sign-offs (3 to 3.5 h)
     make eco-handoff                               # hand-off views of the partition and the ECO'd top
     make handoff                                   # hand-off views of release 1.0's levels
     make final-osd_part netlist-osd_part           # partition: synthesis to GDS and routed netlist
@@ -124,7 +125,7 @@ It runs the model's self-checks, regenerates the test cases and compares them, r
     make unit-control                              # unit benches of the BIST controller and register handshake
     signoff run signoff/gemshorn_eco.toml          # sign-off of a level (osd_part, gemshorn, gemshorn_eco)
 
-`build/` should be a link to a folder outside the checkout. Each stage saves its database and DEF there and reruns only when the content of its inputs changes.
+`build/` should be a link to a folder outside the checkout. `make signoff`, `make release` and its two chains refuse to start when it has less than 55 GB free (28 GB for `release-1.1`, 27 GB for `release-grade`), and run one sign-off at a time on the machine, since a partition's takes up to 33 GB of memory. Each stage saves its database and DEF there and reruns only when the content of its inputs changes.
 
 ### Checks on the final netlists
 
