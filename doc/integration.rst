@@ -616,8 +616,9 @@ Known limitations
 
 Both levels of release 1.0 gave SIGNOFF PASS in run S2 (0585162), and again under the release bars in run R1
 (4357ee0), which rebuilt the same layouts and repeated every figure. Release 1.1, the partition and the ECO'd top,
-gave SIGNOFF PASS in run S3 (6a5bc2d), and again under the release bars in run R2 (f8979c3). The pending list
-is empty.
+gave SIGNOFF PASS in run S3 (6a5bc2d), and again under the release bars in run R2 (f8979c3). Release 2.0 rebuilt
+both from a clean clone of 9f93d59 to the same layouts and figures (run R3), and the 1.125 GHz grade's two levels
+with them (run R4), each level with SIGNOFF PASS under the release bars. The pending list is empty.
 
 The partition's own global route ends with 6 gcell edges one track over the adjusted capacity, and the top's
 with one, which detailed routing clears with no violation (run record "Closure of the top").

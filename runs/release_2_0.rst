@@ -8,7 +8,9 @@ commit 9f93d59, each from a clean clone with an empty build folder, started toge
 the hand-off views, ran the release's own checks and signed off ``osd_part`` and ``gemshorn_eco`` under the
 release bars. R4 (``make release-grade``) did the same for ``osd_part_1125`` and ``gemshorn_1125``.
 
-R4 passed every step. R3 had not ended when this record was written.
+Both chains passed every step, and all four levels gave SIGNOFF PASS under the release bars, each within the record
+of ``runs/signoff.csv``. Every layout equals its last signed-off build, and every sign-off figure of releases 1.0
+and 1.1 equals R2's but the mutant scores, which the bench changes of run F1 had raised.
 
 Fitting the run to the machine
 ------------------------------
@@ -148,8 +150,134 @@ and +19.0 ps, hold +7.6 and +6.9 ps, 111,950 and 46,277 placed cells, 776,987 an
 198 s). The sign-off lock held as intended: the grade's partition sign-off waited 86 s for the other chain's
 clock report to finish, and that chain's last two own checks then waited for both grade sign-offs.
 
-R3, ``make release-1.1``, had passed its layouts, checksums, hand-off views, floorplan and routed checks and
-its own checks, and was in its sign-offs, when this record was written.
+R3, ``make release-1.1``, ended at 03:33:44 after 5 h 44 min (about 2 h 37 min of it waiting for the grade's sign-offs): ``signoff: 23 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - verdict
+     - time
+   * - patched copy of the sources
+     - pass
+     - 0 s
+   * - release 1.0's partition and top, the release 1.1 ECO stage, each to GDS and routed netlist
+     - pass, pass, pass
+     - 222 s, 210 s, 103 s
+   * - layout checksums
+     - pass
+     - 54 s
+   * - hand-off views of the partition and the ECO'd top and their checks
+     - pass
+     - 112 s
+   * - floorplan and routed checks of both levels
+     - 4 of 4 pass
+     - 8 s
+   * - scan shift through 72 chains, four-state reset, BIST on the netlists, BIST flags, BIST structure, scan
+       chain description
+     - 6 of 6 pass
+     - 268, 6, 356, 56, 11, 19 s
+   * - idle power, flat timing, clock tree, SLVT share, bank write latency
+     - 5 of 5 pass
+     - 517, 121, 4,613, 4,863, 15 s (the clock tree and the SLVT share each waited for a grade sign-off)
+   * - sign-off of ``osd_part``, ``--release``
+     - SIGNOFF PASS, 29 checks, record 16 of 16
+     - 4,314 s
+   * - sign-off of ``gemshorn_eco``, ``--release``
+     - SIGNOFF PASS, 31 checks, record 17 of 17
+     - 4,759 s
+
+Releases 1.0 and 1.1 against R2
+-------------------------------
+
+The grade's work made the partition's rules one template for both builds, which changed the stage inputs of
+release 1.0's levels, so R3 is the first rebuild of releases 1.0 and 1.1 since then. We compared R3's sign-off
+reports with R2's, figure by figure, and the logs of the own checks line by line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``osd_part``, R2
+     - ``osd_part``, R3
+     - ``gemshorn_eco``, R2
+     - ``gemshorn_eco``, R3
+   * - synthesized cells
+     - 98,448
+     - equal
+     - 32,143
+     - equal
+   * - placed cells
+     - 112,864
+     - equal
+     - 46,310
+     - equal
+   * - cell area
+     - 19,015.64424 um2
+     - equal
+     - 7,919.856 um2
+     - equal
+   * - wire length
+     - 786,660.359 um
+     - equal
+     - 453,326.607 um
+     - equal
+   * - vias
+     - 1,216,443
+     - equal
+     - 525,020
+     - equal
+   * - setup slack, SS
+     - +29.723 ps
+     - equal
+     - +26.631 ps
+     - equal
+   * - hold slack, FF
+     - +6.603 ps
+     - equal
+     - +7.562 ps
+     - equal
+   * - power, workload run
+     - 95.03474922 mW
+     - equal
+     - 423.12776395 mW
+     - equal
+   * - static drop, worst rail
+     - 0.37529% (2.627 mV)
+     - equal
+     - 1.88114% (13.168 mV)
+     - equal
+   * - event cycles, BIST cycles
+     - 437, 1,300
+     - equal
+     - 437, 1,300
+     - equal
+   * - clock skew, port skew
+     - 47.788 ps, 20.652 ps
+     - equal
+     - 135.150 ps, 84.049 ps
+     - equal
+   * - coverage, lines and branches
+     - 100%, 99.398%
+     - equal
+     - 99.675%, 99.465%
+     - equal
+   * - mutants caught (control)
+     - 93.3% (95.0%)
+     - 96.7% (95.0%)
+     - 96.7% (85.0%)
+     - 100.0% (90.0%)
+
+Of all the figures in the two partition reports, only two differ: the RTL simulation's run time, and the mutant
+score. The score moved with the bench, not the design. Run F1 (b4a49cd) added tests that answered survivors of
+R2, and gave 96.7% on the same RTL; R3 repeats F1's figure. In the top's reports, too, only the RTL simulation time and the mutant scores differ (R2 96.7% with 85.0% of
+the control mutants, R3 100% with 90.0%), and R3 again repeats F1's figures.
+
+The own checks repeat R2's figures line for line, times and paths aside: flat timing (func +13.9 ps at SS, hold
++6.9 ps at FF in every mode but shift, whose hold is +3.9 ps), idle power 5.3%, 1,300 BIST cycles with the
+injected fault caught, 72 chains shifted, 102,132 scan flops traced, SLVT share and 4 cycles of bank write
+latency. Release 1.0's top, ``gemshorn``, is not signed off by the release, which signs off its ECO'd form; its
+DEF equals R2's build byte for byte (below).
 
 Layout checksums
 ----------------
@@ -187,9 +315,9 @@ The GDS bytes of this run were, in the same order, ``439b3247...``, ``e3c8bee5..
 Use of the machine
 ------------------
 
-Sampled every 30 s over both chains until R4 ended: memory peaked at 25 GB of 47, during the grade's partition
-sign-off, and the build folders at 11 GB (releases 1.0 and 1.1, before its sign-offs) and 17 GB (grade), within
-the 28 and 27 GB that the run asks to have free. The disk kept at least 77 GB free.
+Sampled every 30 s over the whole run: memory peaked at 27 GB of 47, and the build folders at 18 GB (releases
+1.0 and 1.1) and 17 GB (grade), within the 28 and 27 GB that the run asks to have free. The disk kept at least
+71 GB free.
 
 What was not run
 ----------------

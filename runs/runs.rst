@@ -606,6 +606,18 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - grade_1125
+   * - R3
+     - osd_part, gemshorn, gemshorn_eco
+     - 9f93d59 (P7, T22 rebuilt, ECO), ``make release-1.1`` from a clean clone
+     - GDS, hand-off views, own checks, whole sign-off of the partition and the ECO'd top under the release bars: SIGNOFF PASS at both, release 2.0's first chain
+     - 112,864; 46,310
+     - +29.7; +26.6 (sign-off, SS)
+     - 0
+     - +6.6; +7.6 (sign-off, FF)
+     - 6; n/a (incremental)
+     - 0; 0
+     - 149.7 x 239.5; 333.4 x 491.1
+     - release_2_0, signoff_excerpts
    * - R4
      - osd_part_1125, gemshorn_1125
      - 9f93d59 (G2, GT5 rebuilt), ``make release-grade`` from a clean clone

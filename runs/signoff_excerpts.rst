@@ -4,6 +4,90 @@ Sign-off excerpts
 Short excerpts of the whole sign-off runs of each level, from the command's own output. The full reports are
 written to ``build/signoff/LEVEL/report.json`` by ``make signoff`` and are not kept in the repository.
 
+Run R3: make release-1.1 of 9f93d59, release 2.0's first chain
+----------------------------------------------------------------
+
+Releases 1.0 and 1.1 from a clean clone with an empty build folder, beside R4 (run record "Release 2.0"). The
+layouts equal R2's, and every figure equals R2's but the RTL simulation time and the mutant scores.
+
+Partition (``signoff run signoff/osd_part.toml -j 4 --release``), 4,314 s::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 31 s
+   PASS  size         2 of 2 items passed, 32 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 81 s
+   PASS  placement    4 of 4 items passed, 130 s
+   PASS  crossings    4 of 4 items passed, 237 s
+   PASS  grid         7 of 7 items passed, 239 s
+   PASS  bench        14 of 14 items passed, 458 s
+   PASS  lvs          7 of 7 items passed, 470 s
+   PASS  equiv        6 of 6 items passed, 485 s
+   PASS  rtl          6 of 6 items passed, 838 s
+   PASS  coverage     3 of 3 items passed, 915 s
+   PASS  macros       11 of 11 items passed, 1906 s
+   PASS  parasitics   3 of 3 items passed, 2191 s
+   PASS  electrical   19 of 19 items passed, 2191 s
+   PASS  corners      14 of 14 items passed, 2197 s
+   PASS  slack        54 of 54 items passed, 2198 s
+   PASS  power        3 of 3 items passed, 2296 s
+   PASS  ir           2 of 2 items passed, 3524 s
+   PASS  routing      6 of 6 items passed, 3768 s
+   PASS  gatesim      22 of 22 items passed, 3800 s
+   PASS  exceptions   3 of 3 items passed, 3944 s
+   PASS  constrained  26 of 26 items passed, 3945 s
+   PASS  clocks       15 of 15 items passed, 3946 s
+   PASS  sdc          29 of 29 items passed, 3946 s
+   PASS  drc          3 of 3 items passed, 4101 s
+   PASS  mutants      2 of 2 items passed, 4298 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_event_cycles=437 bench_bist_cycles=1300 synth_cells=98448 die_area_um2=35849 core_area_um2=35849 cell_area_um2=19016 wire_length_um=7.8666e+05 power_mw=95.035 period_ns=0.941 setup_slack_ns=0.029723 hold_slack_ns=0.006603 timed_endpoints=1.4748e+05 exceptions=6 excepted_endpoints=0
+   SIGNOFF PASS osd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top with the ECO (``signoff run signoff/gemshorn_eco.toml -j 4 --release``), 4,759 s::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  frozen       6 of 6 items passed, 153 s
+   PASS  design       14 of 14 items passed, 159 s
+   PASS  grid         7 of 7 items passed, 166 s
+   PASS  equiv        6 of 6 items passed, 626 s
+   PASS  crossings    8 of 8 items passed, 670 s
+   PASS  rtl          6 of 6 items passed, 811 s
+   PASS  electrical   19 of 19 items passed, 819 s
+   PASS  parasitics   3 of 3 items passed, 821 s
+   PASS  slack        63 of 63 items passed, 828 s
+   PASS  corners      14 of 14 items passed, 828 s
+   PASS  macros       11 of 11 items passed, 881 s
+   PASS  lvs          7 of 7 items passed, 922 s
+   PASS  coverage     3 of 3 items passed, 1011 s
+   PASS  power        5 of 5 items passed, 1048 s
+   PASS  routing      6 of 6 items passed, 1147 s
+   PASS  bench        17 of 17 items passed, 1148 s
+   PASS  ir           2 of 2 items passed, 1382 s
+   PASS  gatesim      24 of 24 items passed, 1966 s
+   PASS  constrained  26 of 26 items passed, 2439 s
+   PASS  clocks       21 of 21 items passed, 2439 s
+   PASS  exceptions   3 of 3 items passed, 2440 s
+   PASS  sdc          31 of 31 items passed, 2440 s
+   PASS  mutants      2 of 2 items passed, 3032 s
+   PASS  drc          3 of 3 items passed, 4750 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_event_cycles=437 bench_bist_cycles=1300 synth_cells=32143 die_area_um2=1.6374e+05 core_area_um2=14693 cell_area_um2=7919.9 wire_length_um=4.5333e+05 power_mw=423.13 period_ns=0.941 setup_slack_ns=0.026631 hold_slack_ns=0.007562 timed_endpoints=72562 exceptions=17 excepted_endpoints=304 max_delays_ns=10.941
+   SIGNOFF PASS gemshorn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Run R4: make release-grade of 9f93d59, release 2.0's grade chain
 ----------------------------------------------------------------
 

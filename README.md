@@ -6,11 +6,19 @@ GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimet
 
 Routed partition (left, 149.7 x 239.5 um) and top with the release 1.1 ECO (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), as rebuilt in run R2.
 
-**State: release 1.1, signed off at both levels.** Release 1.1 is release 1.0 with one functional ECO on the routed top: ERRORS bits 13:10 flag a seed-list overflow on each quadrant, and the ID reads 0x05D0_0101 (interface note, register map; integration notes, "Changes in release 1.1"). Release 1.0's sources and scripts are unchanged and `make` still builds its databases; the ECO is a source patch in `eco/`, applied to a copy, and a scripted stage on release 1.0's routed top (run record "Release 1.1"). Run S3, one `make signoff` of commit 6a5bc2d from a clean clone with an empty build folder, rebuilt both levels of release 1.0 to GDS, applied the ECO, built and checked the hand-off views, passed all 18 of the project's own checks on the final netlists and gave SIGNOFF PASS for `osd_part` and for the ECO'd top, `gemshorn_eco`, recording their figures. Run R2, one `make release` of commit f8979c3 (S3's figures recorded) in S3's build folder, made the patched copy and its synthesis again, found release 1.0's layouts and the ECO stage up to date, passed the same 18 checks and gave SIGNOFF PASS for both under the release bars, its figures within the record's bounds (run record "Sign-off excerpts"). Release 1.1 is the commit that records R2. Release 1.0 is commit 09ff5e7 (run R1); it is named by its commit, and the repository holds no tag.
+**State: release 2.0, signed off at every level.** Release 2.0 holds two grades of the block: release 1.1 at 941 ps (the partition `osd_part` and the ECO'd top `gemshorn_eco`) and the 1.125 GHz grade at 888 ps (`osd_part_1125` and `gemshorn_1125`, section "Speed grade 1.125 GHz" below; integration notes, "Changes in release 2.0"). Runs R3 and R4 are the two chains of `make release` on commit 9f93d59, each from a clean clone with an empty build folder, started together in one session. R3 (`make release-1.1`) rebuilt release 1.0's partition and top to GDS, applied the release 1.1 ECO, built and checked the hand-off views and passed every own check; R4 (`make release-grade`) did the same for the grade. All four levels gave SIGNOFF PASS under the release bars, each within the record of `runs/signoff.csv` (run record "Release 2.0"). Every layout equals its last signed-off build, byte for byte in DEF and in GDS once the write dates are cleared, and every sign-off figure of R3 equals R2's but the mutant score, which the bench changes of run F1 raised. Release 2.0 is the commit that records R3 and R4; only documents and run records have changed since 9f93d59.
+
+| release | commit | levels | core clock | made by | main figures |
+|---|---|---|---|---|---|
+| 1.0 | 09ff5e7 | `osd_part`, `gemshorn` | 941 ps | R1 | setup +29.7 / +26.6 ps, hold +6.6 / +10.1 ps (partition / top); 437 event cycles, 1,300 BIST cycles |
+| 1.1 | 1b49910 | `osd_part`, `gemshorn_eco` | 941 ps | R2 | ERRORS bits 13:10 added by ECO; top setup +26.6 ps, hold +7.6 ps; 95.0 / 423.1 mW, drop 0.38% / 1.88% (est.) |
+| 2.0 | the commit that records R3 and R4 | release 1.1's, `osd_part_1125`, `gemshorn_1125` | 941 and 888 ps | R3, R4 | release 1.1's figures again (R3); grade setup +31.2 / +19.0 ps, hold +7.6 / +6.9 ps, 98.7 / 440.5 mW, drop 0.39% / 1.96% (est.), 441 of 449 event cycles, 1,300 BIST cycles (R4) |
+
+Release 1.1 is release 1.0 with one functional ECO on the routed top: ERRORS bits 13:10 flag a seed-list overflow on each quadrant, and the ID reads 0x05D0_0101 (interface note, register map; integration notes, "Changes in release 1.1"). Release 1.0's sources and scripts are unchanged and `make` still builds its databases; the ECO is a source patch in `eco/`, applied to a copy, and a scripted stage on release 1.0's routed top (run record "Release 1.1"). Releases are named by their commits, and the repository holds no tag.
 
 ## Targets and results
 
-Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "R2 sign-off" is the sign-off command's report in run R2, "R2 check" the project's own check in it. "F1 sign-off" is run F1, sign-off's function checks (design, bench, mutants, coverage, with `--record`) of commit b4a49cd at both levels and both releases, after the bench answered the mutant survivors; the designs of releases 1.0 and 1.1 are unchanged by it. The partition is release 1.0's, and its figures equal R1's.
+The table gives release 1.1, as signed off in run R2 and again, with every figure equal, in run R3 on release 2.0's commit. Every figure that rests on the SRAM macros comes from their abstract views and is an estimate (marked "est."). "R2 sign-off" is the sign-off command's report in run R2, "R2 check" the project's own check in it; "R4 sign-off" and "R4 check" below are the same for run R4. "F1 sign-off" is run F1, sign-off's function checks (design, bench, mutants, coverage, with `--record`) of commit b4a49cd at both levels and both releases, after the bench answered the mutant survivors; the designs of releases 1.0 and 1.1 are unchanged by it. The partition is release 1.0's, and its figures equal R1's.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -64,35 +72,34 @@ Every figure that rests on the SRAM macros comes from their abstract views and i
 - The drop analysis is static only; dynamic drop and current density are judged by no check.
 - The constraints source their budgets' reference pin from the sign-off command's SDC helper; a chip team without it must name a register clock pin of its own (integration notes, "Known limitations").
 
-## Speed grade 1.125 GHz (release 2.0 in progress)
+## Speed grade 1.125 GHz (release 2.0)
 
 <img src="runs/osd_part_1125-routed.png" width="120" alt="osd_part_1125 routed"> <img src="runs/gemshorn_1125-routed.png" width="160" alt="gemshorn_1125 routed">
 
-The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_part_1125` and `gemshorn_1125` (runs G2 and GT5 in `runs/runs.rst`, the clocks entering through the west channel), with release 1.1's outlines and partition pin order and no RTL change (run record "Speed grade 1.125 GHz"). **Both grade levels are signed off on these layouts: SIGNOFF PASS under the release bars for `osd_part_1125` (run SG4, commit b1cc219) and for `gemshorn_1125` (run SGT3, commit 8706eb2; the two commits differ only by the top's recorded figures), after whole `--record` runs that also passed (SG3, SGT1).** `make grade-checks` passed all 14 steps on the same netlists (d2b9a86, and again on 8706eb2), and `make grade-handoff` passed. The bench's workload interval bound is 444 cycles for the grade (`+event_bound`, its 441 at 0.888 ns plus three), since the interval depends on the core period through the bench's start-up alone; `make interval-sweep` gives 436 to 444 cycles at 0.880 to 0.896 ns, within the grade's limit of 449. Run R4, `make release-grade` of commit 9f93d59 from a clean clone with an empty build folder, rebuilt both grade levels to the same DEF, passed all 22 steps before sign-off (layouts, checksums, hand-off views and their checks, floorplan and routed checks, the 13 own checks) and gave SIGNOFF PASS under the release bars for both levels, with SG4's and SGT3's figures (run record "Release 2.0"). Releases 1.0 and 1.1 are unchanged.
+The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_part_1125` and `gemshorn_1125` (runs G2 and GT5 in `runs/runs.rst`, the clocks entering through the west channel), with release 1.1's outlines and partition pin order and no RTL change (run record "Speed grade 1.125 GHz"). Both grade levels first passed sign-off on these layouts in whole `--record` runs (SG3, SGT1) and under the release bars (SG4, SGT3), on commits that differed only in recorded figures. The bench's workload interval bound is 444 cycles for the grade (`+event_bound`, its 441 at 0.888 ns plus three), since the interval depends on the core period through the bench's start-up alone; `make interval-sweep` gives 436 to 444 cycles at 0.880 to 0.896 ns, within the grade's limit of 449. **Run R4, `make release-grade` of commit 9f93d59 from a clean clone with an empty build folder, rebuilt both grade levels to the same layouts, passed all 22 steps before sign-off (layouts, checksums, hand-off views and their checks, floorplan and routed checks, the 13 own checks) and gave SIGNOFF PASS under the release bars for both levels, with SG4's and SGT3's figures (run record "Release 2.0").** The table's figures are R4's.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off, `osd_part_1125` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed under the release bars, record 16 of 16 | SG4 sign-off |
-| sign-off, `gemshorn_1125` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed under the release bars, record 17 of 17 | SGT3 sign-off |
-| partition setup / hold, extracted, every mode | 888 ps; SS setup, FF hold | +31.2 ps / +7.6 ps | SG3 sign-off |
-| top setup / hold, extracted, every mode | same | +19.0 ps / +6.9 ps; 63 of 63 slack items | SGT1 sign-off |
-| flat timing across both levels, func, BIST, shift | met | func SS setup +11.4 ps, FF hold +7.1 ps; every mode passes | grade check |
-| throughput (`event_cycles`, RTL bench at 0.888 ns) | at most 449 | 441; 436 to 444 over 0.880 to 0.896 ns | SG3, SGT1; interval sweep |
-| BIST, RTL bench and routed netlists at 0.888 ns | under 2,000 cycles | 1,300, flags read back | SGT1; grade check |
-| coverage, lines / branches | 90% | partition 100% / 99.4%; top 99.8% / 99.6% | SG3, SGT1 |
-| mutants caught | sign-off's mutants check | partition 96.7% (control 95.0%); top 100% (control 90.0%) | SG3, SGT1 |
-| static IR drop, partition / top / sum | 0.5% / 2.5% / 3% per rail | 0.39% / 1.96% / 2.35% (worst rail, VSS; est.) | SG3, SGT1 |
-| clock arrival at the spine's registers, SS | shorter than release 1.1's (741.7 ps by the same script) | 505.7 ps mean, 56.3 ps skew over all registers; partition 288.4 ps from its pin | grade check |
-| SLVT share | at most 35% at each level and in all | spine 1.04%, partition 0.49%, whole 0.54% | grade check |
-| idle standard-cell power | at most 15% of workload | 5.6% | grade check |
-| latency, input port to bank write | at most 5 cycles | 4 | grade check |
-| scan shift through all 72 chains | every chain | 72 of 72 on the routed netlists (top in 163 s) | grade check |
-| hand-off views | built and checked | every check of both levels passes | `make grade-handoff` |
-| top's M9 supply pins | inside the die | inside (release 1.0 overhangs 9 nm) | GT5 |
+| sign-off, `osd_part_1125` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed under the release bars, record 16 of 16 | R4 sign-off |
+| sign-off, `gemshorn_1125` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed under the release bars, record 17 of 17 | R4 sign-off |
+| partition setup / hold, extracted, every mode | 888 ps; SS setup, FF hold | +31.2 ps / +7.6 ps | R4 sign-off |
+| top setup / hold, extracted, every mode | same | +19.0 ps / +6.9 ps; 63 of 63 slack items | R4 sign-off |
+| flat timing across both levels, func, BIST, shift | met | func SS setup +11.4 ps, FF hold +7.1 ps; every mode passes | R4 check |
+| throughput (`event_cycles`, RTL bench at 0.888 ns) | at most 449 | 441; 436 to 444 over 0.880 to 0.896 ns | R4 sign-off; interval sweep |
+| BIST, RTL bench and routed netlists at 0.888 ns | under 2,000 cycles | 1,300, flags read back | R4 sign-off; R4 check |
+| coverage, lines / branches | 90% | partition 100% / 99.4%; top 99.8% / 99.6% | R4 sign-off |
+| mutants caught | sign-off's mutants check | partition 96.7% (control 95.0%); top 100% (control 90.0%) | R4 sign-off |
+| static IR drop, partition / top / sum | 0.5% / 2.5% / 3% per rail | 0.39% / 1.96% / 2.35% (worst rail, VSS; est.) | R4 sign-off |
+| clock arrival at the spine's registers, SS | shorter than release 1.1's (741.7 ps by the same script) | 505.7 ps mean, 56.3 ps skew over all registers; partition 288.4 ps from its pin | R4 check |
+| SLVT share | at most 35% at each level and in all | spine 1.04%, partition 0.49%, whole 0.54% | R4 check |
+| idle standard-cell power | at most 15% of workload | 5.6% | R4 check |
+| latency, input port to bank write | at most 5 cycles | 4 | R4 check |
+| scan shift through all 72 chains | every chain | 72 of 72 on the routed netlists (top in 198 s) | R4 check |
+| hand-off views | built and checked | every check of both levels passes | R4 (`make grade-handoff`) |
+| top's M9 supply pins | inside the die | inside (release 1.0 overhangs 9 nm) | R4 (GT5 rebuilt) |
 
 ### Open items of the grade
 
-- Release 2.0 is not made yet: the grade's chain passed (R4), and the chain of releases 1.0 and 1.1 on the same commit (R3) had not ended when this was written.
 - The SLVT plan's swaps are mostly undone by the sizing after the tree, which cannot pick the barred flavour: 548 of the partition's 4,983 remain.
 - The grade's bump feed points (`signoff/gemshorn_1125.power.toml`) are release 1.1's, equal to the grade's grid stage output.
 - Every grade run starts its events at one phase of the cluster sorter's nine-cycle stall window; only the period sweep moves that phase, and it gives at most 444 cycles.
