@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Coverage report of a graded pattern set: classes by level, coverage, test time and the largest groups left."""
+import argparse
+import collections
+import json
+import re
+import sys
+
+DETECTED = ("DS", "DC")
+STRUCTURE = ("UT", "UO", "UR", "UC")
+SETUP = ("BC", "BX")
+OTHER = ("AB", "ND")
+CLASSES = DETECTED + STRUCTURE + SETUP + OTHER
+NAMES = {
+    "DS": "detected in capture",
+    "DC": "detected by the chain test",
+    "UT": "untestable by structure: tied",
+    "UO": "untestable by structure: unobserved",
+    "UR": "untestable by structure: redundant",
+    "UC": "untestable by structure: clock to register files only",
+    "BC": "untestable in the test setup: test constants",
+    "BX": "untestable in the test setup: register file output",
+    "AB": "aborted",
+    "ND": "undetected",
+}
+SHIFT_HZ = 100e6
+
+
+def coverage(counts):
+    total = sum(counts.get(code, 0) for code in CLASSES)
+    detected = sum(counts.get(code, 0) for code in DETECTED)
+    structural = sum(counts.get(code, 0) for code in STRUCTURE)
+    testable = total - structural
+    return {
+        "total": total,
+        "detected": detected,
+        "test_coverage": 100.0 * detected / testable if testable else 0.0,
+        "fault_coverage": 100.0 * detected / total if total else 0.0,
+    }
+
+
+def regions(data, kind):
+    table = data[kind]
+    spine = table["spine"]
+    partitions = table["partitions"]
+    both = {code: spine.get(code, 0) + partitions.get(code, 0) for code in CLASSES}
+    named = [("spine", spine), ("partitions", partitions), ("all", both)]
+    if sum(partitions.values()) == 0:
+        named = [(data["level"], spine)]
+    return named
+
+
+# The groups that hold coverage back: faults not detected, by class and by the RTL block of their cell, with
+# the instance indexes folded so that equal lanes and quadrants fall together.
+def groups(fault_list, limit):
+    counter = collections.Counter()
+    with open(fault_list) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            value, code, pattern, site = line.split(None, 3)
+            if code in DETECTED:
+                continue
+            instance = site.rsplit("/", 1)[0]
+            block = re.sub(r"\[\d+\]", "[*]", instance)
+            block = re.sub(r"^u_part\d/", "u_part*/", block)
+            parts = block.split("/")
+            name = parts[-1]
+            if "." in name:
+                name = name.rsplit(".", 1)[0]
+            else:
+                name = "(glue)"
+            key = "/".join(parts[:-1] + [name])
+            counter[(code, key)] += 1
+    return counter.most_common(limit)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--coverage", required=True, help="coverage.json of the generator")
+    parser.add_argument("--faults", help="faults.txt of the generator, for the largest groups")
+    parser.add_argument("--chain-length", type=int, required=True, help="longest scan chain")
+    parser.add_argument("--title", required=True)
+    parser.add_argument("--groups", type=int, default=15)
+    parser.add_argument("--json", help="write the figures here too")
+    arguments = parser.parse_args()
+    data = json.load(open(arguments.coverage))
+    for kind in ("collapsed", "uncollapsed"):
+        for region in ("spine", "partitions"):
+            missing = [code for code in CLASSES if code not in data[kind][region]]
+            if missing:
+                sys.exit(f"report: {arguments.coverage} has no count for {missing}")
+
+    lines = [arguments.title, "=" * len(arguments.title), ""]
+    patterns = data["patterns"]
+    length = arguments.chain_length
+    cycles = (patterns + 2) * length + patterns
+    figures = {"level": data["level"], "patterns": patterns, "chain_length": length, "test_cycles": cycles,
+               "test_time_ms": cycles / SHIFT_HZ * 1e3, "faults_uncollapsed": data["faults_uncollapsed"],
+               "faults_collapsed": data["faults_collapsed"], "coverage": {}}
+    lines += [f"Patterns: {patterns} ({data['random_patterns']} random before compaction), a chain test ahead of them.",
+              f"Test time at 100 MHz shift: {cycles:,} cycles, {cycles / SHIFT_HZ * 1e3:.2f} ms "
+              f"({patterns + 2} loads of {length} shifts each and {patterns} captures).",
+              f"Faults: {data['faults_uncollapsed']:,} uncollapsed, {data['faults_collapsed']:,} collapsed.",
+              f"Generator: {data['threads']} threads, seed {data['seed']}, conflict limit {data['conflict_limit']}, "
+              f"peak memory {data['peak_memory_mb']} MB.", ""]
+
+    for kind in ("collapsed", "uncollapsed"):
+        named = regions(data, kind)
+        header = ["class"] + [name for name, _ in named]
+        rows = [[NAMES[code]] + [f"{table.get(code, 0):,}" for _, table in named] for code in CLASSES]
+        results = [coverage(table) for _, table in named]
+        rows.append(["all faults"] + [f"{result['total']:,}" for result in results])
+        rows.append(["test coverage (%)"] + [f"{result['test_coverage']:.2f}" for result in results])
+        rows.append(["fault coverage (%)"] + [f"{result['fault_coverage']:.2f}" for result in results])
+        figures["coverage"][kind] = {name: result for (name, _), result in zip(named, results)}
+        lines += [f"{kind.capitalize()} faults", "-" * (len(kind) + 7), "", ".. list-table::", "   :header-rows: 1", ""]
+        for row in [header] + rows:
+            lines.append(f"   * - {row[0]}")
+            lines += [f"     - {cell}" for cell in row[1:]]
+        lines.append("")
+
+    if arguments.faults:
+        lines += ["Largest groups not detected", "---------------------------", "", ".. list-table::",
+                  "   :header-rows: 1", "", "   * - class", "     - cells", "     - faults"]
+        for (code, key), count in groups(arguments.faults, arguments.groups):
+            lines += [f"   * - {code}", f"     - ``{key}``", f"     - {count:,}"]
+        lines.append("")
+
+    print("\n".join(lines))
+    if arguments.json:
+        with open(arguments.json, "w") as handle:
+            json.dump(figures, handle, indent=1)
+
+
+if __name__ == "__main__":
+    main()
