@@ -176,6 +176,7 @@ class Builder:
         self.observe = {}           # flop index: next-state node
         self.flop_node = {}
         self.gates = {}             # clock gate instance: open node
+        self.gate_pins = {}         # clock gate instance: (enable node, test enable node)
         self.inputs = []
         self.outputs = []
         self.instances = []
@@ -307,6 +308,7 @@ class Builder:
                 # Analysis copy: the test enable follows scan_en, which is low in capture.
                 self.nodes[test] = [BUF, [self.add(CONST0)], None]
             self.gates[name] = self.add(OR, [enable, test])
+            self.gate_pins[name] = (enable, test)
             node = self.add(CLKNET)
             self.output_pin(pins["GCLK"][0], node, f"{name}/GCLK")
             return
@@ -813,6 +815,10 @@ def write(builder, path, name):
             handle.write(f"{instance} {cell} {len(connections)}\n")
             for port_bit, node, bit in connections:
                 handle.write(f"{node} {port_bit}\n")
+        handle.write(f"gates {len(builder.gates)}\n")
+        for gate, node in builder.gates.items():
+            enable, test = builder.gate_pins[gate]
+            handle.write(f"{node} {enable} {test} {gate}\n")
         handle.write(f"sinks {len(builder.sinks)}\n")
         for node, kind in builder.sinks:
             handle.write(f"{node} {kind}\n")

@@ -75,11 +75,18 @@ def groups(fault_list, limit):
     return counter.most_common(limit)
 
 
+def longest_chain(path):
+    lengths = [int(line.split()[1]) for line in open(path) if re.match(r"length\s+\d+", line)]
+    if not lengths:
+        sys.exit(f"report: no chain lengths in {path}")
+    return max(lengths)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--coverage", required=True, help="coverage.json of the generator")
     parser.add_argument("--faults", help="faults.txt of the generator, for the largest groups")
-    parser.add_argument("--chain-length", type=int, required=True, help="longest scan chain")
+    parser.add_argument("--chains", required=True, help="scan chain description, for the longest chain")
     parser.add_argument("--title", required=True)
     parser.add_argument("--groups", type=int, default=15)
     parser.add_argument("--json", help="write the figures here too")
@@ -93,7 +100,7 @@ def main():
 
     lines = [arguments.title, "=" * len(arguments.title), ""]
     patterns = data["patterns"]
-    length = arguments.chain_length
+    length = longest_chain(arguments.chains)
     cycles = (patterns + 2) * length + patterns
     figures = {"level": data["level"], "patterns": patterns, "chain_length": length, "test_cycles": cycles,
                "test_time_ms": cycles / SHIFT_HZ * 1e3, "faults_uncollapsed": data["faults_uncollapsed"],

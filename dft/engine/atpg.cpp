@@ -19,6 +19,7 @@
 #include "faults.hpp"
 #include "model.hpp"
 #include "sat.hpp"
+#include "shift.hpp"
 #include "simulate.hpp"
 
 namespace {
@@ -39,6 +40,7 @@ struct Options {
   int cone_limit = 400000;
   bool compact = true;
   bool write_patterns = true;
+  std::string chains;  // chain description, for the chain test's grading of clock-gate test enables
 };
 
 double seconds_since(std::chrono::steady_clock::time_point start) {
@@ -496,6 +498,8 @@ void deterministic_phase(Run &run) {
   run.times["deterministic"] = seconds_since(start);
 
   // UNTESTABLE IN THE TEST SETUP: WHY
+  // The proofs take the first round's limit; one that does not end leaves the fault in the setup's class.
+  for (auto &generator : generators) generator.set_conflict_limit(run.options.conflicts);
   auto refine_start = std::chrono::steady_clock::now();
   std::vector<int> list;
   for (size_t index = 0; index < untestable.size(); index++)
@@ -613,6 +617,43 @@ void compact(Run &run) {
   run.counters["patterns_before_compaction"] = (long)run.patterns.size();
   run.patterns = std::move(kept);
   run.times["compaction"] = seconds_since(start);
+}
+
+// A clock gate's test enable stuck low leaves the gate to its functional enable in shift too. The chain test,
+// shifted with that enable evaluated from the chains' contents in every cycle, grades these faults.
+void grade_test_enables(Run &run) {
+  std::vector<int> targets;
+  for (size_t index = 0; index < run.list.faults.size(); index++) {
+    const Fault &fault = run.list.faults[index];
+    if (fault.fault_class == UNDETECTED && fault.note == 1) targets.push_back((int)index);
+  }
+  if (run.options.chains.empty() || run.patterns.empty()) {
+    log("test enables: %zu faults left undetected, no chain description given", targets.size());
+    return;
+  }
+  auto start = std::chrono::steady_clock::now();
+  Chains chains = read_chains(run.options.chains, run.model);
+  ShiftGrader grader(run.model, chains, run.patterns[0]);
+  std::vector<uint8_t> found(targets.size(), 0);
+  parallel_for(run.options.threads, (int)targets.size(), [&](int, int begin, int end) {
+    for (int index = begin; index < end; index++) {
+      const Fault &fault = run.list.faults[targets[index]];
+      found[index] = grader.detects(fault.node, fault.value);
+    }
+  });
+  long detected = 0;
+  for (size_t index = 0; index < targets.size(); index++) {
+    if (!found[index]) continue;
+    Fault &fault = run.list.faults[targets[index]];
+    fault.fault_class = DETECTED_CHAIN;
+    fault.note = 1;
+    fault.pattern = -1;
+    detected++;
+  }
+  run.counters["test_enable_faults"] = (long)targets.size();
+  run.counters["test_enable_detected_by_chain_test"] = detected;
+  run.times["test_enables"] = seconds_since(start);
+  log("test enables: %ld of %zu detected by the chain test", detected, targets.size());
 }
 
 void write_bits(std::ofstream &file, const std::vector<uint8_t> &bits) {
@@ -769,6 +810,7 @@ Options parse(int argc, char **argv) {
     else if (flag == "--cone-limit") options.cone_limit = std::stoi(next());
     else if (flag == "--no-compaction") options.compact = false;
     else if (flag == "--grade-only") options.write_patterns = false;
+    else if (flag == "--chains") options.chains = next();
     else throw std::runtime_error("unknown option " + flag);
   }
   if (options.top.empty() || options.out.empty()) throw std::runtime_error("--model and --out are required");
@@ -799,6 +841,7 @@ int main(int argc, char **argv) {
     random_phase(run);
     deterministic_phase(run);
     if (run.options.compact) compact(run);
+    grade_test_enables(run);
     write_outputs(run);
     log("done: %zu patterns, peak memory %ld MB", run.patterns.size(), peak_memory_mb());
   } catch (const std::exception &error) {

@@ -89,6 +89,13 @@ ModuleFile read_module(const std::string &path) {
     }
     module.instances.push_back(instance);
   }
+  expect(in, "gates");
+  in >> count;
+  for (int index = 0; index < count; index++) {
+    ModuleFile::Gate gate;
+    in >> gate.open >> gate.enable >> gate.test >> gate.name;
+    module.gates.push_back(gate);
+  }
   expect(in, "sinks");
   in >> count;
   for (int index = 0; index < count; index++) {
@@ -228,6 +235,12 @@ Model link_model(const ModuleFile &top, const std::vector<ModuleFile> &subs) {
     for (auto &site : module.sites)
       model.sites.push_back({offset + site.node, {site.pre[0], site.pre[1]}, region, instance, site.shared_net, prefix + site.name});
     for (auto &sink : module.sinks) model.sink_kind[offset + sink.first] = sink.second;
+    for (auto &gate : module.gates) {
+      model.gate_open.push_back(offset + gate.open);
+      model.gate_enable.push_back(offset + gate.enable);
+      model.gate_test.push_back(offset + gate.test);
+      model.gate_names.push_back(prefix + gate.name);
+    }
   };
   model.sink_kind.assign(total, 0);
   add_sites(top, 0, 0, -1, "");

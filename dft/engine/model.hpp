@@ -28,6 +28,8 @@ struct ModuleFile {
   struct Site { int node; uint8_t pre[2]; bool shared_net; std::string name; };
   std::vector<Site> sites;
   std::vector<std::pair<int, char>> sinks;  // register file (M) and non-scan cell (N) inputs
+  struct Gate { int open, enable, test; std::string name; };
+  std::vector<Gate> gates;
 };
 
 ModuleFile read_module(const std::string &path);
@@ -59,6 +61,8 @@ struct Model {
   std::vector<int> test_mode_nodes, scan_en_nodes, scan_in_nodes;
   std::vector<uint8_t> observed;   // node is an observation point
   std::vector<char> sink_kind;     // M or N for register file and non-scan cell inputs, else 0
+  std::vector<int> gate_open, gate_enable, gate_test;  // clock gates: OR of enable and test enable, and its inputs
+  std::vector<std::string> gate_names;
   std::vector<Site> sites;
   int instance_count = 0;
   std::vector<int> instance_flop_base;
