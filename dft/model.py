@@ -133,6 +133,21 @@ def check_structures(bases, library):
                     raise SystemExit(f"model: cell {base} pin {output} differs from Liberty at {values}")
 
 
+def unchanged(built, inputs, pins, faulty_pin, value, canonical):
+    """Whether a cell whose inputs share nets computes every output as before with FAULTY_PIN stuck at VALUE.
+
+    The check runs over the values of the distinct nets, so that a pin tied to the same net as another can be
+    proven redundant where the cell alone decides it."""
+    nets = sorted({canonical(pins[pin][0]) for pin in inputs})
+    for bits in itertools.product((0, 1), repeat=len(nets)):
+        level = dict(zip(nets, bits))
+        good = {pin: level[canonical(pins[pin][0])] for pin in inputs}
+        faulty = dict(good, **{faulty_pin: value})
+        if any(evaluate(tree, good) != evaluate(tree, faulty) for tree in built.values()):
+            return False
+    return True
+
+
 # CHAIN DESCRIPTION
 def read_chains(path, prefix):
     """Instances on the scan path of this module: {instance: kind}, and the chains' flop order."""
@@ -277,7 +292,10 @@ class Builder:
             bits = pins.get(pin)
             if not bits:
                 raise SystemExit(f"model: input {pin} of {name} is unconnected")
-            shared = "D" if nets.count(self.canonical(bits[0])) > 1 else "-"
+            shared = "-"
+            if nets.count(self.canonical(bits[0])) > 1:
+                shared = "D" + "".join(str(value) for value in (0, 1)
+                                       if unchanged(built, self.library[base]["inputs"], pins, pin, value, self.canonical))
             inputs[pin] = self.branch(bits[0], f"{name}/{pin}", flags=shared)
         for output, tree in built.items():
             node = self.build_tree(tree, inputs)

@@ -50,29 +50,44 @@ def regions(data, kind):
     return named
 
 
-# The groups that hold coverage back: faults not detected, by class and by the RTL block of their cell, with
-# the instance indexes folded so that equal lanes and quadrants fall together.
-def groups(fault_list, limit):
+CAUSES = {
+    "DC.1": "a clock gate's test enable stuck low, shown by the chain test",
+    "UO.1": "reaches only register-file inputs",
+    "UO.2": "reaches only inputs of non-scan cells",
+    "UO.3": "drives nothing",
+    "UR": "proven untestable by the solver with every input free",
+    "UR.1": "proven by the solver, a pin on the same net as another pin of its cell",
+    "UR.2": "a pin on the same net as another pin of its cell, which leaves the cell's outputs as they are",
+    "UT": "tied to its stuck value",
+    "UC": "a clock that reaches only register files or non-scan cells",
+    "BC": "blocked by test_mode or scan_en",
+    "BC.1": "a shift-clock fault with no effect in the test setup",
+    "BC.2": "blocked in the test setup, redundancy proof undecided",
+    "BC.3": "reaches a clock gate's enable, and every gate is open in capture",
+    "BX": "blocked by a register file's unknown output",
+    "BX.2": "blocked by a register file, redundancy proof undecided",
+    "AB": "the solver's conflict limit",
+    "AB.1": "a cone beyond the solver's size limit",
+    "ND.1": "a clock gate's test enable stuck low, not shown by the chain test",
+    "ND.2": "a shift-clock fault that the model does not follow",
+    "ND.3": "a test cube that did not detect its fault",
+    "ND.4": "lost in compaction",
+}
+
+
+# The faults that hold coverage back, by class and cause, uncollapsed, from the fault list.
+def causes(fault_list):
     counter = collections.Counter()
     with open(fault_list) as handle:
         for line in handle:
             if line.startswith("#"):
                 continue
             value, code, pattern, site = line.split(None, 3)
-            if code in DETECTED:
+            if code.split(".")[0] in DETECTED:
                 continue
-            instance = site.rsplit("/", 1)[0]
-            block = re.sub(r"\[\d+\]", "[*]", instance)
-            block = re.sub(r"^u_part\d/", "u_part*/", block)
-            parts = block.split("/")
-            name = parts[-1]
-            if "." in name:
-                name = name.rsplit(".", 1)[0]
-            else:
-                name = "(glue)"
-            key = "/".join(parts[:-1] + [name])
-            counter[(code, key)] += 1
-    return counter.most_common(limit)
+            region = "partitions" if re.match(r"u_part\d/", site) else "spine"
+            counter[(code, region)] += 1
+    return counter
 
 
 def longest_chain(path):
@@ -88,7 +103,6 @@ def main():
     parser.add_argument("--faults", help="faults.txt of the generator, for the largest groups")
     parser.add_argument("--chains", required=True, help="scan chain description, for the longest chain")
     parser.add_argument("--title", required=True)
-    parser.add_argument("--groups", type=int, default=15)
     parser.add_argument("--json", help="write the figures here too")
     arguments = parser.parse_args()
     data = json.load(open(arguments.coverage))
@@ -128,11 +142,19 @@ def main():
         lines.append("")
 
     if arguments.faults:
-        lines += ["Largest groups not detected", "---------------------------", "", ".. list-table::",
-                  "   :header-rows: 1", "", "   * - class", "     - cells", "     - faults"]
-        for (code, key), count in groups(arguments.faults, arguments.groups):
-            lines += [f"   * - {code}", f"     - ``{key}``", f"     - {count:,}"]
+        counter = causes(arguments.faults)
+        codes = sorted({code for code, _ in counter}, key=lambda code: -sum(counter[(code, region)]
+                                                                                for region in ("spine", "partitions")))
+        lines += ["Faults not detected, by cause", "-----------------------------", "",
+                  "Uncollapsed faults, largest first.", "", ".. list-table::", "   :header-rows: 1", "",
+                  "   * - class", "     - cause", "     - spine", "     - partitions"]
+        for code in codes:
+            cause = CAUSES.get(code, CAUSES.get(code.split(".")[0], NAMES[code.split(".")[0]]))
+            lines += [f"   * - {code}", f"     - {cause}", f"     - {counter[(code, 'spine')]:,}",
+                      f"     - {counter[(code, 'partitions')]:,}"]
         lines.append("")
+        figures["causes"] = {code: {region: counter[(code, region)] for region in ("spine", "partitions")}
+                             for code in codes}
 
     print("\n".join(lines))
     if arguments.json:

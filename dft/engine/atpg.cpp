@@ -14,6 +14,7 @@
 #include <stdexcept>
 #include <string>
 #include <thread>
+#include <unordered_set>
 #include <vector>
 
 #include "faults.hpp"
@@ -202,6 +203,11 @@ void classify_structure(Run &run) {
   std::vector<int8_t> setup_constant = constant_values(model, false);
   for (Fault &fault : run.list.faults) {
     if (fault.fault_class != UNDECIDED) continue;
+    if (fault.cell_redundant) {
+      fault.fault_class = STRUCTURE_REDUNDANT;
+      fault.note = 2;
+      continue;
+    }
     if (free_constant[fault.node] == fault.value) fault.fault_class = STRUCTURE_TIED;
     else if (!observable[fault.node]) {
       // What the unobserved fault reaches: a register file input (1), a non-scan cell input (2) or nothing (3).
@@ -498,13 +504,13 @@ void deterministic_phase(Run &run) {
   run.times["deterministic"] = seconds_since(start);
 
   // UNTESTABLE IN THE TEST SETUP: WHY
-  // The proofs take the first round's limit; one that does not end leaves the fault in the setup's class.
-  for (auto &generator : generators) generator.set_conflict_limit(run.options.conflicts);
+  // A proof that does not end within the second round's limit leaves the fault in the setup's class.
+  for (auto &generator : generators) generator.set_conflict_limit(run.options.second_conflicts);
   auto refine_start = std::chrono::steady_clock::now();
   std::vector<int> list;
   for (size_t index = 0; index < untestable.size(); index++)
     if (untestable[index]) list.push_back((int)index);
-  std::vector<uint8_t> result(list.size(), 0);
+  std::vector<uint8_t> result(list.size(), 0), undecided(list.size(), 0);
   parallel_for(run.options.threads, (int)list.size(), [&](int thread, int begin, int end) {
     for (int index = begin; index < end; index++) {
       const Fault &fault = run.list.faults[list[index]];
@@ -518,12 +524,32 @@ void deterministic_phase(Run &run) {
       }
       Outcome macros = generators[thread].generate(fault.node, fault.value, Setting::FREE_MACROS, nullptr);
       result[index] = macros == Outcome::UNTESTABLE ? SETUP_CONSTANT : SETUP_UNKNOWN;
+      undecided[index] = all != Outcome::TESTABLE || (macros != Outcome::TESTABLE && macros != Outcome::UNTESTABLE);
     }
   });
   for (size_t index = 0; index < list.size(); index++) {
     Fault &fault = run.list.faults[list[index]];
     fault.fault_class = result[index];
     if (fault.fault_class == STRUCTURE_REDUNDANT && fault.shared_net) fault.note = 1;
+    if (undecided[index]) fault.note = 2;
+  }
+
+  // Faults blocked by the test constants that reach a clock gate's enable: the gates are open in capture.
+  std::vector<uint8_t> enable_input(model.type.size(), 0);
+  for (int node : model.gate_enable) enable_input[node] = 1;
+  for (Fault &fault : run.list.faults) {
+    if (fault.fault_class != SETUP_CONSTANT || fault.note) continue;
+    std::vector<int> work{fault.node};
+    std::unordered_set<int> seen{fault.node};
+    for (size_t head = 0; head < work.size() && work.size() < 200000; head++) {
+      int node = work[head];
+      if (enable_input[node]) {
+        fault.note = 3;
+        break;
+      }
+      for (int position = model.fanout_start[node]; position < model.fanout_start[node + 1]; position++)
+        if (seen.insert(model.fanouts[position]).second) work.push_back(model.fanouts[position]);
+    }
   }
   run.times["untestable"] = seconds_since(refine_start);
 }

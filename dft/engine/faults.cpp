@@ -102,6 +102,7 @@ FaultList build_faults(const Model &model) {
       }
       list.faults[index].members++;
       list.faults[index].shared_net |= model.sites[site].shared_net;
+      list.faults[index].cell_redundant |= model.sites[site].cell_redundant[value];
       list.site_fault[value][site] = index;
       list.uncollapsed++;
     }

@@ -37,6 +37,7 @@ struct Fault {
   int members = 0;    // uncollapsed faults in this class
   int instance = -1;  // partition instance of the representative, -1 for the spine
   bool shared_net = false;
+  bool cell_redundant = false;  // a member pin leaves its cell's outputs as they are
 };
 
 struct FaultList {

@@ -115,6 +115,8 @@ ModuleFile read_module(const std::string &path) {
     std::string pre0, pre1, flags;
     fields >> site.node >> pre0 >> pre1 >> flags;
     site.shared_net = flags.find('D') != std::string::npos;
+    site.cell_redundant[0] = site.shared_net && flags.find('0') != std::string::npos;
+    site.cell_redundant[1] = site.shared_net && flags.find('1') != std::string::npos;
     std::getline(fields >> std::ws, site.name);
     site.pre[0] = pre_code(pre0[0]);
     site.pre[1] = pre_code(pre1[0]);
@@ -233,7 +235,8 @@ Model link_model(const ModuleFile &top, const std::vector<ModuleFile> &subs) {
   // SITES
   auto add_sites = [&](const ModuleFile &module, int offset, uint8_t region, int instance, const std::string &prefix) {
     for (auto &site : module.sites)
-      model.sites.push_back({offset + site.node, {site.pre[0], site.pre[1]}, region, instance, site.shared_net, prefix + site.name});
+      model.sites.push_back({offset + site.node, {site.pre[0], site.pre[1]}, region, instance, site.shared_net,
+                             {site.cell_redundant[0], site.cell_redundant[1]}, prefix + site.name});
     for (auto &sink : module.sinks) model.sink_kind[offset + sink.first] = sink.second;
     for (auto &gate : module.gates) {
       model.gate_open.push_back(offset + gate.open);

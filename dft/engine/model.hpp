@@ -25,7 +25,7 @@ struct ModuleFile {
   std::vector<Flop> flops;
   struct Instance { std::string name, module; std::vector<std::pair<int, std::string>> connections; };
   std::vector<Instance> instances;
-  struct Site { int node; uint8_t pre[2]; bool shared_net; std::string name; };
+  struct Site { int node; uint8_t pre[2]; bool shared_net; bool cell_redundant[2]; std::string name; };
   std::vector<Site> sites;
   std::vector<std::pair<int, char>> sinks;  // register file (M) and non-scan cell (N) inputs
   struct Gate { int open, enable, test; std::string name; };
@@ -40,6 +40,7 @@ struct Site {
   uint8_t region;  // 0 spine (or the level itself), 1 partition instance
   int instance;    // partition instance, -1 for the spine
   bool shared_net; // an input pin whose net also feeds another input of the same cell
+  bool cell_redundant[2];  // stuck at 0 or 1, the pin leaves every output of its cell as it is
   std::string name;
 };
 
