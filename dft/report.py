@@ -68,7 +68,7 @@ CAUSES = {
     "BX.2": "blocked by a register file, redundancy proof undecided",
     "AB": "the solver's conflict limit",
     "AB.1": "a cone beyond the solver's size limit",
-    "ND.1": "a clock gate's test enable stuck low, not shown by the chain test",
+    "AB.2": "a clock gate's test enable stuck low, which the chain test leaves undecided",
     "ND.2": "a shift-clock fault that the model does not follow",
     "ND.3": "a test cube that did not detect its fault",
     "ND.4": "lost in compaction",
@@ -115,15 +115,19 @@ def main():
     lines = [arguments.title, "=" * len(arguments.title), ""]
     patterns = data["patterns"]
     length = longest_chain(arguments.chains)
-    cycles = (patterns + 2) * length + patterns
+    # Each load starts with one cycle without a pulse, and each capture takes two cycles.
+    cycles = (patterns + 2) * (length + 1) + 2 * patterns
     figures = {"level": data["level"], "patterns": patterns, "chain_length": length, "test_cycles": cycles,
                "test_time_ms": cycles / SHIFT_HZ * 1e3, "faults_uncollapsed": data["faults_uncollapsed"],
                "faults_collapsed": data["faults_collapsed"], "coverage": {}}
-    lines += [f"Patterns: {patterns} ({data['random_patterns']} random before compaction), a chain test ahead of them.",
+    before = data["counters"].get("patterns_before_compaction", patterns)
+    lines += [f"Patterns: {patterns}, a chain test ahead of them; {before} before compaction, {data['random_patterns']} of "
+              f"them random and the rest made for targeted faults.",
               f"Test time at 100 MHz shift: {cycles:,} cycles, {cycles / SHIFT_HZ * 1e3:.2f} ms "
-              f"({patterns + 2} loads of {length} shifts each and {patterns} captures).",
+              f"({patterns + 2} loads of {length + 1} cycles and {patterns} captures of two).",
               f"Faults: {data['faults_uncollapsed']:,} uncollapsed, {data['faults_collapsed']:,} collapsed.",
-              f"Generator: {data['threads']} threads, seed {data['seed']}, conflict limit {data['conflict_limit']}, "
+              f"Generator: {data['threads']} threads, seed {data['seed']}, conflict limits {data['conflict_limit']} and "
+              f"{data.get('second_conflict_limit', 0)}, "
               f"peak memory {data['peak_memory_mb']} MB.", ""]
 
     for kind in ("collapsed", "uncollapsed"):
@@ -132,8 +136,8 @@ def main():
         rows = [[NAMES[code]] + [f"{table.get(code, 0):,}" for _, table in named] for code in CLASSES]
         results = [coverage(table) for _, table in named]
         rows.append(["all faults"] + [f"{result['total']:,}" for result in results])
-        rows.append(["test coverage (%)"] + [f"{result['test_coverage']:.2f}" for result in results])
-        rows.append(["fault coverage (%)"] + [f"{result['fault_coverage']:.2f}" for result in results])
+        rows.append(["test coverage (%)"] + [f"{result['test_coverage']:.3f}" for result in results])
+        rows.append(["fault coverage (%)"] + [f"{result['fault_coverage']:.3f}" for result in results])
         figures["coverage"][kind] = {name: result for (name, _), result in zip(named, results)}
         lines += [f"{kind.capitalize()} faults", "-" * (len(kind) + 7), "", ".. list-table::", "   :header-rows: 1", ""]
         for row in [header] + rows:

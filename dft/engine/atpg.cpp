@@ -667,10 +667,16 @@ void grade_test_enables(Run &run) {
       found[index] = grader.detects(fault.node, fault.value);
     }
   });
+  // One that the chain test does not show is left undecided: the patterns' own loads and captures, which
+  // the gate would also disturb, are not followed, so the grader makes no claim about it.
   long detected = 0;
   for (size_t index = 0; index < targets.size(); index++) {
-    if (!found[index]) continue;
     Fault &fault = run.list.faults[targets[index]];
+    if (!found[index]) {
+      fault.fault_class = ABORTED;
+      fault.note = 2;
+      continue;
+    }
     fault.fault_class = DETECTED_CHAIN;
     fault.note = 1;
     fault.pattern = -1;

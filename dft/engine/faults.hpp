@@ -19,7 +19,7 @@ enum FaultClass : uint8_t {
   STRUCTURE_CLOCK,       // UC: a clock that reaches only register files or non-scan cells
   SETUP_CONSTANT,      // BC: blocked by test_mode, scan_en or the clock constants
   SETUP_UNKNOWN,       // BX: blocked by a register file's unknown output
-  ABORTED,             // AB: the solver reached its conflict limit
+  ABORTED,             // AB: the solver reached its conflict limit, or the grader left the fault undecided
   UNDETECTED,          // ND: none of the above
   CLASS_COUNT
 };
