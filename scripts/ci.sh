@@ -77,6 +77,11 @@ step osd_part_early signoff run signoff/osd_part.toml --early build/osd_part/5_s
 step gemshorn_early signoff run signoff/gemshorn.toml --early build/gemshorn/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_early &
 wait
 
+# PATTERN GENERATOR
+# Unit tests of the stuck-at pattern generator and grader on hand-made cases and on a full-scan copy of the seed
+# finder, synthesized from the RTL here, on the cores that the flow has left free.
+step pattern_generator env DFT_UNIT_CPUS=0-7 DFT_UNIT_BUILD=build/ci/dft_unit tests/unit/dft/run.sh
+
 passed=$(grep -l '^pass' "$out"/*.verdict | wc -l)
 failed=$(grep -L '^pass' "$out"/*.verdict | wc -l)
 grep -h '^FAIL' "$out"/*.verdict

@@ -1,0 +1,4 @@
+# CLK
+create_clock -name clk -period 2000 [get_ports clk]
+set_input_delay 200 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
+set_output_delay 200 -clock clk [all_outputs]
