@@ -161,6 +161,7 @@ include flow/handoff.mk
 include flow/gemshorn_eco/eco.mk
 include flow/grade_1125.mk
 include flow/grade_1125_checks.mk
+include dft/patterns.mk
 include tests/survivors/survivors.mk
 include tests/interval/interval.mk
 

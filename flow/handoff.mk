@@ -168,6 +168,13 @@ grade-handoff: final-osd_part_1125 netlist-osd_part_1125 gemshorn_1125-final gem
 		HANDOFF_PART_DIR=$(GRADE_PART) HANDOFF_TOP_DIR=$(GRADE_TOP) HANDOFF_SDC_SUFFIX=_1125 \
 		HANDOFF_VT_FLAVORS="$(GRADE_VT_FLAVORS)"
 
+# The grade's stuck-at patterns, from its own hand-off views (dft/patterns.mk).
+.PHONY: grade-patterns
+grade-patterns: grade-handoff
+	$(MAKE) --no-print-directory patterns $(GRADE_TOP_VARIABLES) HANDOFF=build/handoff_1125 \
+		HANDOFF_PART_DIR=$(GRADE_PART) HANDOFF_TOP_DIR=$(GRADE_TOP) HANDOFF_SDC_SUFFIX=_1125 \
+		HANDOFF_VT_FLAVORS="$(GRADE_VT_FLAVORS)"
+
 # SELF-TEST
 # Every check must fail on a bad copy of the partition's views: the LEF with a pin moved and with a taller SIZE,
 # the Liberty with a setup arc moved beyond the tolerance, with an output's arcs dropped and beside a LEF with a

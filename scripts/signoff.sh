@@ -101,6 +101,17 @@ own_check() {
         BIST_FLAGS_OUT=$dir/bist_flags STRUCTURE_OUT=$dir/structure POWER_OUT=$dir/power "$@")
 }
 
+# patterns TARGET: a configuration's stuck-at patterns and their checks, run beside the chain's sign-offs. The
+# generator takes 3 GB, each pattern simulation up to 6.4 GB, one at a time, and the fault injection two runs
+# of about 4.3 GB, so with a sign-off's 33 GB the machine keeps a margin; a lock of their own keeps the two
+# chains' pattern steps apart, since two beside a sign-off would not fit.
+patterns() {
+    local inject_cpus
+    inject_cpus=$(taskset -c "$cpus" python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:2])))')
+    flock -x "${PATTERNS_LOCK:-/tmp/gemshorn_patterns.lock}" env DFT_CPUS="$cpus" DFT_SIM_CPUS="$cpus" \
+        DFT_INJECT_CPUS="$inject_cpus" FLOW_CPUS=$cpus GEMSHORN_CPUS=$cpus HANDOFF_CPUS=$cpus make "$1"
+}
+
 # digest NAME LEVEL...: the layouts' checksums, so that a rebuild can be compared byte for byte
 digest() {
     local name=$1
@@ -148,8 +159,13 @@ release_chain() {
     step slvt_share checks_eco slvt-share
     step bank_write_latency checks_eco bank-latency
 
+    # The pattern step's make starts after the chain's other make runs, so that no two of them check the
+    # layout stages' input sums at once.
+    step patterns patterns eco-patterns &
+    local patterns_step=$!
     step osd_part_signoff signoff_level signoff/osd_part.toml build/signoff/osd_part
     step gemshorn_eco_signoff signoff_level signoff/gemshorn_eco.toml build/signoff/gemshorn_eco
+    wait "$patterns_step"
 }
 
 # SPEED GRADE 1.125 GHZ
@@ -168,8 +184,11 @@ grade_chain() {
     step osd_part_1125_routed_check chain_make check-routed-osd_part_1125
     step gemshorn_1125_routed_check chain_make check-routed-gemshorn_1125
     grade_checks
+    step patterns_1125 patterns grade-patterns &
+    local patterns_step=$!
     step osd_part_1125_signoff signoff_level signoff/osd_part_1125.toml build/signoff/osd_part_1125
     step gemshorn_1125_signoff signoff_level signoff/gemshorn_1125.toml build/signoff/gemshorn_1125
+    wait "$patterns_step"
 }
 
 # The grade's own checks on its final netlists, also run alone (make grade-checks) on netlists already built.

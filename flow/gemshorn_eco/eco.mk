@@ -8,7 +8,7 @@ ECO_BUILD := build/gemshorn_eco
 ECO_START := $(GEMSHORN_BUILD)/final.odb
 # The copy is a whole source tree, so that the project's own checks run from it on the ECO'd top; its build
 # folder is a link back to this one.
-ECO_COPIED := Makefile design.json constraints doc flow model rtl scripts signoff sim tb tests tools
+ECO_COPIED := Makefile design.json constraints dft doc flow model rtl scripts signoff sim tb tests tools
 ECO_SOURCES = $(sort $(wildcard $(ECO_SRC)/rtl/lib/*.sv $(ECO_SRC)/rtl/spine/*.sv $(ECO_SRC)/rtl/part/*.sv))
 ECO_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
@@ -73,6 +73,11 @@ $(ECO_BUILD)/final.v: $(ECO_BUILD)/eco.stamp flow/write_netlist.tcl
 # partition views.
 eco-handoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
 	$(MAKE) --no-print-directory handoff HANDOFF_TOP_DIR=$(ECO_BUILD) HANDOFF_TOP_VIEWS=$(GEMSHORN_VIEWS)
+
+# Release 1.1's stuck-at patterns, from its hand-off views (dft/patterns.mk).
+.PHONY: eco-patterns
+eco-patterns: eco-handoff
+	$(MAKE) --no-print-directory patterns HANDOFF_TOP_DIR=$(ECO_BUILD) HANDOFF_TOP_VIEWS=$(GEMSHORN_VIEWS)
 
 # ROUTED FLOORPLAN CHECK OF THE ECO'D TOP
 .PHONY: check-routed-gemshorn_eco
