@@ -388,3 +388,49 @@ Scan
 ----
 
 Mux-D scan flops replace the plain flops after the floorplan. Chains are stitched by location after global placement: 16 balanced chains per partition (lengths within one flop) and 8 in the spine. A chain never crosses between the ``clk_core`` and ``clk_reg`` trees without a lockup latch and never ends on a synchronizer's first stage. Macro pin registers and capture registers are on the chains.
+
+Scan test
+---------
+
+The block is tested for stuck-at faults through its chains, with patterns that the project's generator makes from the routed netlists of the top and its four partition instances (``dft/``). The same setup holds for every pattern.
+
+- ``test_mode`` is 1 throughout. Both clock muxes pass ``clk_scan``, every clock gate is open through its test enable, and the reset synchronizers are bypassed, so ``rst_core_n`` and ``rst_reg_n`` drive the synchronous reset distribution directly. ``clk_core`` and ``clk_reg`` stay low.
+- A load shifts every chain with ``scan_en`` at 1, for as many cycles as the longest chain has flops. The functional inputs are held at their shift values, which are 0 for every input but ``rst_core_n`` and ``rst_reg_n``, held at 1. Shorter chains take their padding bits first, and the padding falls out of ``scan_out``.
+- The capture takes two cycles with ``scan_en`` at 0. In the first, the functional inputs take the pattern's values, the resets among them, ``scan_in`` is 0, and the outputs are strobed. The second repeats the inputs and gives one ``clk_scan`` pulse, which every flop captures. A load then starts with one cycle of ``scan_en`` at 1 and no pulse, so that ``scan_en`` changes a whole period ahead of the next edge, as the interface note asks.
+- The unload of one pattern overlaps the load of the next. A chain test comes first: 0011 repeated, shifted in and out with no capture.
+
+In capture the register files are black boxes. Their outputs are unknown, and so are the lockup latch's output (it feeds only a scan input) and the four reset synchronizer flops, which are off the chains and bypassed. The generator masks every capture bit and every strobed output whose value can depend on an unknown. The BIST tests the macros themselves (section "Memory test").
+
+Fault model and classes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The faults are stuck-at 0 and stuck-at 1 on every pin of every standard cell of the flat top, the spine and all four partition instances. The written netlists hold no fill, tap or decap cell. The pins of the register files and of the partitions' boundaries are no cell pins and carry no fault. Each cell is modelled as its gates (an ``AO332`` as three ANDs into an OR), and the kit's Liberty function of every cell type in the netlists is checked against the model on every input combination.
+
+Faults are collapsed by equivalence only. Where a gate input's net feeds that gate alone and no observation point, the input's faults equal the output faults that they force: either value through a buffer or an inverter, the controlling value through an AND or OR. Each collapsed fault counts once in the coverage. Every fault takes one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - code
+     - meaning
+   * - detected
+     - DS
+     - a capture pattern detects it in simulation: a known good value and a known, different faulty value at an unmasked capture bit or strobed output
+   * - detected
+     - DC
+     - detected by the chain test: on the shift path (a flop's ``SI`` and ``QN``, the buffers, inverters and lockup latch between flops and ports), on the shift clock's network where it reaches scan flops, or a scan enable pin or net stuck at its capture value
+   * - untestable by structure
+     - UT, UO, UR, UC
+     - tied to its stuck value (UT); with no path to a scan flop or an output (UO), for example an unused output or a net that ends at register-file inputs; proven untestable by the solver with every input free, the register files' outputs, ``test_mode`` and ``scan_en`` included (UR); on a clock that reaches only register files or non-scan cells (UC)
+   * - untestable in the test setup
+     - BC, BX
+     - testable with every input free, but not with ``test_mode`` at 1 and ``scan_en`` at 0 in capture (BC), or not while the register files' outputs are unknown (BX)
+   * - aborted
+     - AB
+     - the solver reached its conflict limit
+   * - undetected
+     - ND
+     - none of the above; among them a clock gate's test enable stuck at 0, whose effect in shift the capture model does not follow
+
+Test coverage is the detected faults over all faults less those untestable by structure. Faults untestable in the test setup stay in its denominator. Fault coverage is the detected faults over all faults. Both are counted on collapsed faults, for the spine (the top's own cells), for the partitions (four instances together) and for the whole block.
