@@ -8,8 +8,9 @@ as a macro and never sees the partitions as separate blocks, except for flat tim
 The ports and registers are in the interface note, and the function and test plan in the specification. These
 notes give what the chip team needs beyond them.
 
-This is release 2.0, which holds release 1.1 and the 1.125 GHz grade. The state of each level and every open
-item are listed at the end (section "Known limitations").
+This is release 2.0, which holds release 1.1 and the 1.125 GHz grade. The stuck-at test patterns of both (section
+"Test patterns") are to be released as 2.1 (section "Changes in release 2.1"). The state of each level and every
+open item are listed at the end (section "Known limitations").
 
 Changes in release 1.1
 ----------------------
@@ -95,6 +96,16 @@ than the clocks stand elsewhere than in release 1.1. The chip takes them from th
 ``gemshorn_ss.lib``, ``gemshorn_tt.lib``, ``gemshorn_ff.lib``, ``gemshorn.v``, ``gemshorn.spef``,
 ``gemshorn.func.sdc``, ``gemshorn.bist.sdc``, ``gemshorn.shift.sdc``, ``gemshorn.scan_chains.txt`` and
 ``SHA256SUMS``, and the same for ``osd_part``), and checks them as in section "Hand-off views".
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds stuck-at test patterns and fault coverage for both configurations of release 2.0, release 1.1
+(``osd_part`` under ``gemshorn_eco``) and the 1.125 GHz grade (``osd_part_1125`` under ``gemshorn_1125``),
+section "Test patterns". It is test work only. The RTL, constraints, layout scripts and every layout are release
+2.0's, and each level's final DEF and GDS keep the checksums of the run record "Release 2.0". ``make
+eco-patterns`` and ``make grade-patterns`` write the patterns, the fault list and the coverage report beside each
+configuration's hand-off views, in ``patterns/``.
 
 Hand-off views
 --------------
@@ -585,14 +596,83 @@ Test protocol:
 
 #. Set ``test_mode`` to 1 and keep it static. Both clock muxes then pass ``clk_scan``, every clock gate's test
    enable is on, and the reset synchronizers are bypassed, so the reset pins act directly.
-#. Park ``clk_core`` and ``clk_reg`` low and hold ``rst_core_n`` and ``rst_reg_n`` at 1.
-#. Set ``scan_en`` to 1 with ``clk_scan`` low and shift with ``clk_scan`` at 10 ns. A load takes 1,428 edges, the
-   longest chain.
-#. Set ``scan_en`` to 0 with ``clk_scan`` low and give one capture edge, then shift out while the next pattern
-   shifts in.
+#. Park ``clk_core`` and ``clk_reg`` low and hold ``rst_core_n`` and ``rst_reg_n`` at 1 while shifting.
+#. Set ``scan_en`` to 1 with ``clk_scan`` low, wait one period, and shift with ``clk_scan`` at 10 ns. A load takes
+   1,428 edges, the longest chain.
+#. Set ``scan_en`` to 0 with ``clk_scan`` low, apply the pattern's inputs and strobe the outputs in that period, and
+   give one capture edge in the next, then shift out while the next pattern shifts in.
 
 ``scan_en`` and ``test_mode`` are case-analysis constants in every mode, so their changes are not timed. The
 tester must change them with ``clk_scan`` low and leave a whole scan period before the next edge.
+
+Test patterns
+-------------
+
+The patterns test stuck-at faults on every pin of every standard cell of the block, the spine and the four
+partition instances, through the top's ports (specification, section "Scan test"). They are made by the project's
+generator from the hand-off netlists and chain description of each configuration, and ship in STIL (IEEE 1450)
+with the fault list and a coverage report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, in ``build/handoff/patterns`` (release 1.1) and ``build/handoff_1125/patterns`` (grade)
+     - contents
+   * - ``gemshorn.stil``
+     - signals and groups, the waveform table, the 72 chains with their lengths, inversions and cells, the
+       ``load_unload`` and ``capture`` procedures, the ``test_setup`` macro, the chain test and every pattern
+   * - ``gemshorn.faults.txt``
+     - one line a fault: stuck value, class and cause, the pattern that detects it (``-1`` for none or for the
+       chain test) and the pin, such as ``u_part2/clockgate$_17/SE``
+   * - ``gemshorn.coverage.rst``
+     - faults and coverage by class for the spine, the partitions and the whole block, and the faults not
+       detected by cause
+   * - ``SHA256SUMS``
+     - checksums of the three
+
+Tester timing, the same in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - waveform in the 10 ns period
+   * - every input but ``clk_scan``
+     - applied at 0 ns
+   * - every output
+     - strobed at 5 ns
+   * - ``clk_scan``
+     - low, with a pulse from 7 to 9 ns in the cycles that shift or capture
+
+A load applies 0 to every functional input but the resets, which are 1. A chain shorter than 1,428 takes its
+padding bits first. The capture's first cycle applies the pattern's values to the functional inputs, the resets
+among them, and 0 to ``scan_in``, and strobes the outputs; the second repeats them and pulses ``clk_scan``. Every
+capture bit and output whose value can depend on a register file's output, the lockup latch or a reset
+synchronizer flop is masked (``X`` in the STIL), since those are unknown in capture. The register files are tested
+by the BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - patterns
+     - test time at 100 MHz
+     - test coverage
+     - fault coverage
+   * - release 1.1
+     - 1,493
+     - 21.4 ms
+     - 97.979%
+     - 91.647%
+   * - 1.125 GHz grade
+     - 1,470
+     - 21.1 ms
+     - 97.983%
+     - 91.857%
+
+Coverage counts collapsed faults over the whole block (run record "Scan test patterns", runs D5 and
+D6). Transition and other at-speed faults are not tested, since the capture runs on ``clk_scan`` at
+10 ns.
 
 Estimates from the register-file models
 ---------------------------------------
@@ -637,8 +717,10 @@ Further limits that the integrator should know:
   and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without extracting devices.
 - The drop analysis is static. Neither the dynamic drop, for example when the partition clock gates open, nor
   current density is judged by sign-off or by any check of ours.
-- There are no test patterns and no fault coverage figure. The constraints have no capture mode (shift holds
-  ``scan_en`` at 1), the scan check shifts every chain at zero delay and never exercises a capture cycle, and the
-  lockup-latch rule is counted, not checked.
+- The stuck-at patterns cover 97.979% (release 1.1) and 97.983% (grade) of the testable faults, short of
+  the 98% aimed at, mostly because every clock gate is open in capture, so its enable logic is never observed
+  (run record "Scan test patterns"). They test no transition or other at-speed fault. The constraints have no
+  capture mode (shift holds ``scan_en`` at 1), so the capture cycle's timing is not checked, and the lockup-latch
+  rule is counted, not checked.
 - The Liberty views hold the functional mode only. Shift and BIST at the chip level are timed flat, with the
   block's netlists, SPEF and constraints.

@@ -630,3 +630,87 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0; 0
      - 149.7 x 239.5; 333.4 x 491.1
      - release_2_0, signoff_excerpts
+   * - D1
+     - gemshorn_eco with four osd_part
+     - before 4b006c1, first version of the pattern generator
+     - stuck-at patterns of release 1.1: 2,482, test coverage 97.06% (attempt 1)
+     - 2,786,966 collapsed faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns
+   * - D2
+     - gemshorn_eco with four osd_part
+     - before 4b006c1
+     - 1,475 patterns, 97.56% (attempt 2: second solver round, proofs with every input free first)
+     - 2,786,966
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns
+   * - D3, D4
+     - gemshorn_eco with four osd_part
+     - f3034de less its fault-list causes
+     - 1,493 patterns, 97.979% (attempt 3: redundancy by the cell's truth table, test enables through the chain test); D4 repeated D3 byte for byte
+     - 2,786,966
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns
+   * - D5
+     - gemshorn_eco with four osd_part; osd_part alone
+     - 4966da4, the generator's make stages
+     - release 1.1's patterns, fault list and coverage from the hand-off views: 1,493 patterns (the same files as D3), 97.979%; the partition alone 948 patterns, 97.997%
+     - 2,786,966; 635,079
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns
+   * - D6
+     - gemshorn_1125 with four osd_part_1125; osd_part_1125 alone
+     - 4966da4, the generator's make stages
+     - the grade's patterns: 1,470 patterns, 97.983%; the partition alone 977 patterns, 98.005%
+     - 2,791,620; 635,822
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns
+   * - D7, D8
+     - both configurations, clock-gate test enables on ``scan_en``
+     - f3034de
+     - analysis only: 2,692 and 2,203 patterns, 99.569% and 99.582%
+     - 2,786,966; 2,791,620
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns
+   * - D9, D10
+     - both configurations, hand-off netlists
+     - 249500d to fc098af
+     - pattern simulation on the top through its ports: 0 mismatches, serially in 9 slots of each configuration and directly in every pattern of release 1.1 and 832 of the grade's; the partition's bad STIL files caught (3 of 3); fault injection: 50 of 50 detected faults of release 1.1's partition agree, the other 20 not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns

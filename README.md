@@ -13,6 +13,9 @@ Routed partition (left, 149.7 x 239.5 um) and top with the release 1.1 ECO (righ
 | 1.0 | 09ff5e7 | `osd_part`, `gemshorn` | 941 ps | R1 | setup +29.7 / +26.6 ps, hold +6.6 / +10.1 ps (partition / top); 437 event cycles, 1,300 BIST cycles |
 | 1.1 | 1b49910 | `osd_part`, `gemshorn_eco` | 941 ps | R2 | ERRORS bits 13:10 added by ECO; top setup +26.6 ps, hold +7.6 ps; 95.0 / 423.1 mW, drop 0.38% / 1.88% (est.) |
 | 2.0 | the commit that records R3 and R4 | release 1.1's, `osd_part_1125`, `gemshorn_1125` | 941 and 888 ps | R3, R4 | release 1.1's figures again (R3); grade setup +31.2 / +19.0 ps, hold +7.6 / +6.9 ps, 98.7 / 440.5 mW, drop 0.39% / 1.96% (est.), 441 of 449 event cycles, 1,300 BIST cycles (R4) |
+| 2.1 | not yet made | release 2.0's, with stuck-at test patterns | 941 and 888 ps | none yet | patterns and coverage made (runs D5, D6); the release run of both chains with the pattern steps has not run |
+
+Release 2.1 adds stuck-at test patterns for both configurations, made by the project's own pattern generator and fault grader (`dft/`, run record "Scan test patterns"). The patterns, fault lists and coverage reports are built by `make eco-patterns` and `make grade-patterns` and are steps of both release chains; release 2.1 itself, one commit on which both chains pass with them, has not been made yet.
 
 Release 1.1 is release 1.0 with one functional ECO on the routed top: ERRORS bits 13:10 flag a seed-list overflow on each quadrant, and the ID reads 0x05D0_0101 (interface note, register map; integration notes, "Changes in release 1.1"). Release 1.0's sources and scripts are unchanged and `make` still builds its databases; the ECO is a source patch in `eco/`, applied to a copy, and a scripted stage on release 1.0's routed top (run record "Release 1.1"). Releases are named by their commits, and the repository holds no tag.
 
@@ -55,6 +58,12 @@ The table gives release 1.1, as signed off in run R2 and again, with every figur
 | routing layers | partition M1 to M6; top signals to M7, supply to M9 | as required | R2 sign-off |
 | channel between partitions | at most 12 um | 8.14 um | R2 check |
 | hand-off views | built and checked | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, scan chain description of each level; every check passes | R2, `make eco-handoff` |
+| stuck-at test coverage, collapsed faults: spine / partitions / whole block | at least 98% (goal) | 97.811% / 97.996% / 97.979%: missed; every clock gate is open in capture, so the logic of its enable is never observed (open items) | D5 |
+| stuck-at fault coverage, same faults | reported | 91.68% / 91.64% / 91.65% | D5 |
+| test patterns | at most 4,000 (goal) | 1,493 after a chain test, 21.4 ms of test at 100 MHz shift | D5 |
+| pattern generation, 8 threads | at most 1 hour and 8 GB (goal) | 12.4 min on 4 cores (10.7 min on 8, D3), 2.7 GB; runs D3, D4 and D5 gave the same pattern files byte for byte | D5, D3, D4 |
+| pattern simulation on the routed netlists | no mismatch (goal) | serial: chain test and 8 patterns, 903,876 bits at the ports, 0 mismatches; direct: all 1,493 patterns, 149,605,689 bits, 0 mismatches | D9 |
+| grader against fault injection | every detected fault mismatches on its pattern, no other one does | 50 detected faults of the partition, chosen by a named seed, each mismatches on its named pattern; the 20 faults of other classes did not finish (open items) | D9 |
 
 ### Open items
 
@@ -68,7 +77,10 @@ The table gives release 1.1, as signed off in run R2 and again, with every figur
 - The top's M9 supply pins overhang the die by 9 nm at the north and south ends. Mending that changes release 1.0's grid, which the ECO must not touch.
 - Every SRAM-based figure rests on the register files' abstract, typical-only views and is an estimate; their cells are empty in the GDS.
 - Sign-off's DRC runs the deck on a sample of windows: 72 of the partition's 360 and 340 of the top's 1,700. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
-- There are no test patterns and no fault coverage figure: the scan check shifts every chain but runs no capture cycle.
+- The stuck-at test coverage misses its goal of 98% in both configurations (release 1.1: 97.979%, run D5; grade: 97.983%, run D6), after three attempts at the generator (run record "Scan test patterns"). In the denominator, 41,468 collapsed faults (1.59%) are blocked by the test constants, 40,955 of them on the way to a clock gate's enable, which `test_mode` overrides in capture; 9,379 (0.36%) are blocked by a register file's unknown output, and 1,828 (0.07%) are clock-gate test enables stuck low that the chain test leaves undecided. Graded with every gate's test enable on `scan_en` instead, as analysis only, the same generator reaches 99.569% (run D7). No design change is part of the patterns.
+- The fault-injection check of the grader ran only in part: for release 1.1's partition its 50 detected faults all agree (run D9), but its 20 faults of other classes did not finish in the session, and for the grade it did not run. The pattern steps of `make eco-patterns` and `make grade-patterns` have not run as single commands, nor in a release chain.
+- The patterns test stuck-at faults only. Transition and other at-speed faults are not tested, since the capture runs on `clk_scan` at 10 ns, and the register files are tested by the BIST alone.
+- The grader follows a clock-gate test enable stuck low through the chain test only, not through the patterns' own loads and captures; where the chain test does not show the fault it is left undecided (aborted), although simulation shows most such faults detected.
 - The drop analysis is static only; dynamic drop and current density are judged by no check.
 - The constraints source their budgets' reference pin from the sign-off command's SDC helper; a chip team without it must name a register clock pin of its own (integration notes, "Known limitations").
 
@@ -97,6 +109,12 @@ The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_par
 | scan shift through all 72 chains | every chain | 72 of 72 on the routed netlists (top in 198 s) | R4 check |
 | hand-off views | built and checked | every check of both levels passes | R4 (`make grade-handoff`) |
 | top's M9 supply pins | inside the die | inside (release 1.0 overhangs 9 nm) | R4 (GT5 rebuilt) |
+| stuck-at test coverage, collapsed: spine / partitions / whole block | at least 98% (goal) | 97.770% / 98.004% / 97.983%: missed for the spine and the whole block, for the same cause as release 1.1's | D6 |
+| stuck-at fault coverage, same faults | reported | 91.648% / 91.877% / 91.857% | D6 |
+| test patterns | at most 4,000 (goal) | 1,470 after a chain test, 21.06 ms (2,106,428 cycles) of test at 100 MHz shift | D6 |
+| pattern generation, 8 threads | at most 1 hour and 8 GB (goal) | 24.7 min on 4 cores, 2.9 GB | D6 |
+| pattern simulation on the routed netlists | no mismatch (goal) | serial: chain test and 8 patterns, 903,756 bits at the ports, 0 mismatches; direct: 832 of the 1,470 patterns finished, 83,367,216 bits, 0 mismatches | D10 |
+| grader against fault injection | every detected fault mismatches on its pattern, no other one does | not run (open items) | none |
 
 ### Open items of the grade
 
@@ -111,7 +129,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, applies the release 1.1 patch to a copy of the sources and runs that copy's model checks, case comparison, unit benches and the function checks of the ECO's sign-off configuration, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. It does the same for the 1.125 GHz grade (function checks, placement of both levels, floorplan and equivalence checks, bump feed points, early sign-off), on cores of its own. Its last line is `ci: N passed, N failed`.
+It runs the model's self-checks, regenerates the test cases and compares them, runs the `signoff` function checks (lock, design, bench, mutants, coverage) at both levels and the unit benches of the BIST controller and register handshake, applies the release 1.1 patch to a copy of the sources and runs that copy's model checks, case comparison, unit benches and the function checks of the ECO's sign-off configuration, takes the partition through placement with its floorplan check and an equivalence check of its netlist against the RTL, places the top with its own floorplan check, compares the committed bump feed points with the top's grid, and runs the early sign-off of both levels. It does the same for the 1.125 GHz grade (function checks, placement of both levels, floorplan and equivalence checks, bump feed points, early sign-off), on cores of its own. Last, it runs the unit tests of the stuck-at pattern generator and grader (`tests/unit/dft/run.sh`) on hand-made cases and on a full-scan copy of the seed finder synthesized from the RTL, with their bad inputs. Its last line is `ci: N passed, N failed`.
 
     make signoff                                   # releases 1.0/1.1 and the 1.125 GHz grade side by side: GDS, own checks, sign-off of four levels
     make grade-checks                              # the grade's own checks on its built netlists
@@ -123,6 +141,8 @@ It runs the model's self-checks, regenerates the test cases and compares them, r
     make release-1.1                               # its first chain alone: releases 1.0 and 1.1, two sign-offs (about 3 h)
     make release-grade                             # its second chain alone: the 1.125 GHz grade, two sign-offs (3 to 3.5 h)
     make eco-handoff                               # hand-off views of the partition and the ECO'd top
+    make eco-patterns                              # release 1.1's stuck-at patterns, fault list and coverage, with their simulation and checks
+    make grade-patterns                            # the same for the 1.125 GHz grade
     make handoff                                   # hand-off views of release 1.0's levels
     make final-osd_part netlist-osd_part           # partition: synthesis to GDS and routed netlist
     make gemshorn-final gemshorn-netlist           # release 1.0's top: partition views, synthesis to GDS and routed netlist
@@ -158,6 +178,7 @@ The sign-off command does not measure these; the project's own scripts do, on th
 - `signoff` is the project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 - Synthesis, layout, simulation and equivalence use the team's tools, named only in `tools/` (see `tools/README.rst` for versions and which tool runs each step).
 - Open tools: Verilator (the bench), Yosys, OpenROAD (layout pictures), Python 3 (the reference model).
+- The pattern generator is C++17 (g++) with the CaDiCaL SAT solver from Debian's `libcadical-dev`; its Python scripts use NumPy.
 
 ## Layout of the repository
 
@@ -172,6 +193,7 @@ The sign-off command does not measure these; the project's own scripts do, on th
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages by level, and the release 1.1 ECO stage (`flow/gemshorn_eco/`) |
 | `eco/` | the release 1.1 source patch and the description of the patched design |
+| `dft/` | the stuck-at pattern generator and fault grader, the STIL writer and reader, the pattern simulation |
 | `tools/` | the make include and scripts that name the team's tools |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configurations and locked limits; the open items stand in `tb/pending` |
