@@ -428,9 +428,9 @@ Faults are collapsed by equivalence only. Where a gate input's net feeds that ga
      - testable with every input free, but not with ``test_mode`` at 1 and ``scan_en`` at 0 in capture (BC), or not while the register files' outputs are unknown (BX)
    * - aborted
      - AB
-     - the solver reached its conflict limit
+     - the solver reached its conflict limit, or the grader left the fault undecided: a clock gate's test enable stuck at 0 that the chain test, shifted with the gate following its enable, does not show
    * - undetected
      - ND
-     - none of the above; among them a clock gate's test enable stuck at 0, whose effect in shift the capture model does not follow
+     - none of the above
 
 Test coverage is the detected faults over all faults less those untestable by structure. Faults untestable in the test setup stay in its denominator. Fault coverage is the detected faults over all faults. Both are counted on collapsed faults, for the spine (the top's own cells), for the partitions (four instances together) and for the whole block.
