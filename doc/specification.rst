@@ -419,7 +419,7 @@ Faults are collapsed by equivalence only. Where a gate input's net feeds that ga
      - a capture pattern detects it in simulation: a known good value and a known, different faulty value at an unmasked capture bit or strobed output
    * - detected
      - DC
-     - detected by the chain test: on the shift path (a flop's ``SI`` and ``QN``, the buffers, inverters and lockup latch between flops and ports), on the shift clock's network where it reaches scan flops, or a scan enable pin or net stuck at its capture value
+     - detected by the chain test: on the shift path (a flop's ``SI`` and ``QN``, the buffers, inverters and lockup latch between flops and ports), on the shift clock's network where it reaches scan flops, a scan enable pin or net stuck at its capture value, or a clock gate's test enable stuck at 0 where the chain test, shifted with the gate following its enable, shows it at ``scan_out``
    * - untestable by structure
      - UT, UO, UR, UC
      - tied to its stuck value (UT); with no path to a scan flop or an output (UO), for example an unused output or a net that ends at register-file inputs; proven untestable by the solver with every input free, the register files' outputs, ``test_mode`` and ``scan_en`` included (UR); on a clock that reaches only register files or non-scan cells (UC)
