@@ -705,7 +705,7 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
    * - D9, D10
      - both configurations, hand-off netlists
      - 249500d to fc098af
-     - pattern simulation on the top through its ports: 0 mismatches, serially in 9 slots of each configuration and directly in every pattern of release 1.1 and 832 of the grade's; the partition's bad STIL files caught (3 of 3); fault injection: 50 of 50 detected faults of release 1.1's partition agree, the other 20 not finished
+     - pattern simulation on the top through its ports: 0 mismatches, serially in 9 slots of each configuration and directly in every pattern of both; the partition's bad STIL files caught (3 of 3); fault injection: 50 of 50 detected faults of each partition agree, the faults of other classes not finished or not run
      - n/a
      - n/a
      - n/a

@@ -325,9 +325,9 @@ through the top's ports on the hand-off netlists (``dft/simulate.sh``, zero dela
    * - D10
      - grade, direct
      - all 1,470, in 23 runs of 64
-     - 83,367,216 in the first 832 patterns (13 of 23 runs); the rest had not finished when this record was written
-     - 0 in those
-     - 2.5 to 5 min a run of 64 beside other runs
+     - 147,297,690 (147,146,280 of them in cells after capture)
+     - 0
+     - 117.4 min beside other runs, 5.2 GB a run
 
 From one of the release 1.1 logs::
 
@@ -360,8 +360,11 @@ clock branch that then holds its unknown power-up value against the 0011 stream.
      - 20 of the other classes: 12 UR, 5 BC, 1 BX, 1 UT, 1 UO
      - not finished: stopped after 50 minutes to leave the machine to the rehearsal of continuous integration,
        with none of their seven groups through all 948 patterns
-   * - grade
-     - none
+   * - D10, the grade's partition (977 patterns)
+     - 50 detected: 39 DS, 11 DC
+     - 50 agree, in 9.8 min on six cores
+   * - D10, same
+     - faults of the other classes
      - not run in this session
 
 An earlier run of the same check on the same partition patterns, before a mismatch had to be a known opposite value,

@@ -78,7 +78,7 @@ The table gives release 1.1, as signed off in run R2 and again, with every figur
 - Every SRAM-based figure rests on the register files' abstract, typical-only views and is an estimate; their cells are empty in the GDS.
 - Sign-off's DRC runs the deck on a sample of windows: 72 of the partition's 360 and 340 of the top's 1,700. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The stuck-at test coverage misses its goal of 98% in both configurations (release 1.1: 97.979%, run D5; grade: 97.983%, run D6), after three attempts at the generator (run record "Scan test patterns"). In the denominator, 41,468 collapsed faults (1.59%) are blocked by the test constants, 40,955 of them on the way to a clock gate's enable, which `test_mode` overrides in capture; 9,379 (0.36%) are blocked by a register file's unknown output, and 1,828 (0.07%) are clock-gate test enables stuck low that the chain test leaves undecided. Graded with every gate's test enable on `scan_en` instead, as analysis only, the same generator reaches 99.569% (run D7). No design change is part of the patterns.
-- The fault-injection check of the grader ran only in part: for release 1.1's partition its 50 detected faults all agree (run D9), but its 20 faults of other classes did not finish in the session, and for the grade it did not run. The pattern steps of `make eco-patterns` and `make grade-patterns` have not run as single commands, nor in a release chain.
+- The fault-injection check of the grader ran only in part: the 50 detected faults of each configuration's partition all agree (runs D9, D10), but release 1.1's 20 faults of other classes did not finish in the session, and the grade's were not run. The pattern steps of `make eco-patterns` and `make grade-patterns` have not run as single commands, nor in a release chain.
 - The patterns test stuck-at faults only. Transition and other at-speed faults are not tested, since the capture runs on `clk_scan` at 10 ns, and the register files are tested by the BIST alone.
 - The grader follows a clock-gate test enable stuck low through the chain test only, not through the patterns' own loads and captures; where the chain test does not show the fault it is left undecided (aborted), although simulation shows most such faults detected.
 - The drop analysis is static only; dynamic drop and current density are judged by no check.
@@ -113,8 +113,8 @@ The grade lays out release 1.1's sources afresh at 888 ps as the levels `osd_par
 | stuck-at fault coverage, same faults | reported | 91.648% / 91.877% / 91.857% | D6 |
 | test patterns | at most 4,000 (goal) | 1,470 after a chain test, 21.06 ms (2,106,428 cycles) of test at 100 MHz shift | D6 |
 | pattern generation, 8 threads | at most 1 hour and 8 GB (goal) | 24.7 min on 4 cores, 2.9 GB | D6 |
-| pattern simulation on the routed netlists | no mismatch (goal) | serial: chain test and 8 patterns, 903,756 bits at the ports, 0 mismatches; direct: 832 of the 1,470 patterns finished, 83,367,216 bits, 0 mismatches | D10 |
-| grader against fault injection | every detected fault mismatches on its pattern, no other one does | not run (open items) | none |
+| pattern simulation on the routed netlists | no mismatch (goal) | serial: chain test and 8 patterns, 903,756 bits at the ports, 0 mismatches; direct: all 1,470 patterns, 147,297,690 bits, 0 mismatches | D10 |
+| grader against fault injection | every detected fault mismatches on its pattern, no other one does | 50 detected faults of the partition, chosen by a named seed, each mismatches on its named pattern; faults of other classes not run (open items) | D10 |
 
 ### Open items of the grade
 
