@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci signoff release release-1.1 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci signoff release release-1.2 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
@@ -17,12 +17,12 @@ signoff:
 	scripts/signoff.sh
 
 # The same from a clean clone, with the release bars: nothing may be open. Its two chains also run alone, each
-# from a clean clone of the same commit: releases 1.0 and 1.1 (about 3 hours) and the grade (3 to 3.5 hours).
+# from a clean clone of the same commit: release 1.2 (about 3 hours) and the grade (3 to 3.5 hours).
 release:
 	scripts/signoff.sh release
 
-release-1.1:
-	scripts/signoff.sh release-1.1
+release-1.2:
+	scripts/signoff.sh release-1.2
 
 release-grade:
 	scripts/signoff.sh release-grade
@@ -159,6 +159,7 @@ $(eval $(call partition_level,osd_part,$(PART),$(PART_SOURCES),RVT LVT,))
 include flow/gemshorn/gemshorn.mk
 include flow/handoff.mk
 include flow/gemshorn_eco/eco.mk
+include flow/release_1_2.mk
 include flow/grade_1125.mk
 include flow/grade_1125_checks.mk
 include dft/patterns.mk
@@ -180,11 +181,11 @@ check-routed-gemshorn: gemshorn-route
 	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GEMSHORN_BUILD)/check_routed.log
 
 # LAYOUT PICTURES
-# The routed levels as the README shows them, the top with the release 1.1 ECO, drawn by OpenROAD's viewer
+# The routed levels as the README shows them, the partition and release 1.2's top, drawn by OpenROAD's viewer
 # without a display.
-pictures: build/osd_part/final.def build/gemshorn_eco/final.v
+pictures: build/osd_part/final.def build/gemshorn_12/final.v
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/osd_part/final.def PNG=runs/osd_part-routed.png \
 		RESOLUTION=0.3 openroad -no_splash -exit flow/image.tcl > build/osd_part/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/gemshorn_eco/final.def PNG=runs/gemshorn-routed.png \
-		RESOLUTION=0.6 PARTITION_LEF=$(GEMSHORN_VIEWS)/osd_part.lef openroad -no_splash -exit flow/image.tcl \
-		> build/gemshorn/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/gemshorn_12/final.def PNG=runs/gemshorn-routed.png \
+		RESOLUTION=0.6 PARTITION_LEF=build/gemshorn_12/views/osd_part.lef openroad -no_splash -exit flow/image.tcl \
+		> build/gemshorn_12/picture.log 2>&1

@@ -30,18 +30,17 @@ step cases_current bash -c 'python3 model/gen_cases.py --out build/ci/cases && d
 # Coverage joined at the RTL freeze; it runs the bench once more with coverage counters, the longest step.
 step control_units make unit-control &
 step osd_part_function signoff run signoff/osd_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_function &
-step gemshorn_function signoff run signoff/gemshorn.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_function &
 
-# RELEASE 1.1 FUNCTION
-# The ECO's patch applied to a copy of the sources, its model and cases, and the function checks of its
-# sign-off configuration.
+# RELEASE 1.2 FUNCTION
+# The patches of releases 1.1 and 1.2 applied to a copy of the sources, its model and cases, and the function
+# checks of release 1.2's top.
 step eco_sources make eco-src
 step eco_model bash -c 'cd build/eco/src && python3 model/test_model.py && python3 model/gen_cases.py --out ../../ci/eco_cases && diff -r -q ../../ci/eco_cases tests/cases'
 step eco_control_units bash -c 'cd build/eco/src && UNIT_CONTROL_OUT=build/unit_control_eco tests/unit/control/run.sh' &
-step gemshorn_eco_function signoff run signoff/gemshorn_eco.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_eco_function &
+step gemshorn_12_function signoff run signoff/gemshorn_12.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_12_function &
 
 # SPEED GRADE 1.125 GHZ FUNCTION
-# Release 1.1's patched bench at 888 ps, through both grade levels.
+# Release 1.2's patched bench at 888 ps, through both grade levels.
 step osd_part_1125_function signoff run signoff/osd_part_1125.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_1125_function &
 step gemshorn_1125_function signoff run signoff/gemshorn_1125.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_1125_function &
 
@@ -68,13 +67,13 @@ step osd_part_place make place-osd_part
 step osd_part_floorplan_check make check-floorplan-osd_part
 step osd_part_equivalence make equivalence-osd_part
 
-# TOP PLACEMENT, then both early sign-off runs
-placed_partition='GEMSHORN_PARTITION_DB=build/osd_part/5_scan_stitch.odb GEMSHORN_PARTITION_SPEF= GEMSHORN_CPUS=0-7'
-step gemshorn_place make gemshorn-report $placed_partition
-step gemshorn_floorplan_check make check-floorplan-gemshorn $placed_partition
-step gemshorn_power_sources make check-power-sources $placed_partition
+# RELEASE 1.2 TOP PLACEMENT, then both early sign-off runs
+placed_partition='R12_PARTITION_DB=build/osd_part/5_scan_stitch.odb R12_PARTITION_SPEF= GEMSHORN_CPUS=0-7'
+step gemshorn_12_place make gemshorn_12-report $placed_partition
+step gemshorn_12_floorplan_check make check-floorplan-gemshorn_12 $placed_partition
+step gemshorn_12_power_sources make check-power-sources-gemshorn_12 $placed_partition
 step osd_part_early signoff run signoff/osd_part.toml --early build/osd_part/5_scan_stitch.def -j 4 --out build/ci/signoff_osd_part_early &
-step gemshorn_early signoff run signoff/gemshorn.toml --early build/gemshorn/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_early &
+step gemshorn_12_early signoff run signoff/gemshorn_12.toml --early build/gemshorn_12/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_12_early &
 wait
 
 # PATTERN GENERATOR

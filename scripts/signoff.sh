@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
-# Rebuilds both levels of release 1.0 to GDS, applies the release 1.1 ECO to the top, and builds both levels of
-# the 1.125 GHz speed grade from release 1.1's sources. The releases and the grade run as two chains side by
-# side, each on cores of its own and serial inside: layout, hand-off views, the project's own checks on the
-# final netlists, then sign-off of each level. Either chain also runs alone (release-1.1, release-grade), so a
-# release can be made as two runs of one commit. Keeps going after a failure and ends with one summary line.
+# Rebuilds release 1.0's partition and release 1.2's top to GDS, and both levels of the 1.125 GHz speed grade,
+# all from the sources patched to release 1.2. The release and the grade run as two chains side by side, each on
+# cores of its own and serial inside: layout, hand-off views, the project's own checks on the final netlists,
+# then sign-off of each level. Either chain also runs alone (release-1.2, release-grade), so a release can be
+# made as two runs of one commit. Keeps going after a failure and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 mode=${1:-signoff}
 case $mode in
     signoff | release) chains="release grade" ;;
-    release-1.1) chains=release ;;
+    release-1.2) chains=release ;;
     release-grade) chains=grade ;;
     grade-checks) chains= ;;
     *) echo "unknown mode: $mode"; exit 2 ;;
@@ -21,7 +21,8 @@ fi
 
 # BUILD FOLDER SPACE
 # Measured at the end of the last whole runs, when nothing of a chain had been removed yet: 17.2 GB for
-# releases 1.0 and 1.1 (S3's build folder, the two sign-off folders 8.8 GB of it) and 16.3 GB for the grade
+# releases 1.0 and 1.1 (S3's build folder, the two sign-off folders 8.8 GB of it; release 1.2 builds one top
+# fewer) and 16.3 GB for the grade
 # (SG3's and SGT1's, sign-off 8.7 GB). A top's DRC holds a further 2.8 GB while it runs, and run SGT2 stopped
 # on a full disk there, so each chain asks for 10 GB more than it leaves.
 declare -A need_gb=([release]=28 [grade]=27)
@@ -92,7 +93,7 @@ chain_make() {
 }
 
 # own_check DIR [VARIABLE=VALUE...] COMMAND...: a check run from the patched copy of the sources, whose
-# benches and cases are release 1.1's, with the chain's cores and its outputs under DIR
+# benches and cases are release 1.2's, with the chain's cores and its outputs under DIR
 own_check() {
     local dir=$1
     shift
@@ -123,48 +124,48 @@ digest() {
     step "$name" sh -c 'scripts/layout_digest.py "$@" > "$0"' "$out/$name.sha256" "${files[@]}"
 }
 
-# RELEASES 1.0 AND 1.1
+# RELEASE 1.2
 release_chain() {
     local cpus=$release_cpus
     taskset -cp "$cpus" $BASHPID > /dev/null
 
     step osd_part_layout chain_make final-osd_part netlist-osd_part
-    step gemshorn_layout chain_make gemshorn-final gemshorn-netlist
-    step eco_layout chain_make eco-final eco-netlist
-    digest layout_digest osd_part gemshorn gemshorn_eco
-    step handoff chain_make eco-handoff
+    step gemshorn_12_layout chain_make gemshorn_12-final gemshorn_12-netlist
+    digest layout_digest osd_part gemshorn_12
+    step handoff chain_make gemshorn_12-handoff
     step osd_part_floorplan_check chain_make check-floorplan-osd_part
-    step gemshorn_floorplan_check chain_make check-floorplan-gemshorn
+    step gemshorn_12_floorplan_check chain_make check-floorplan-gemshorn_12
     step osd_part_routed_check chain_make check-routed-osd_part
-    step gemshorn_routed_check chain_make check-routed-gemshorn_eco
+    step gemshorn_12_routed_check chain_make check-routed-gemshorn_12
 
-    # Release 1.0's partition under release 1.1's ECO'd top
-    eco_check() {
-        own_check build/netlist_eco TOP_NETLIST=build/gemshorn_eco/final.v TOP_SPEF=build/gemshorn_eco/final.spef \
-            SCAN_TOP_DB=build/gemshorn_eco/final.odb "$@"
+    # Release 1.0's partition under release 1.2's top
+    r12_check() {
+        own_check build/netlist_12 TOP_NETLIST=build/gemshorn_12/final.v TOP_SPEF=build/gemshorn_12/final.spef \
+            SCAN_TOP_DB=build/gemshorn_12/final.odb "$@"
     }
-    checks_eco() {
-        eco_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_eco \
-            CHECK_TOP_NETLIST=build/gemshorn_eco/final.v CHECK_TOP_SPEF=build/gemshorn_eco/final.spef
+    checks_r12() {
+        r12_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_12 \
+            CHECK_TOP_NETLIST=build/gemshorn_12/final.v CHECK_TOP_SPEF=build/gemshorn_12/final.spef \
+            CHECK_PART_VIEW_SS=build/gemshorn_12/views/osd_part_ss.lib
     }
-    step scan_shift eco_check tests/netlist/scan/run.sh
-    step four_state_reset eco_check tests/netlist/reset/run.sh
-    step bist_netlist eco_check tests/netlist/bist/run.sh
-    step bist_flags eco_check tests/netlist/bist/flags.sh
-    step bist_structure eco_check tests/netlist/structure/run.sh
-    step scan_chain_description eco_check tests/netlist/scan_chains/run.sh
-    step idle_power eco_check tests/netlist/power/run.sh
-    step flat_timing checks_eco flat-timing
-    step clock_tree checks_eco clock-tree
-    step slvt_share checks_eco slvt-share
-    step bank_write_latency checks_eco bank-latency
+    step scan_shift r12_check tests/netlist/scan/run.sh
+    step four_state_reset r12_check tests/netlist/reset/run.sh
+    step bist_netlist r12_check tests/netlist/bist/run.sh
+    step bist_flags r12_check tests/netlist/bist/flags.sh
+    step bist_structure r12_check tests/netlist/structure/run.sh
+    step scan_chain_description r12_check tests/netlist/scan_chains/run.sh
+    step idle_power r12_check tests/netlist/power/run.sh
+    step flat_timing checks_r12 flat-timing
+    step clock_tree checks_r12 clock-tree
+    step slvt_share checks_r12 slvt-share
+    step bank_write_latency checks_r12 bank-latency
 
     # The pattern step's make starts after the chain's other make runs, so that no two of them check the
     # layout stages' input sums at once.
-    step patterns patterns eco-patterns &
+    step patterns patterns gemshorn_12-patterns &
     local patterns_step=$!
     step osd_part_signoff signoff_level signoff/osd_part.toml build/signoff/osd_part
-    step gemshorn_eco_signoff signoff_level signoff/gemshorn_eco.toml build/signoff/gemshorn_eco
+    step gemshorn_12_signoff signoff_level signoff/gemshorn_12.toml build/signoff/gemshorn_12
     wait "$patterns_step"
 }
 

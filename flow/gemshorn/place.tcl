@@ -17,6 +17,42 @@ set density 0.6
 global_placement -skip_io -density $density
 source flow/gemshorn/pins.tcl
 place_top_pins
+
+# RESET SYNCHRONIZERS
+# A build may hold both reset synchronizers in a region at their pins. The path from each reset pin to its
+# synchronizer must arrive within one core period of the tree's latency, and the placer can otherwise pull the
+# synchronizer 150 um inward toward the synchronized reset's register (run R12-T1).
+if {[info exists ::env(RESET_SYNC_REGION)] && $::env(RESET_SYNC_REGION)} {
+    set block [ord::get_db_block]
+    set xs {}
+    set ys {}
+    foreach port {rst_core_n rst_reg_n} {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set core [$block getCoreArea]
+    set margin [ord::microns_to_dbu 8]
+    set depth [ord::microns_to_dbu 10]
+    set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - $margin)}]
+    set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
+    set y_mid [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {$y_mid - [$core yMin] < [$core yMax] - $y_mid} {
+        set y0 [$core yMin]
+        set y1 [expr {$y0 + $depth}]
+    } else {
+        set y1 [$core yMax]
+        set y0 [expr {$y1 - $depth}]
+    }
+    set region [odb::dbRegion_create $block reset_synchronizers]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region reset_synchronizers]
+    foreach inst [$block getInsts] {
+        if {[string match {u_clock_reset.u_*_reset_sync.*} [$inst getName]]} { $group addInst $inst }
+    }
+    puts "reset synchronizers: [llength [$group getInsts]] cells in [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
+}
 global_placement -timing_driven -routability_driven -density $density
 
 # LEGALIZATION

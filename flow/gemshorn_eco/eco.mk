@@ -2,7 +2,8 @@
 # Release 1.0's sources and scripts build its databases unchanged. The ECO's source changes are a patch, applied
 # to a copy of the sources; the patched top is synthesized, its changed cones are found against release 1.0's
 # synthesis, and the ECO stage writes them into release 1.0's routed top. The partition is not touched.
-ECO_PATCH := eco/release-1.1.patch
+# The copy carries release 1.1's patch and then release 1.2's, the sources of every delivered top.
+ECO_PATCH := eco/release-1.1.patch eco/release-1.2.patch
 ECO_SRC := build/eco/src
 ECO_BUILD := build/gemshorn_eco
 ECO_START := $(GEMSHORN_BUILD)/final.odb
@@ -30,7 +31,8 @@ $(ECO_BUILD)/% $(ECO_SRC)/%: private FLOW_CPUS = $(GEMSHORN_CPUS)
 $(ECO_SRC)/patched.stamp: gemshorn-force
 	$(call gemshorn_run,$@,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | LC_ALL=C sort), \
 		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_COPIED) $(ECO_SRC)/ && \
-		patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH) && ln -s ../.. $(ECO_SRC)/build)
+		for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
+		ln -s ../.. $(ECO_SRC)/build)
 
 # SYNTHESIS OF THE PATCHED TOP
 # The same script and settings as release 1.0's top; the partition stays a black box on its release views.

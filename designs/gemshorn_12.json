@@ -1,0 +1,44 @@
+{
+  "top": "gemshorn",
+  "files": ["build/eco/src/rtl/lib/*.sv", "build/eco/src/rtl/part/*.sv", "build/eco/src/rtl/spine/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gemshorn_tb",
+    "files": ["build/eco/src/tb/*.sv"],
+    "inc": [],
+    "data": ["build/eco/src/tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=workload +cases=build/eco/src/tests/cases",
+      "+test=pileup +case=pileup +cases=build/eco/src/tests/cases",
+      "+test=borders +case=borders +cases=build/eco/src/tests/cases",
+      "+test=backpressure +case=mixed +cases=build/eco/src/tests/cases",
+      "+test=errors +case=errors +cases=build/eco/src/tests/cases",
+      "+test=bist +cases=build/eco/src/tests/cases",
+      "+test=bist_traffic +case=mixed +cases=build/eco/src/tests/cases",
+      "+test=reset_core +case=pileup +cases=build/eco/src/tests/cases",
+      "+test=reset_reg +case=mixed +cases=build/eco/src/tests/cases",
+      "+test=reset_both +case=borders +cases=build/eco/src/tests/cases",
+      "+test=registers +case=templates2 +cases=build/eco/src/tests/cases",
+      "+test=overflow +case=overflow +cases=build/eco/src/tests/cases",
+      "+test=reset_fields +cases=build/eco/src/tests/cases",
+      "+test=threshold_late +case=workload +cases=build/eco/src/tests/cases",
+      "+test=reset_ready +case=workload +cases=build/eco/src/tests/cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/gemshorn_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46", "osd_part"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/gemshorn.func.sdc"]},
+  "goal": {"figure": "bench_event_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
