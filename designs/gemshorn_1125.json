@@ -28,10 +28,7 @@
       "+test=reset_reg +case=mixed +cases=build/eco/src/tests/cases +period_ns=0.888",
       "+test=reset_both +case=borders +cases=build/eco/src/tests/cases +period_ns=0.888",
       "+test=registers +case=templates2 +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=overflow +case=overflow +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=reset_fields +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=threshold_late +case=workload +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=reset_ready +case=workload +cases=build/eco/src/tests/cases +period_ns=0.888"
+      "+test=overflow +case=overflow +cases=build/eco/src/tests/cases +period_ns=0.888"
     ]
   },
   "spec": "doc/specification.rst",

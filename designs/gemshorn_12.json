@@ -28,10 +28,7 @@
       "+test=reset_reg +case=mixed +cases=build/eco/src/tests/cases",
       "+test=reset_both +case=borders +cases=build/eco/src/tests/cases",
       "+test=registers +case=templates2 +cases=build/eco/src/tests/cases",
-      "+test=overflow +case=overflow +cases=build/eco/src/tests/cases",
-      "+test=reset_fields +cases=build/eco/src/tests/cases",
-      "+test=threshold_late +case=workload +cases=build/eco/src/tests/cases",
-      "+test=reset_ready +case=workload +cases=build/eco/src/tests/cases"
+      "+test=overflow +case=overflow +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

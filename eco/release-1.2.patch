@@ -113,7 +113,7 @@ index b91ccbe..978abc7 100644
      end
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index b1a837e..264df39 100644
+index b1a837e..bc14f08 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -40,8 +40,8 @@ The following are checked in every run, besides the cluster beats:
@@ -127,34 +127,54 @@ index b1a837e..264df39 100644
  - ``reg_ack`` is known, lasts one cycle, comes only while a request is raised, never during a core reset (from the
    fifth ``clk_reg`` cycle on) or within 16 ``clk_core`` cycles of its release, and ``reg_rdata`` is 0 except in
    the acknowledge cycle of a read;
-@@ -130,6 +130,25 @@ Runs
+@@ -107,7 +107,8 @@ Runs
+      - A BIST start is raised, and one ``clk_reg`` cycle later ``rst_core_n`` is pulsed for 40 ns during event 2.
+        A zero-energy event is offered from the release, so its first beat is taken in the first ready cycle. The
+        held request must be acknowledged once and run the BIST once (no ERRORS bit 9). The configuration is then
+-       reloaded and the case is offered again from the first event not yet sent.
++       reloaded and the case is offered again from the first event not yet sent. Then the ready and the register
++       parts below.
+    * - ``+test=reset_reg +case=mixed``
+      - While traffic runs, a BIST_CONTROL write of inject fields is cut by a 40 ns ``rst_reg_n`` pulse asserted in
+        each ``clk_reg`` cycle of the access in turn, including its acknowledge cycle and the one after. A second
+@@ -121,7 +122,7 @@ Runs
+        ignore writes, back-to-back accesses. With the workload templates loaded, five workload events run while
+        the templates2 set is written, and every write must be refused (ERRORS bit 8) with the events unchanged.
+        The set is then loaded while idle and the four templates2 events must match. Counters are checked after
+-       each part.
++       each part. Then the threshold part below.
+    * - ``+test=overflow +case=overflow``
+      - ID first. Events with nine seeds in quadrant 2 alone (and eight in quadrant 0, the last two of each
+        quadrant tested in one beat), with more than eight in every quadrant, and with exactly eight in every
+@@ -130,6 +131,26 @@ Runs
         time and together, and writing ones to every other bit leaves them. With all four set, a register-port
         reset alone must keep them and a core reset alone must clear them (40 ns each). Then the sweep below.
  
-+   * - ``+test=reset_fields``
-+     - A read of SEED_THRESHOLD (0x155) with the next access chained to its acknowledge (a read of ID, or a write
-+       of 0x177), and ``rst_core_n`` pulsed for 40 ns one to six ``clk_reg`` cycles after the read is raised, at
-+       two phases: 24 pairs. Then four writes of 0x111 cut by a core reset within one ``clk_reg`` period after
-+       the edge that takes them. After each take edge the host drives another access on the fields (a read of
-+       0xF0A, or a write of 0x222). The read must return 0x155 or, when carried out after the reset, 0x040; the
-+       chained read must return the ID and SEED_THRESHOLD must read 0x177 or 0x111 afterwards. The run fails
-+       unless a read was acknowledged inside the reset with each kind of chained access.
-+   * - ``+test=threshold_late +case=workload``
-+     - The first two workload events back to back, and SEED_THRESHOLD written to 0xFFFF 100 core cycles after the
-+       first event's first beat. The write must be acknowledged before any stream begins the second event, which
-+       must then give one empty beat, since no cell exceeds 0xFFFF. The first event straddles the write and may
-+       use either value in each row, so its clusters are not compared.
-+   * - ``+test=reset_ready +case=workload``
-+     - Eight core resets of 40 ns at phases 0.1 to 0.8 of the ``clk_core`` period, four while idle and four in
-+       the first event, with the streams offering beats through the first two edges of each. The reset watch
-+       above checks every ``cellN_ready`` from the second edge; the run fails unless some ``cellN_ready`` was
-+       high at the first edge of every reset. The whole case then runs.
++The reset_core run goes on with two parts:
++
++- Ready: eight core resets of 40 ns at phases 0.1 to 0.8 of the ``clk_core`` period, four while idle and four in
++  the first event, with the streams offering beats through the first two edges of each. The reset watch above
++  checks every ``cellN_ready`` from the second edge; the part fails unless some ``cellN_ready`` was high at the
++  first edge of every reset. The whole case then runs.
++- Register fields: a read of SEED_THRESHOLD (0x155) with the next access chained to its acknowledge (a read of
++  ID, or a write of 0x177), and ``rst_core_n`` pulsed for 40 ns one to six ``clk_reg`` cycles after the read is
++  raised, at two phases: 24 pairs. Then four writes of 0x111 cut by a core reset within one ``clk_reg`` period
++  after the edge that takes them. After each take edge the host drives another access on the fields (a read of
++  0xF0A, or a write of 0x222). The read must return 0x155 or, when carried out after the reset, 0x040; the
++  chained read must return the ID and SEED_THRESHOLD must read 0x177 or 0x111 afterwards. The part fails unless a
++  read was acknowledged inside the reset with each kind of chained access.
++
++The registers run ends with a threshold part: the first two workload events back to back, and SEED_THRESHOLD
++written to 0xFFFF 100 core cycles after the first event's first beat. The write must be acknowledged before any
++stream begins the second event, which must then give one empty beat, since no cell exceeds 0xFFFF. The first
++event straddles the write and may use either value in each row, so its clusters are not compared; EVENTS_IN and
++EVENTS_OUT must have grown by two.
 +
  The overflow run ends with a sweep of an ERRORS clear over the lattice event of its case, which has a seed on
  every even row and column of every quadrant, so that each quadrant finds seeds beyond the eighth in bursts until
  row 31 arrives. For each step the streams wait at the event boundary and are released on the core edge that
 diff --git a/tb/gemshorn_tb.sv b/tb/gemshorn_tb.sv
-index a251be0..5aeafe0 100644
+index a251be0..4cfdc96 100644
 --- a/tb/gemshorn_tb.sv
 +++ b/tb/gemshorn_tb.sv
 @@ -184,6 +184,7 @@ module gemshorn_tb;
@@ -236,19 +256,19 @@ index a251be0..5aeafe0 100644
        end else if (!host_busy && host_started != host_issued) begin
          reg_req <= 1'b1;
          reg_we <= host_we[host_started % 256];
-@@ -1699,6 +1716,175 @@ module gemshorn_tb;
+@@ -1699,6 +1716,178 @@ module gemshorn_tb;
      finish_case("after the overflow sweep");
    endtask
  
 +  // A read kept high into a core reset, with the next access chained to its acknowledge, and a write taken just
 +  // before a core reset. After each take edge the bus carries another access, which must never be carried out.
++  // The block is idle when this part starts.
 +  task automatic run_reset_fields();
 +    logic [31:0] data;
 +    int          index;
 +    int          raised;
 +    int          acked_inside [2];
 +    bit          write_next;
-+    bench_start(100.0);
 +    acked_inside = '{0, 0};
 +    host_swap = 1'b1;
 +    swap_we = 1'b0;
@@ -320,16 +340,16 @@ index a251be0..5aeafe0 100644
 +
 +  // Two events back to back, with a threshold above every cell written while the first still arrives. The second
 +  // event begins after the write is acknowledged, so every row of it must use the new value and it has no seed.
-+  // Rows of the first event may use either value, so its clusters are not compared.
++  // Rows of the first event may use either value, so its clusters are not compared. The block is idle when this
++  // part starts, and the counters go on from their values then.
 +  task automatic run_threshold_late();
-+    longint acknowledged;
-+    longint second_begin;
-+    int     index;
-+    load_case(0, case_name);
-+    if (case_events[0] < 2)
-+      fail($sformatf("case %s has fewer than two events", case_name));
-+    bench_start(100.0);
++    longint      acknowledged;
++    longint      second_begin;
++    int          index;
++    logic [31:0] events_before;
++    load_case(0, "workload");
 +    configure(0);
++    reg_read(ADDR_EVENTS_IN, events_before);
 +    monitor_on = 1'b0;
 +    for (int s = 0; s < 4; s++) begin
 +      for (int i = case_event_first[0][s][0]; i < case_event_first[0][s][2]; i++) begin
@@ -342,7 +362,9 @@ index a251be0..5aeafe0 100644
 +    expect_event[index] = 1;
 +    expect_beat[index] = 0;
 +    expect_wr++;
-+    expect_events_in = 2;
++    expect_events_in += 2;
++    for (int s = 0; s < 4; s++)
++      events_begun[s] = 0;
 +    while (events_begun[0] == 0)
 +      @(negedge clk_core);
 +    wait_core(100);
@@ -370,8 +392,8 @@ index a251be0..5aeafe0 100644
 +    while (expect_rd != expect_wr)
 +      @(negedge clk_core);
 +    wait_drained();
-+    reg_expect(ADDR_EVENTS_IN, 32'd2, 32'hFFFF_FFFF, "EVENTS_IN after the threshold change");
-+    reg_expect(ADDR_EVENTS_OUT, 32'd2, 32'hFFFF_FFFF, "EVENTS_OUT after the threshold change");
++    reg_expect(ADDR_EVENTS_IN, events_before + 32'd2, 32'hFFFF_FFFF, "EVENTS_IN after the threshold change");
++    reg_expect(ADDR_EVENTS_OUT, events_before + 32'd2, 32'hFFFF_FFFF, "EVENTS_OUT after the threshold change");
 +    reg_expect(ADDR_ERRORS, 32'd0, ~ERROR_OVERFLOW, "ERRORS after the threshold change");
 +  endtask
 +
@@ -379,9 +401,10 @@ index a251be0..5aeafe0 100644
 +  // The streams keep offering beats through the first two edges of each reset, so a beat taken at the edge that
 +  // clears the input stage would show as a ready high there (checked in the reset watch).
 +  task automatic run_reset_ready();
++    int first_edge_before;
 +    load_case(0, case_name);
-+    bench_start(100.0);
 +    configure(0);
++    first_edge_before = ready_first_edge;
 +    for (int trial = 0; trial < 8; trial++) begin
 +      if (trial % 2 == 1) begin
 +        offer_events(0, 0, 1);
@@ -401,8 +424,8 @@ index a251be0..5aeafe0 100644
 +      core_reset_pulse(40.0, 1'b0);
 +      configure(0);
 +    end
-+    $display("%0d of 8 core resets fell with a cell ready high at their first edge", ready_first_edge);
-+    if (ready_first_edge < 8)
++    $display("%0d of 8 core resets fell with a cell ready high at their first edge", ready_first_edge - first_edge_before);
++    if (ready_first_edge - first_edge_before < 8)
 +      fail("a core reset fell with every cell ready low");
 +    offer_events(0, 0, case_events[0]);
 +    expect_errors = info_mem[6];
@@ -412,16 +435,25 @@ index a251be0..5aeafe0 100644
    // MAIN
  
    task automatic run_test();
-@@ -1743,6 +1929,12 @@ module gemshorn_tb;
+@@ -1733,14 +1922,19 @@ module gemshorn_tb;
+       run_bist_test();
+     else if (test_name == "bist_traffic")
+       run_bist_traffic();
+-    else if (test_name == "reset_core")
++    else if (test_name == "reset_core") begin
+       run_reset_core();
++      run_reset_ready();
++      run_reset_fields();
++    end
+     else if (test_name == "reset_reg")
+       run_reset_reg();
+     else if (test_name == "reset_both")
+       run_reset_both();
+-    else if (test_name == "registers")
++    else if (test_name == "registers") begin
        run_registers();
++      run_threshold_late();
++    end
      else if (test_name == "overflow")
        run_overflow();
-+    else if (test_name == "reset_fields")
-+      run_reset_fields();
-+    else if (test_name == "threshold_late")
-+      run_threshold_late();
-+    else if (test_name == "reset_ready")
-+      run_reset_ready();
      else
-       fail($sformatf("unknown test %s", test_name));
-     $display("run %s done at core cycle %0d after %0d register accesses", test_name, core_cycle, host_done);
