@@ -31,8 +31,9 @@ GRADE_TOP_VARIABLES = GEMSHORN_BUILD=$(GRADE_TOP) GEMSHORN_SDC=constraints/gemsh
 	GEMSHORN_PARTITION_DB=$(GRADE_PARTITION_DB) GEMSHORN_PARTITION_SPEF=$(GRADE_PARTITION_SPEF) \
 	GEMSHORN_PARTITION_GDS=$(GRADE_PART)/final.gds GEMSHORN_PARTITION_SDC_LEVEL=osd_part_1125 \
 	GEMSHORN_PARTITION_CONSTRAINTS="$(wildcard constraints/osd_part_1125.*.sdc) constraints/osd_part.ports.sdc constraints/osd_part.shift.sdc" \
-	GEMSHORN_LAYOUT_OPTIONS="CLOCK_ENTRY=channel CLOCK_BUFFER=BUFx12_ASAP7_75t_L SUPPLY_PINS_INSIDE=1" \
-	GEMSHORN_EXTRA_INPUTS="flow/grade_1125.mk flow/vt_plan.tcl"
+	GEMSHORN_LAYOUT_OPTIONS="CLOCK_ENTRY=channel CLOCK_BUFFER=BUFx12_ASAP7_75t_L SUPPLY_PINS_INSIDE=1 \
+	HOLD_DELAY_PINS=flow/gemshorn_1125/hold_delay_pins.txt" \
+	GEMSHORN_EXTRA_INPUTS="flow/grade_1125.mk flow/vt_plan.tcl flow/gemshorn_1125/hold_delay_pins.txt"
 
 .PHONY: gemshorn_1125-views gemshorn_1125-synth gemshorn_1125-place gemshorn_1125-report gemshorn_1125-cts \
 	gemshorn_1125-route gemshorn_1125-final gemshorn_1125-netlist

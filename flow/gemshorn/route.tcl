@@ -33,6 +33,25 @@ report_corners
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -hold -hold_margin 3
+
+# A build may list register pins that get one more delay cell. The repair times the ports against the mean
+# clock arrival of the top alone, and flat timing against that of both levels, which left some input port
+# paths of the shift mode short of hold at FF in flat timing alone (run R12-C2).
+if {[info exists ::env(HOLD_DELAY_PINS)] && $::env(HOLD_DELAY_PINS) ne ""} {
+    set channel [open $::env(HOLD_DELAY_PINS)]
+    set delayed 0
+    foreach line [split [read $channel] \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string index $name 0] eq "#"} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {![llength $pin]} { error "hold delay: no pin $name" }
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_delay_$delayed \
+            -net_name hold_delay_net_$delayed
+        incr delayed
+    }
+    close $channel
+    puts "hold delay cells: $delayed"
+}
 global_route -start_incremental
 detailed_placement
 close [open $build/8_route.congestion.rpt w]
