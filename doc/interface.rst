@@ -138,9 +138,11 @@ Cell streams
 
 An event is 256 beats per stream, row 0 first. Beat ``8r + k`` holds columns 4k to 4k+3 of row r, the lowest column in bits 15:0. ``cellN_last`` is set on beat 255 and on no other beat. The four streams are independent: each may run ahead of the others within the skew rule below, and each carries the same event sequence (the n-th event on every stream is event n).
 
-``cellN_ready`` comes from a flop. It is low while any of the following holds:
+``cellN_ready`` comes from a flop, gated by the registered core reset. It is low while any of the following holds:
 
-- the core reset is asserted, or fewer than 16 ``clk_core`` cycles have passed since its release;
+- the core reset is asserted, from the second ``clk_core`` edge after ``rst_core_n`` falls (it may still be high
+  at the first, where a beat is taken as usual), or fewer than 16 ``clk_core`` cycles have passed since its
+  release;
 - the partition of quadrant N has no free event buffer (two per partition; a buffer is freed when that partition has sent the event's clusters);
 - the beat would start row r of the stream and the seed finders of quadrant N or of either neighbour (N-1 and N+1 mod 4) have not yet finished row r-6 (rows counted across events);
 - a BIST run is pending and this stream has completed the last event that any stream had begun when the run was requested, or a BIST run is active;
@@ -148,15 +150,15 @@ An event is 256 beats per stream, row 0 first. Beat ``8r + k`` holds columns 4k 
 
 Stream length errors:
 
-- A last flag before beat 255 (a short event) ends the input of that event. The beat that carries it is data of the event. The block fills the rest of the event with zero energies, sets the stream's short-event error bit and takes the next beat as beat 0 of the next event. While it pads, ``cellN_ready`` is low.
-- Beat 255 without a last flag (a long event) ends the event all the same. The block then takes and discards beats up to and including the next beat with the last flag, and sets the stream's long-event error bit. The beat after that one is beat 0 of the next event.
+- A last flag before beat 255 (a short event) ends the input of that event. The beat that carries it is data of the event. The block fills the rest of the event with zero energies, sets the stream's short-event error bit with the beat that carries the early last flag and takes the next beat as beat 0 of the next event. While it pads, ``cellN_ready`` is low.
+- Beat 255 without a last flag (a long event) ends the event all the same. The block sets the stream's long-event error bit with beat 255, then takes and discards beats up to and including the next beat with the last flag. The beat after that one is beat 0 of the next event.
 
 The partition always receives exactly 256 beats with the last flag on the 256th, so one bad event never moves the alignment of later ones.
 
 Cluster stream
 --------------
 
-Each event produces its clusters sorted by energy share (bits 20:0) in descending order. Equal shares go by quadrant, then row, then column, lowest first. ``clus_last`` is set on the final beat of the event. An event with no seeds in any quadrant gives exactly one beat, with the empty flag and ``clus_last`` set and every other field 0. Events leave in the order they arrived. ``clus_valid`` and ``clus_data`` hold while ``clus_ready`` is low. Back-pressure held long stops the partitions' output and then the input streams; no cluster is lost or reordered.
+Each event produces its clusters sorted by energy share (bits 20:0) in descending order. Equal shares go by quadrant, then row, then column, lowest first. ``clus_last`` is set on the final beat of the event. An event with no seeds in any quadrant gives exactly one beat, with the empty flag and ``clus_last`` set and every other field 0. Events leave in the order they arrived. ``clus_valid`` and ``clus_data`` hold while ``clus_ready`` is low. A core reset takes ``clus_valid`` low from the third ``clk_core`` edge after ``rst_core_n`` falls (a beat offered at the first two is taken as usual), so an event that was being sent ends without ``clus_last``. Back-pressure held long stops the partitions' output and then the input streams; no cluster is lost or reordered.
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +189,13 @@ Each event produces its clusters sorted by energy share (bits 20:0) in descendin
 Register port
 -------------
 
-The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, holds the fields until the block has taken the request (below) and holds ``reg_req`` until ``reg_ack`` is high for one ``clk_reg`` cycle. For a read, ``reg_rdata`` is valid in that cycle and 0 in every other. The host may start the next access in the cycle after the acknowledge by keeping ``reg_req`` high with new fields; the block samples a request again only from the cycle after ``reg_ack``. No acknowledge is given while the core is in reset or within its 16-cycle release window (the core-ready level, synchronized to ``clk_reg``). An access is carried out in the core domain exactly once per acknowledge.
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, holds the fields until the block has taken the request (below) and holds ``reg_req`` until ``reg_ack`` is high for one ``clk_reg`` cycle. ``reg_rdata`` is 0 in every cycle but the acknowledge of a read, where it holds the read data. The host may start the next access in the cycle after the acknowledge by keeping ``reg_req`` high with new fields; the block samples a request again only from the cycle after ``reg_ack``. No acknowledge is given while the core is in reset or within its 16-cycle release window (the core-ready level, synchronized to ``clk_reg``). An access is carried out in the core domain exactly once per acknowledge.
 
-The block takes a request at the first ``clk_reg`` edge that samples ``reg_req`` high, no earlier than the edge after the previous acknowledge cycle and only while the core is ready. It registers ``reg_we``, ``reg_addr`` and ``reg_wdata`` at that edge, and the access uses the registered values, so the host may change the fields after it. From the first acknowledge after the last reset on, a request raised on a ``clk_reg`` edge is therefore taken at the next edge, and this holds for a request kept high after an acknowledge as well. Before that first acknowledge the host cannot tell the edge and holds the fields until ``reg_ack``.
+The block takes a request at the first ``clk_reg`` edge that samples ``reg_req`` high, no earlier than the edge after the previous acknowledge cycle, whether or not the core is ready. It registers ``reg_we``, ``reg_addr`` and ``reg_wdata`` at that edge and holds them until the acknowledge, and the access uses the registered values, so the host may change the fields after it. The request is passed to the core only while the core is ready, and passed again with the same fields after a core reset that cut it before its acknowledge. From the first acknowledge after the last reset on, a request raised on a ``clk_reg`` edge is therefore taken at the next edge, and this holds for a request kept high after an acknowledge as well, also when that acknowledge came during a core reset. Before that first acknowledge the host cannot tell the edge and holds the fields until ``reg_ack``.
 
-The handshake makes no assumption on the ratio of the two clocks. Outside the resets, an access with ``clk_core`` slower than 941 ps takes more ``clk_reg`` cycles and is otherwise the same.
+Outside the resets the handshake works at any ratio of the two clocks; across a reset it needs a ``clk_reg`` period of at least four ``clk_core`` periods. An access with ``clk_core`` slower than 941 ps takes more ``clk_reg`` cycles and is otherwise the same.
 
-Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
+Registers hold 32 bits. Bits outside the listed fields read 0 and ignore writes. Undefined addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +229,7 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
      - BIST_CONTROL
      - RW
      - 0
-     - bit 0 start (write 1; reads 0), bit 15 inject enable, bits 13:8 index of the macro to inject
+     - bit 0 start (write 1; reads 0), bit 15 inject enable, bits 13:8 index of the macro to inject (an index above 51 injects nothing)
    * - 0x005
      - BIST_CYCLES
      - R
@@ -247,7 +249,7 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
      - EVENTS_IN
      - R
      - 0
-     - events whose input has ended on all four streams (wraps)
+     - events whose 256th beat, padding included, has been passed to the partitions on all four streams: a short event after its padding, a long event at beat 255, before its tail (wraps)
    * - 0x009
      - EVENTS_OUT
      - R
@@ -264,7 +266,7 @@ Registers hold 32 bits. Undefined addresses read 0 and ignore writes.
      - 0
      - template value, bits 15:0; entry = address - 0x040 = 6 x eta class + offset index
 
-The counters take an event or a cluster beat into account two core cycles after it happens, so a read that follows the last beat of an event by a register transfer sees it counted. STATUS bit 5 (idle) is 1 when no event is between input and output and the sorter is empty. BIST done is cleared by the next start. BIST pass is done with every fail flag clear.
+The counters take an event or a cluster beat into account two core cycles after it happens, so a read that follows the last beat of an event by a register transfer sees it counted. STATUS bit 5 (idle) is 1 when no event is between input and output, the sorter is empty and no stream is discarding a long event's tail. EVENTS_IN, EVENTS_OUT and CLUSTERS_OUT keep counting across a BIST run. BIST done is cleared by the next start. BIST pass is done with every fail flag clear.
 
 A BIST run closes the cell streams for a fixed time. The run begins four core cycles after BIST pending is set, or two core cycles after the last cluster beat before it if that is later. Every ``cellN_ready`` stays low until exactly 1,303 core cycles after the begin, when all four rise together. At the ports, the streams therefore reopen exactly 1,305 core cycles after the last cluster beat before the run or exactly 1,306 core cycles after the last fall of any ``cellN_ready``, whichever is later. With no event in flight and none beginning, every ``cellN_ready`` falls in the cycle after BIST pending is set, so a start written while the block is idle closes the streams for exactly 1,306 core cycles.
 
@@ -283,15 +285,17 @@ Requests that meet
    * - case
      - outcome
    * - BIST start during traffic
-     - The run is pending. Each stream takes beats up to the end of the newest event that any stream had begun when the start was written, then holds ready low. The run starts when every credit is back, every partition is idle and the cluster stream has sent that event. Every event before the run is output in full. After the run all event state restarts empty and the streams reopen with beat 0 of a new event.
+     - The run is pending. Each stream takes beats up to the end of the newest event that any stream had begun when the start was written, then holds ready low. A stream that is discarding a long event's tail takes it up to its last flag before it closes. The run starts when every credit is back, every partition is idle and the cluster stream has sent that event. Every event before the run is output in full. After the run all event state restarts empty and the streams reopen with beat 0 of a new event.
    * - BIST start while pending or active
      - Ignored; ERRORS bit 9 is set.
    * - Register write during BIST
      - Carried out, except template writes (refused, bit 8) and BIST_CONTROL inject fields, which take effect at the next start.
    * - Template write while an event is in flight
      - Refused; ERRORS bit 8 is set. The fit in flight uses the old values.
+   * - Template write in the cycles of an event's first beat
+     - The order is free. Either the write is carried out and the event uses the new values, or it is refused with ERRORS bit 8 and the event uses the old ones.
    * - Seed threshold write while an event is in flight
-     - Takes effect at a row boundary; events that straddle the write may use either value per row. The testbench writes it only while idle.
+     - Takes effect at the end of the row that the seed finders are deciding when the write is carried out. An event that straddles the write may use either value in each row; an event whose first beat comes after the write's acknowledge uses the new value in every row.
    * - ERRORS write-one-to-clear in the same cycle as a new error
      - The new error stays set. This holds for the seed-list overflow bits as for the others: an overflow found in the cycle in which its clear is carried out stays set.
    * - clus_ready held low
@@ -314,13 +318,13 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - ``rst_core_n``
      - 40 ns (at least 4 ``clk_reg`` and 16 ``clk_core`` cycles), both clocks running
      - every core register: events, credits, row state, registers, counters, BIST state and fail flags, templates, partitions
-     - The register side stops acknowledging until core ready returns. An access that the core carried out before the reset may still be acknowledged, with its own read data, up to three ``clk_reg`` cycles into the reset. A request held through the reset is carried out once after it.
+     - The register side stops acknowledging until core ready returns. An access that the core carried out before the reset may still be acknowledged, with its own read data, up to three ``clk_reg`` cycles into the reset. A request held through the reset is carried out once after it, with the fields registered at its take edge, and a request raised during the reset is taken as usual and carried out after it.
    * - ``rst_reg_n``
      - 40 ns (at least 4 ``clk_reg`` cycles), both clocks running
-     - the register-port side of the handshake
+     - the register-port side of the handshake. ``reg_ack`` and ``reg_rdata`` can still pulse in the first two ``clk_reg`` cycles after ``rst_reg_n`` falls; the host, in its own reset, ignores them
      - The core side drops any request it has not taken yet. A request that the core had taken before the reset is carried out once and not repeated, and its acknowledge is lost. The host drops ``reg_req`` during its own reset; a request still held after it is a new request. Core registers, events and BIST keep running.
 
-After ``rst_core_n`` is released, ``cellN_ready`` rises no earlier than 16 ``clk_core`` cycles later, and a beat offered in that first cycle is taken. After ``rst_reg_n`` is released, a request in the third ``clk_reg`` cycle or later is taken. Both resets together act as each alone.
+After ``rst_core_n`` is released, ``cellN_ready`` rises no earlier than 16 ``clk_core`` cycles later, and a beat offered in that first cycle is taken. After ``rst_reg_n`` is released, a request in the third ``clk_reg`` cycle or later is taken. One raised earlier is held and taken once, no later than one raised in the third cycle. Both resets together act as each alone.
 
 Partition ports (``osd_part``)
 ------------------------------

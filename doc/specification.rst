@@ -167,7 +167,9 @@ Cycle budget
 
 Each lane spends one pair-multiplier slot on the pass-A product and one on the pass-B or share product of each pair, which is the 2 x 25 cycles of a balanced pass. The first pass's T x E products run on the auxiliary multiplier and add no slots. The share pass is longer than the others, because the reciprocal unit takes a cell every second cycle. Pass time is max(ceil(pairs / LANES), largest bank load) plus drain. A pile-up (eight seeds two cells apart) shares cells between seeds, so it has fewer distinct cells but the same pair count, and the planner must still balance it.
 
-Throughput is measured by the testbench's workload run as ``FIGURE event_cycles N``: the longest interval in core cycles between the first accepted beats of consecutive events, over at least eight events offered back to back with eight seeds in every quadrant. The limit is 477.
+The testbench's workload run prints ``FIGURE event_cycles N``: the longest interval in core cycles between the first accepted beats of consecutive events, over the ten workload events (eight seeds in every quadrant) offered back to back from an idle block with ``clus_ready`` high. Each stream's intervals are taken between that stream's own first beats, and the figure is the longest over the four streams, so the skew between streams is part of it. The limit is 477.
+
+This interval measures the rate only from the third event on. From an idle block, the interval before the third event holds the first event's last rows, seed selection, planning and output besides the second event's fit, so it measures latency. The requirement is a sustained rate: events offered every 477 cycles must each be taken within one cycle of their offer, for every legal event mix, pile-ups at every row and column phase included. The testbench does not measure that rate; it measures the interval above on its own cases only.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +190,7 @@ Throughput is measured by the testbench's workload run as ``FIGURE event_cycles 
      - 437
      - not run
 
-The limit is 477, and the design is held to a tighter target of its own: the workload and pile-up runs take at most 440 cycles (the 437 measured above plus three). A planner that balances the bank loads worse, or a drain taken out of footprint order, costs more than that, so the testbench holds both runs to 440 and such a fault shows as a failure even though the event would still fit in 477 cycles.
+The limit is 477, and the design is held to a tighter target of its own: the testbench's workload run and its pile-up run (the spread case's four events, then the pile-up case's nine) take at most 440 cycles (the 437 measured above plus three). The bound holds for these cases and is no figure for other event mixes: the pile-up run begins with spread events, so its pile-ups never meet the second interval from idle. A planner that balances the bank loads worse, or a drain taken out of footprint order, costs more than that, so the testbench holds both runs to 440 and such a fault shows as a failure even though the event would still fit in 477 cycles.
 
 LANES = 7 would meet the limit by 1.5% on the partition bench, before the spine's own stages, and would leave the eighth scratch bank without a lane (or drop it, against the plan's 52 macros). Six lanes cannot hold 200 cells in 6 x 32 scratch words. LANES is therefore 8, the smallest value that meets throughput with the planned memories. The partition is larger than planned at every legal value (section "Size").
 
@@ -276,23 +278,23 @@ Every partition port is a flop near its pin, and the spine's partition-port regi
 Register handshake and resets
 -----------------------------
 
-The register side holds a request toggle and the access fields; the core side synchronizes the toggle through two flops, compares it with its last-seen copy, carries out the access and answers with its own toggle, which the register side synchronizes and compares in turn. The fields stay stable while a toggle crosses.
+The register side takes a request at the first edge that samples ``reg_req`` after the previous acknowledge, whatever the state of the core, and registers the access fields, which it holds until the acknowledge. It launches the request by flipping a request toggle once it sees core ready; the core side synchronizes the toggle through two flops, compares it with its last-seen copy, carries out the access and answers with its own toggle, which the register side synchronizes and compares in turn. The fields stay stable while a toggle crosses, because they were registered no later than the launch.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, then registered once more before functional use and distributed as a synchronous reset. Only the synchronizer flops use the asynchronous clear; they are bypassed in ``test_mode`` and stay off the scan chains. Each synchronized reset also crosses into the other domain through a plain two-flop synchronizer. The rules below assume Tr >= 4 Tc, where Tc and Tr are the ``clk_core`` and ``clk_reg`` periods, that a level crosses a synchronizer in two or three receiving edges, and that each reset lasts at least 4 ``clk_reg`` and 16 ``clk_core`` cycles.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, then registered once more before functional use and distributed as a synchronous reset. Only the synchronizer flops use the asynchronous clear; they are bypassed in ``test_mode`` and stay off the scan chains. Each synchronized reset also crosses into the other domain through a plain two-flop synchronizer. Outside the resets the handshake works at any ratio of the two clocks. The rules below assume Tr >= 4 Tc, where Tc and Tr are the ``clk_core`` and ``clk_reg`` periods, that a level crosses a synchronizer in two or three receiving edges, and that each reset lasts at least 4 ``clk_reg`` and 16 ``clk_core`` cycles.
 
 Register-side reset alone:
 
-1. ``reg_reset`` rises at ``clk_reg`` edge A1. The request toggle, pending flag, acknowledge copy, re-arm flag and access fields clear at A2 = A1 + Tr.
+1. ``reg_reset`` rises at ``clk_reg`` edge A1. The request toggle, taken and pending flags, acknowledge copy, re-arm flag and access fields clear at A2 = A1 + Tr.
 2. The core sees the register reset at most three core edges after A1. Its detection is off in that cycle, and its request copy, re-arm flag and acknowledge toggle clear on the next edge. The toggle's fall reaches the core no earlier than A2 + 2 Tc, and the last field capture is by A1 + 4 Tc, which is no later than A2. Nothing is detected that was not requested, and the fields are stable whenever they are captured.
-3. On release the earliest new launch is one ``clk_reg`` cycle after the third edge of the release; the core has re-armed by then, because its copy and the synchronized toggle have long been 0.
-4. A request that the core had not detected is dropped. One that it had detected completes once and is not repeated; its acknowledge is lost. A host that still holds ``reg_req`` after the reset launches it again, so the host drops its request during its own reset.
+3. On release the earliest new take and launch is one ``clk_reg`` cycle after the third edge of the release; the core has re-armed by then, because its copy and the synchronized toggle have long been 0.
+4. A request that the core had not detected is dropped. One that it had detected completes once and is not repeated; its acknowledge is lost. A request that the host still holds after the reset is taken again, so the host drops its request during its own reset.
 
 Core reset alone:
 
 1. ``core_reset`` rises: the core's pipeline and request copy clear, detection goes off and core ready falls. The acknowledge toggle and the read data keep their values, because clearing the toggle here could reach the register side a cycle apart from core ready and look like an acknowledge.
-2. Within three ``clk_reg`` edges the register side sees the core reset and abandons its request. Before that it may still complete an acknowledge for an access that the core carried out before the reset, with the read data of that access.
+2. Within three ``clk_reg`` edges the register side sees the core reset and abandons the launch, but keeps the taken request and its fields. Before that it may still complete an acknowledge for an access that the core carried out before the reset, with the read data of that access. A request raised after that acknowledge is taken at the next edge, also during the reset.
 3. The core clears its acknowledge toggle in the ready window after the release. Each side re-arms only when its own copy and the synchronized toggle are both 0, so a stale toggle is waited out, never taken.
-4. The register side launches again only when it sees core ready high, 16 core cycles after the release plus the synchronizer delay. A request held through the reset is then carried out once and acknowledged once.
+4. The register side launches again only when it sees core ready high, 16 core cycles after the release plus the synchronizer delay. A request held through the reset is then carried out once, with the fields registered at its take edge, and acknowledged once.
 
 Both resets together act as a register reset with the host dropping its request, and the read data clears as well. A core reset too short for ``clk_reg`` to sample leaves the handshake waiting until the register reset; the minimum lengths above exclude it.
 
