@@ -714,3 +714,207 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - n/a
      - 333.4 x 491.1
      - scan_test_patterns
+   * - R12-B1
+     - gemshorn, RTL bench
+     - 6de9091 and later
+     - the three repair parts fail on release 1.1's spine and pass on release 1.2's; every run passes at 941 and 888 ps (workload 437 and 441 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2
+   * - R12-T1
+     - gemshorn_12
+     - 06ba005 without the synchronizer region
+     - routed, GDS: the reset synchronizer placed 146 um from its pin, ``rst_core_n`` to its bypass mux misses its one-period bound
+     - 45,722
+     - -14.9
+     - -14.9
+     - +10.6
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-T2
+     - gemshorn_12
+     - 06ba005
+     - routed, GDS, with the reset synchronizers in a region at their pins; own checks: flat timing fails, shift FF hold -0.4 ps on one input port path (R12-C1)
+     - 47,471
+     - +47.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-T3
+     - gemshorn_12
+     - 06ba005 with a hold margin of 8 ps
+     - routed, GDS; flat timing still fails, shift FF hold -1.4 ps (R12-C2), so the margin was taken back
+     - 47,467
+     - +54.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-G1
+     - gemshorn_1125
+     - 06ba005
+     - routed, GDS, from release 1.2's sources with the grade's scripts
+     - 45,971
+     - +28.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-T4
+     - gemshorn_12
+     - e5ee920
+     - routed, GDS, with a delay cell on 30 listed input port paths; flat timing passes (shift FF hold +0.5 ps)
+     - 47,501
+     - +47.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-G2
+     - gemshorn_1125
+     - e5ee920
+     - routed, GDS, with a delay cell on 2 listed register-port paths; flat timing passes (shift SS hold +2.3 ps)
+     - 45,973
+     - +27.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-C1
+     - gemshorn_12 (R12-T2), osd_part
+     - 06ba005
+     - own checks: flat timing fails, shift FF hold -0.4 ps on ``cell0_data[34]``; scan shift, reset, BIST, BIST flags, BIST structure, chain description, idle power, clock tree and SLVT share pass
+     - n/a
+     - +21.8 flat
+     - 0
+     - -0.4 flat
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-C2
+     - gemshorn_12 (R12-T3), osd_part
+     - 06ba005 with a hold margin of 8 ps
+     - flat timing fails, shift FF hold -1.4 ps; 30 input port paths under 5 ps listed for a delay cell
+     - n/a
+     - +21.8 flat
+     - 0
+     - -1.4 flat
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-C3
+     - gemshorn_1125 (R12-G1), osd_part_1125
+     - 06ba005
+     - own checks: 10 of 11 pass; flat timing fails, shift SS hold -6.7 ps on ``reg_wdata[0]`` and -0.4 ps on ``reg_addr[7]``
+     - n/a
+     - +23.3 flat
+     - 0
+     - -6.7 flat
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-C4
+     - gemshorn_12 (R12-T4), osd_part
+     - e5ee920
+     - own checks: 11 of 11 pass (the scan check lost its log once and passed when run again)
+     - n/a
+     - +21.8 flat
+     - 0
+     - +0.5 flat
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-C5
+     - gemshorn_1125 (R12-G2), osd_part_1125
+     - e5ee920
+     - own checks: 11 of 11 pass
+     - n/a
+     - +23.3 flat
+     - 0
+     - +2.3 flat
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-H1, R12-H2
+     - both configurations, hand-off views
+     - e5ee920
+     - hand-off views of release 1.2 (R12-T4) and of the grade (R12-G2) built and checked: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_1_2
+   * - R12-S1
+     - osd_part
+     - 07f3738 (layout byte for byte release 2.0's)
+     - whole sign-off under the release bars: SIGNOFF PASS, 29 checks, record 16 of 16
+     - 98,448 (synthesized)
+     - +29.7 (sign-off, SS)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 6
+     - 0
+     - 149.7 x 239.5
+     - release_1_2, signoff_excerpts
+   * - R12-S2
+     - gemshorn_12
+     - e5ee920 (layout R12-T4)
+     - whole sign-off, figures recorded: SIGNOFF PASS, 29 checks
+     - 32,069 (synthesized); 47,493
+     - +56.6 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2, signoff_excerpts
+   * - R12-S3
+     - osd_part_1125
+     - e5ee920 (layout byte for byte release 2.0's)
+     - whole sign-off, figures recorded: SIGNOFF PASS, 28 checks
+     - 98,330 (synthesized)
+     - +31.2 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 5
+     - 0
+     - 149.7 x 239.5
+     - release_1_2, signoff_excerpts
+   * - D11
+     - release 1.2, hand-off netlists of R12-H1
+     - e5ee920
+     - pattern generation only: 1,943 patterns, test coverage 97.982%, fault coverage 91.649%, 27.83 ms; no simulation or injection run
+     - 2,787,815 collapsed faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - scan_test_patterns

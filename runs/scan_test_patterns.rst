@@ -397,3 +397,39 @@ What went unchecked
 - ``ScanCells`` marks a cell with ``!`` where it holds the complement of the cell before it, our reading of IEEE
   1450; a tester's reader that takes the mark otherwise would invert those cells.
 - The pattern files depend on the generator's thread count, which the make file pins at 8.
+
+Run D11: release 1.2's top
+--------------------------
+
+Release 1.2 (run record "Release 1.2") lays out a new top, so the patterns of D5 do not apply to it. D11 ran the
+generator alone on release 1.2's hand-off netlists and chain description (run R12-H1), with eight threads pinned
+to two cores while the sign-off of the top ran on the others (``make build/handoff/patterns/SHA256SUMS``, commit
+e5ee920 with the documents of release 1.2 in progress):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D5, release 1.1
+     - D11, release 1.2
+   * - patterns after the chain test
+     - 1,493
+     - 1,943
+   * - test coverage, spine / partitions / all
+     - 97.811 / 97.996 / 97.979%
+     - 97.847 / 97.995 / 97.982%
+   * - fault coverage, all
+     - 91.65%
+     - 91.649%
+   * - test time at 100 MHz shift
+     - 21.4 ms
+     - 27.83 ms
+   * - generator time and memory
+     - 12.4 min on 4 cores, 2.7 GB
+     - 21.2 min on 2 cores, 2.8 GB
+
+The coverage report is ``runs/patterns/release_1_2.coverage.rst`` and the checksums stand in
+``runs/patterns/SHA256SUMS``. Not run for D11: the serial and direct simulations, the STIL self-test, the fault
+injection and a second run of the generator, so nothing says yet that the 1,943 patterns pass on the netlists or
+that the same thread count gives the same files on two cores as on eight. The grade's patterns were not made for
+its new top. Why D11 needs 450 more patterns than D5 was not looked into.

@@ -29,6 +29,21 @@ gemshorn_1125,setup_slack_ns,0.018987
 gemshorn_1125,synth_cells,31906
 gemshorn_1125,timed_endpoints,72562
 gemshorn_1125,wire_length_um,478090
+gemshorn_12,bench_bist_cycles,1300
+gemshorn_12,bench_event_cycles,437
+gemshorn_12,cell_area_um2,8022.69
+gemshorn_12,core_area_um2,14692.6
+gemshorn_12,die_area_um2,163741
+gemshorn_12,excepted_endpoints,304
+gemshorn_12,exceptions,17
+gemshorn_12,hold_slack_ns,0.006665
+gemshorn_12,max_delays_ns,10.941
+gemshorn_12,period_ns,0.941
+gemshorn_12,power_mw,423.935
+gemshorn_12,setup_slack_ns,0.056566
+gemshorn_12,synth_cells,32069
+gemshorn_12,timed_endpoints,72568
+gemshorn_12,wire_length_um,454495
 gemshorn_eco,bench_bist_cycles,1300
 gemshorn_eco,bench_event_cycles,437
 gemshorn_eco,cell_area_um2,7919.86
