@@ -8,9 +8,9 @@ as a macro and never sees the partitions as separate blocks, except for flat tim
 The ports and registers are in the interface note, and the function and test plan in the specification. These
 notes give what the chip team needs beyond them.
 
-This is release 2.0, which holds release 1.1 and the 1.125 GHz grade. The stuck-at test patterns of both (section
-"Test patterns") are to be released as 2.1 (section "Changes in release 2.1"). The state of each level and every
-open item are listed at the end (section "Known limitations").
+This is release 2.1, which holds release 1.2 at 941 ps and the 1.125 GHz grade, both built from release 1.2's
+sources (sections "Changes in release 1.2" and "Changes in release 2.1"). The state of each level and every open
+item are listed at the end (section "Known limitations").
 
 Changes in release 1.1
 ----------------------
@@ -97,20 +97,45 @@ than the clocks stand elsewhere than in release 1.1. The chip takes them from th
 ``gemshorn.func.sdc``, ``gemshorn.bist.sdc``, ``gemshorn.shift.sdc``, ``gemshorn.scan_chains.txt`` and
 ``SHA256SUMS``, and the same for ``osd_part``), and checks them as in section "Hand-off views".
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with three repairs in the spine (run record "Release 1.2"). Each changes what is seen
+at the ports only in the case that it repairs:
+
+- A register request is taken, and its fields registered, at the first ``clk_reg`` edge that samples it after the
+  previous acknowledge, also while the core is in reset. A request held through a core reset is carried out after
+  it with the fields of its take edge. Release 1.1 took such a request again after the reset, with whatever
+  fields were then on the bus.
+- A SEED_THRESHOLD write applies from the end of the row that the seed finders are deciding. Release 1.1 waited
+  for a gap in the cell streams, so with back-to-back events the next event could still use the old value.
+- ``cellN_ready`` is low from the second ``clk_core`` edge after ``rst_core_n`` falls. Release 1.1 could still
+  show ready there and drop the beat taken.
+
+The ID still reads 0x05D0_0101. Release 1.1's sources and release 1.2's patch are applied to a copy of the sources,
+and the top is laid out afresh as the level ``gemshorn_12``, around release 1.0's partition and with release
+1.0's top scripts, outline, grid, bump feed points and constraints. The partition and its views are release
+1.0's. The top's pins are placed by the layout run within the same windows, so every view of the top is new,
+the LEF included, and so is its chain description (eight spine chains of 1,346 to 1,347 flops). Release 1.1's
+ECO stage and patch stay in the tree but are no longer built; they run at commit 07f3738, and releases 1.0 and
+1.1 are named by their commits, 09ff5e7 and 1b49910.
+
 Changes in release 2.1
 ----------------------
 
-Release 2.1 adds stuck-at test patterns and fault coverage for both configurations of release 2.0, release 1.1
-(``osd_part`` under ``gemshorn_eco``) and the 1.125 GHz grade (``osd_part_1125`` under ``gemshorn_1125``),
-section "Test patterns". It is test work only. The RTL, constraints, layout scripts and every layout are release
-2.0's, and each level's final DEF and GDS keep the checksums of the run record "Release 2.0". ``make
-eco-patterns`` and ``make grade-patterns`` write the patterns, the fault list and the coverage report beside each
-configuration's hand-off views, in ``patterns/``.
+Release 2.1 holds release 1.2 and the 1.125 GHz grade laid out again from release 1.2's sources. The grade's
+partition ``osd_part_1125`` is unchanged, byte for byte, since the repairs touch the spine alone; its top
+``gemshorn_1125`` is laid out anew with the grade's scripts and settings, so its views and pin positions are new.
+The stuck-at test patterns of section "Test patterns" were made for release 2.0's netlists (runs D5, D6) and do
+not fit release 2.1's tops. ``make gemshorn_12-patterns`` and ``make grade-patterns`` make them for release 2.1
+beside each configuration's hand-off views, in ``patterns/``. Neither has run in full: for release 1.2 the generator and the
+serial simulation of nine slots have run (run D11), but not the direct simulation of every pattern.
 
 Hand-off views
 --------------
 
-``make handoff`` writes one folder a level under ``build/handoff``, from the level's final database, and checks
+``make gemshorn_12-handoff`` (release 1.2) and ``make grade-handoff`` (the grade) write one folder a level under
+``build/handoff`` and ``build/handoff_1125``, from the level's final database, and check
 every view before it finishes. The partition's views are needed only for flat timing and flat simulation.
 
 .. list-table::
@@ -274,8 +299,9 @@ them. The only crossings are inside the block: the register handshake's toggles,
 and each reset into the other domain. They are bounded to one core period without the trees' latency and are
 closed in the block's own constraints.
 
-The handshake assumes that the ``clk_reg`` period is at least four ``clk_core`` periods (3.764 ns). The block is
-timed with ``clk_reg`` at 10 ns, and a faster register clock needs the block retimed.
+Outside the resets the handshake works at any ratio of the two clocks; across a reset it needs a ``clk_reg``
+period of at least four ``clk_core`` periods (3.764 ns). The block is timed with ``clk_reg`` at 10 ns, and a faster
+register clock needs the block retimed.
 
 ``clk_scan`` is parked low outside test, and ``clk_core`` and ``clk_reg`` are parked low while the chains shift.
 
@@ -350,7 +376,8 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, then
 registered once more and distributed as a synchronous reset. The partitions' ``rst_n`` comes from the spine, and
 the partition clock gates are held open during the core reset and for 16 cycles after it, so each partition
-samples its reset. Both clocks must run while either reset is asserted.
+samples its reset. Both clocks must run while either reset is asserted. Outside the resets either clock may be
+stopped low; a transfer in flight waits for it.
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +725,10 @@ Both levels of release 1.0 gave SIGNOFF PASS in run S2 (0585162), and again unde
 (4357ee0), which rebuilt the same layouts and repeated every figure. Release 1.1, the partition and the ECO'd top,
 gave SIGNOFF PASS in run S3 (6a5bc2d), and again under the release bars in run R2 (f8979c3). Release 2.0 rebuilt
 both from a clean clone of 9f93d59 to the same layouts and figures (run R3), and the 1.125 GHz grade's two levels
-with them (run R4), each level with SIGNOFF PASS under the release bars. The pending list is empty.
+with them (run R4), each level with SIGNOFF PASS under the release bars. Release 2.1's four levels were signed off
+in runs R12-S1 to R12-S4 (run record "Release 1.2"): the partition under the release bars, the grade's partition
+and both new tops in whole runs that record their figures. Each gave SIGNOFF PASS, and the pending list is
+empty.
 
 The partition's own global route ends with 6 gcell edges one track over the adjusted capacity, and the top's
 with one, which detailed routing clears with no violation (run record "Closure of the top").
@@ -709,15 +739,17 @@ Further limits that the integrator should know:
   which they source from the installation of that command. A chip team without it must replace the reference with
   a register clock pin of its own choice near the mean arrival.
 - The top's M9 supply pins overhang the die by 9 nm at the north and south ends in the routed DEF (run T21).
-  Release 1.1 keeps them, because mending them changes release 1.0's grid, which the ECO must leave as it is.
-- The ECO left the top's worst slew at 271 ps at SS (limit 320 ps), on an input of one of its gates, and four of
-  its eight new scan links are long buffered wires (run record "Release 1.1").
+  Release 1.2 keeps release 1.0's grid, and with it the overhang and the bump feed points.
+- The delay cells that mend the flat hold of some port paths go on a list of register pins found from one layout
+  (``flow/gemshorn_12/hold_delay_pins.txt``, ``flow/gemshorn_1125/hold_delay_pins.txt``). Flat hold in the shift
+  mode keeps small margins: +0.5 ps at FF in release 1.2 and +2.3 ps at SS in the grade.
 - Pin positions are not frozen (section "Pin map").
 - Sign-off runs the DRC deck on a sample of windows, 72 of the partition's 360 and 340 of the top's 1,700 in R1,
   and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without extracting devices.
 - The drop analysis is static. Neither the dynamic drop, for example when the partition clock gates open, nor
   current density is judged by sign-off or by any check of ours.
-- The stuck-at patterns cover 97.979% (release 1.1) and 97.983% (grade) of the testable faults, short of
+- Release 2.1 has no stuck-at patterns yet (section "Changes in release 2.1"). Those of release 2.0 covered
+  97.979% (release 1.1) and 97.983% (grade) of the testable faults, short of
   the 98% aimed at, mostly because every clock gate is open in capture, so its enable logic is never observed
   (run record "Scan test patterns"). They test no transition or other at-speed fault. The constraints have no
   capture mode (shift holds ``scan_en`` at 1), so the capture cycle's timing is not checked, and the lockup-latch

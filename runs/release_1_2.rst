@@ -176,3 +176,56 @@ minutes in, and passed every check.
 
 The hand-off views of both configurations were built from these layouts and every check of them passed (runs
 R12-H1 and R12-H2, ``handoff: PASS``).
+
+Sign-off
+--------
+
+Each level was signed off again with the sign-off command, one run at a time. The partition's inputs are release
+1.0's sources and bench and its layout is release 2.0's, so it ran under the release bars. The grade's partition
+(its bench runs release 1.2's spine) and both new tops ran as whole sign-offs that record their figures in
+``runs/signoff.csv``, since their figures are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - verdict
+     - setup / hold
+     - other figures
+   * - R12-S1
+     - ``osd_part``
+     - SIGNOFF PASS, 29 checks, release bars, record 16 of 16
+     - +29.7 / +6.6 ps
+     - 437 event cycles, 1,300 BIST cycles, 95.0 mW (est.), drop 0.38% (est.)
+   * - R12-S2
+     - ``gemshorn_12``
+     - SIGNOFF PASS, 29 checks
+     - +56.6 / +6.7 ps
+     - 63 of 63 slack items, 423.9 mW (est.), drop 1.90% (est.), lines 99.7%, branches 99.5%, mutants 100% (control 90%)
+   * - R12-S3
+     - ``osd_part_1125``
+     - SIGNOFF PASS, 28 checks
+     - +31.2 / +7.6 ps
+     - 441 event cycles at 888 ps, 98.7 mW (est.), drop 0.39% (est.)
+   * - R12-S4
+     - ``gemshorn_1125``
+     - SIGNOFF PASS, 29 checks
+     - +25.1 / +2.3 ps
+     - 63 of 63 slack items, 441 event cycles, 440.7 mW (est.), drop 1.99% (est.), lines 99.8%, branches 99.6%, mutants 100% (control 90%)
+
+A first start of the top's sign-off, on R12-T2, failed its design check (``fail bench/runs: 15 runs (at most
+12)``), because the three repair checks were first written as runs of their own, and was stopped. They became
+parts of the reset_core and registers runs before R12-S2. Excerpts are in the record "Sign-off excerpts".
+
+What was not run
+----------------
+
+- The release bars were applied to ``osd_part`` alone; the other three levels passed in runs that record their
+  figures, and no second run under the release bars followed.
+- Neither chain of ``make release`` ran from a clean clone on this release. The layouts, own checks, hand-off and
+  sign-off ran as separate commands on one build folder, with the sign-offs run by hand in the order of the chains.
+- Continuous integration was not rehearsed in full on a clean clone; its changed steps were (the patched copy,
+  placement, floorplan check, bump feed points and early sign-off of ``gemshorn_12`` on a clean clone of e5ee920,
+  and the function checks of ``gemshorn_12``).
+- The stuck-at patterns of release 2.1 were not finished (record "Scan test patterns", run D11).

@@ -906,10 +906,22 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 149.7 x 239.5
      - release_1_2, signoff_excerpts
+   * - R12-S4
+     - gemshorn_1125
+     - e5ee920 (layout R12-G2)
+     - whole sign-off, figures recorded: SIGNOFF PASS, 29 checks
+     - 32,200 (synthesized); 45,965
+     - +25.1 (sign-off, SS)
+     - 0
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_2, signoff_excerpts
    * - D11
      - release 1.2, hand-off netlists of R12-H1
      - e5ee920
-     - pattern generation only: 1,943 patterns, test coverage 97.982%, fault coverage 91.649%, 27.83 ms; no simulation or injection run
+     - pattern generation: 1,943 patterns, test coverage 97.982%, fault coverage 91.649%, 27.83 ms; serial simulation of the chain test and 8 patterns, 0 mismatches; direct simulation and injection not run
      - 2,787,815 collapsed faults
      - n/a
      - n/a

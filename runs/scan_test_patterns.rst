@@ -429,7 +429,10 @@ e5ee920 with the documents of release 1.2 in progress):
      - 21.2 min on 2 cores, 2.8 GB
 
 The coverage report is ``runs/patterns/release_1_2.coverage.rst`` and the checksums stand in
-``runs/patterns/SHA256SUMS``. Not run for D11: the serial and direct simulations, the STIL self-test, the fault
-injection and a second run of the generator, so nothing says yet that the 1,943 patterns pass on the netlists or
-that the same thread count gives the same files on two cores as on eight. The grade's patterns were not made for
+``runs/patterns/SHA256SUMS``. The serial simulation then ran on the same netlists, on two cores
+(``make build/handoff/checks/patterns/simulation_serial.passed``): the chain test and eight patterns (0 to 3, 420,
+505, 526, 1261), 903,885 bits compared at the ports, 0 mismatches, in 2,828 s. Not run for D11: the direct
+simulation of every pattern, the STIL self-test, the fault injection and a second run of the generator, so
+nothing says yet that every one of the 1,943 patterns passes or that the same thread count gives the same files
+on two cores as on eight. The grade's patterns were not made for
 its new top. Why D11 needs 450 more patterns than D5 was not looked into.

@@ -16,19 +16,19 @@ gemshorn,timed_endpoints,72514
 gemshorn,wire_length_um,450565
 gemshorn_1125,bench_bist_cycles,1300
 gemshorn_1125,bench_event_cycles,441
-gemshorn_1125,cell_area_um2,7918.73
+gemshorn_1125,cell_area_um2,7896.98
 gemshorn_1125,core_area_um2,89216.7
 gemshorn_1125,die_area_um2,163741
 gemshorn_1125,excepted_endpoints,304
 gemshorn_1125,exceptions,17
-gemshorn_1125,hold_slack_ns,0.006896
+gemshorn_1125,hold_slack_ns,0.002295
 gemshorn_1125,max_delays_ns,10.888
 gemshorn_1125,period_ns,0.888
-gemshorn_1125,power_mw,440.531
-gemshorn_1125,setup_slack_ns,0.018987
-gemshorn_1125,synth_cells,31906
-gemshorn_1125,timed_endpoints,72562
-gemshorn_1125,wire_length_um,478090
+gemshorn_1125,power_mw,440.681
+gemshorn_1125,setup_slack_ns,0.025122
+gemshorn_1125,synth_cells,32200
+gemshorn_1125,timed_endpoints,72568
+gemshorn_1125,wire_length_um,457010
 gemshorn_12,bench_bist_cycles,1300
 gemshorn_12,bench_event_cycles,437
 gemshorn_12,cell_area_um2,8022.69
