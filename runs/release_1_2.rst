@@ -225,7 +225,7 @@ What was not run
   figures, and no second run under the release bars followed.
 - Neither chain of ``make release`` ran from a clean clone on this release. The layouts, own checks, hand-off and
   sign-off ran as separate commands on one build folder, with the sign-offs run by hand in the order of the chains.
-- Continuous integration was not rehearsed in full on a clean clone; its changed steps were (the patched copy,
-  placement, floorplan check, bump feed points and early sign-off of ``gemshorn_12`` on a clean clone of e5ee920,
-  and the function checks of ``gemshorn_12``).
+- Continuous integration ran on a clean clone of 489768f with an empty home folder and an empty build folder,
+  after the sign-offs: ``ci: 27 passed, 0 failed`` in about 25 minutes. Later commits change documents and run
+  records only.
 - The stuck-at patterns of release 2.1 were not finished (record "Scan test patterns", run D11).
