@@ -165,6 +165,7 @@ include flow/grade_1125_checks.mk
 include dft/patterns.mk
 include tests/survivors/survivors.mk
 include tests/interval/interval.mk
+include tests/rate/rate.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place
