@@ -74,13 +74,17 @@ export out cpus
 # BAD INPUTS
 # Offered every 420 cycles the grids fall behind; a flipped expected bit must show as a mismatch.
 missed=0
-run_one wide_1_1 420
-if grep -qx 'RATE FAIL' "$out/runs/wide_1_1.420.log" && grep -q 'cycles after its offer' "$out/runs/wide_1_1.420.log"; then
-    echo "offered every 420 cycles: fails ($(grep -m1 '^FIGURE lag' "$out/runs/wide_1_1.420.log"))"
-else
-    echo "offered every 420 cycles: NOT FAILED, see $out/runs/wide_1_1.420.log"
-    missed=1
-fi
+must_fail() {
+    local name=$1 period=$2 message=$3 what=$4 log=$out/runs/$1.$2.log
+    run_one "$name" "$period"
+    if grep -qx 'RATE FAIL' "$log" && grep -q "$message" "$log"; then
+        echo "$what: fails ($(grep -m1 "$message" "$log"))"
+    else
+        echo "$what: NOT FAILED, see $log"
+        missed=1
+    fi
+}
+must_fail wide_1_1 420 'cycles after its offer' "offered every 420 cycles"
 cp -r "$out/cases/mixed_pileups" "$out/cases/flipped"
 python3 - "$out/cases/flipped/expect.hex" <<'EOF'
 import sys
@@ -89,13 +93,7 @@ lines = open(path).read().split()
 lines[99] = f"{int(lines[99], 16) ^ 1:017x}"
 open(path, "w").write("".join(line + "\n" for line in lines))
 EOF
-run_one flipped 0
-if grep -qx 'RATE FAIL' "$out/runs/flipped.0.log" && grep -q 'cluster beat 99: expected' "$out/runs/flipped.0.log"; then
-    echo "one expected bit flipped: fails ($(grep -m1 'cluster beat 99' "$out/runs/flipped.0.log"))"
-else
-    echo "one expected bit flipped: NOT FAILED, see $out/runs/flipped.0.log"
-    missed=1
-fi
+must_fail flipped 0 'cluster beat 99: expected' "one expected bit flipped"
 [ $missed -eq 0 ] || { echo "event rate: FAIL (bad inputs not caught)"; exit 1; }
 
 # SEQUENCES
