@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no part in it. Each finding below is a case that broke the plan as it then stood. The specification and interface note carry the fixes. The last column names the testbench run (``+test=NAME``) or flow run that covers the case. Rows R21 and on were found in the layout's closure and the hand-off checks, not in a review round, and are kept here with their runs.
+The plan was reviewed twice against the requirements by reviewers who had no part in it. Each finding below is a case that broke the plan as it then stood. The specification and interface note carry the fixes. The last column names the testbench run (``+test=NAME``) or flow run that covers the case. Rows R21 and on were found in the layout's closure, the hand-off checks and the rate measurement, not in a review round, and are kept here with their runs.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was reviewed twice against the requirements by reviewers who had no par
      - low
      - The route stage writes an empty report before each global route.
      - T19's route log
+   * - R26
+     - The slot planner deals a tile's cells to the lanes in position order, one a lane, whatever each cell's pair count, so dense pile-ups put up to 40 pairs on one lane against a mean of 25 and cost up to 505 cycles an event, over both grades' rate.
+     - high
+     - None yet: the deal must give each group's heaviest cells to the least-loaded lanes, on loads that include the previous group, which bounds the busiest lane at 32 pairs and needs a new partition layout (open item).
+     - ``make event-rate`` (R13-E1), which fails; the search R13-E2

@@ -727,14 +727,19 @@ gave SIGNOFF PASS in run S3 (6a5bc2d), and again under the release bars in run R
 both from a clean clone of 9f93d59 to the same layouts and figures (run R3), and the 1.125 GHz grade's two levels
 with them (run R4), each level with SIGNOFF PASS under the release bars. Release 2.1's four levels were signed off
 in runs R12-S1 to R12-S4 (run record "Release 1.2"): the partition under the release bars, the grade's partition
-and both new tops in whole runs that record their figures. Each gave SIGNOFF PASS, and the pending list is
-empty.
+and both new tops in whole runs that record their figures. Each gave SIGNOFF PASS. The pending list
+(``tb/pending``) holds two rows of the project's own, the sustained event rate of each grade (below).
 
 The partition's own global route ends with 6 gcell edges one track over the adjusted capacity, and the top's
 with one, which detailed routing clears with no violation (run record "Closure of the top").
 
 Further limits that the integrator should know:
 
+- The block does not keep up with one event every 477 cycles (449 in the grade) for every event mix. Dense
+  pile-ups, eight seeds within about 9 x 12 cells of a quadrant, can cost up to 505 cycles an event in either
+  grade in RTL simulation (run R13-E1), and the search that found them is not exhaustive. Events that arrive
+  faster than the block takes them wait at the streams' ready flow control, so nothing is lost, but a feed that
+  cannot be held back must expect such events to fall behind (specification, "Cycle budget").
 - The constraints take their budgets' reference pin from the sign-off command's SDC helper (``at_mean_arrival``),
   which they source from the installation of that command. A chip team without it must replace the reference with
   a register clock pin of its own choice near the mean arrival.

@@ -31,10 +31,11 @@ the sender and dropped by the cleared port register. The port is now the flop ga
 Tests
 -----
 
-The top-level bench has three new runs in the patch (``tb/README.rst`` of the patched copy): ``reset_fields``,
-``threshold_late`` and ``reset_ready``. The reset watch now checks every ``cellN_ready`` from the second edge of a
-core reset and ``clus_valid`` from the third, in every run, in place of the ninth. Run B1 built the bench with
-Verilator 5.046 on release 1.1's spine and on the patched spine:
+The top-level bench has three new parts in the patch (``tb/README.rst`` of the patched copy): ``reset_fields``
+and ``reset_ready`` run after the ``reset_core`` run's own part, and ``threshold_late`` after the ``registers``
+run's, because sign-off allows at most 12 bench runs. The reset watch now checks every ``cellN_ready`` from the
+second edge of a core reset and ``clus_valid`` from the third, in every run, in place of the ninth. Run B1 built
+the bench with Verilator 5.046 on release 1.1's spine and on the patched spine (the table names the parts):
 
 .. list-table::
    :header-rows: 1

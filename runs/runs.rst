@@ -930,3 +930,27 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - n/a
      - 333.4 x 491.1
      - scan_test_patterns
+   * - R13-E2
+     - release 1.2 RTL (both grades), rate bench
+     - db134a2 (repeated there)
+     - search for the costliest pile-up: two rounds of twelve hill-climbing searches of 500 steps; first round's finals 448 to 493 cycles back to back, second's 493 to 520
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - event_rate
+   * - R13-E1
+     - release 1.2 RTL (both grades), rate bench
+     - c88bae7
+     - sustained rate, 54 sequences offered every 477 and 449 cycles: 42 keep up at both, the 12 searched pile-ups fall behind at both (cost 478 to 505 cycles an event, lag up to 407 and 827); every cluster beat equals the model's; fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - event_rate

@@ -1,12 +1,12 @@
 # GEMSHORN-OSD
 
-GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimeter trigger. It takes one event every 477 core cycles on four 64-bit cell streams (one per quadrant), finds up to eight 3x3 local-maximum seeds per quadrant across quadrant borders, fits overlapping 5x5 shower templates with four multiplicative NNLS updates, splits each cell's energy among the clusters and sends the sorted clusters on one 64-bit stream. It is built in ASAP7 at 941 ps (1.0625 GHz) as a top level, `gemshorn`, with the spine logic and four instances of one hardened partition, `osd_part`, and 52 SRAM macros. Memory BIST (March C-) and scan run across both levels.
+GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimeter trigger. It is built to take one event every 477 core cycles on four 64-bit cell streams (one per quadrant), finds up to eight 3x3 local-maximum seeds per quadrant across quadrant borders, fits overlapping 5x5 shower templates with four multiplicative NNLS updates, splits each cell's energy among the clusters and sends the sorted clusters on one 64-bit stream. It is built in ASAP7 at 941 ps (1.0625 GHz) as a top level, `gemshorn`, with the spine logic and four instances of one hardened partition, `osd_part`, and 52 SRAM macros. Memory BIST (March C-) and scan run across both levels.
 
 <img src="runs/osd_part-routed.png" width="120" alt="osd_part routed"> <img src="runs/gemshorn-routed.png" width="160" alt="gemshorn routed">
 
 Routed partition (left, 149.7 x 239.5 um) and release 1.2's top (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), as laid out in run R12-T4.
 
-**State: release 2.1, signed off at every level.** All four levels gave SIGNOFF PASS (runs R12-S1 to R12-S4): release 1.0's partition under the release bars, the grade's partition and both new tops in whole runs that record their figures. The project's own checks pass on both configurations (R12-C4, R12-C5). Release 2.1 holds two grades of the block, both built from release 1.2's sources: release 1.2 at 941 ps (release 1.0's partition `osd_part` and the top `gemshorn_12`, laid out afresh) and the 1.125 GHz grade at 888 ps (`osd_part_1125` and `gemshorn_1125`, section "Speed grade 1.125 GHz" below). Release 1.2 is release 1.1 with three repairs in the spine: a register request carried out across a core reset with the fields of its take edge, a seed threshold write applied from the next row end with events back to back, and `cellN_ready` low from the second edge of a core reset (run record "Release 1.2"; integration notes, "Changes in release 1.2"). The repairs are a source patch beside release 1.1's in `eco/`, applied to a copy of the sources; both tops are laid out again from it, and neither partition changes.
+**State: release 2.1, signed off at every level, with the sustained event rate missed for some event mixes.** All four levels gave SIGNOFF PASS (runs R12-S1 to R12-S4): release 1.0's partition under the release bars, the grade's partition and both new tops in whole runs that record their figures. The project's own checks pass on both configurations (R12-C4, R12-C5). The requirement of one event every 477 cycles (449 in the grade) is not met for every legal event mix: dense pile-ups found by a search cost up to 505 cycles an event in both grades, because the partition's slot planner deals cells to its lanes without regard to their pair counts (run R13-E1; run record "Sustained event rate"; open items). Release 2.1 holds two grades of the block, both built from release 1.2's sources: release 1.2 at 941 ps (release 1.0's partition `osd_part` and the top `gemshorn_12`, laid out afresh) and the 1.125 GHz grade at 888 ps (`osd_part_1125` and `gemshorn_1125`, section "Speed grade 1.125 GHz" below). Release 1.2 is release 1.1 with three repairs in the spine: a register request carried out across a core reset with the fields of its take edge, a seed threshold write applied from the next row end with events back to back, and `cellN_ready` low from the second edge of a core reset (run record "Release 1.2"; integration notes, "Changes in release 1.2"). The repairs are a source patch beside release 1.1's in `eco/`, applied to a copy of the sources; both tops are laid out again from it, and neither partition changes.
 
 | release | commit | levels | core clock | made by | main figures |
 |---|---|---|---|---|---|
@@ -34,7 +34,8 @@ The table gives release 1.2, as signed off in runs R12-S1 (the partition, under 
 | DRC, both streams | no class beyond a stock block's | none beyond the stock classes at either level | R12-S1, R12-S2 sign-off |
 | static IR drop, partition | 0.5% per rail | 0.375% worst rail (est.) | R12-S1 sign-off |
 | static IR drop, top | 2.5% per rail | 1.90% worst rail (est.); with the partition's 0.38%, 2.27% of the 3% for both levels | R12-S2 sign-off |
-| throughput (`event_cycles`, RTL bench, workload case) | at most 477 | 437; the bench's own cases only (open items) | R12-S2 sign-off, bench |
+| throughput (`event_cycles`, RTL bench, workload case) | at most 477 | 437; the workload case only, latency included (specification, "Cycle budget") | R12-S2 sign-off, bench |
+| sustained rate, events offered every 477 cycles (RTL) | every event taken within a cycle of its offer, every legal event mix | not met: 12 of 54 sequences fall behind, the searched pile-ups, costing 478 to 505 cycles an event; pile-ups of fixed patterns at every row and column phase keep up | R13-E1 check |
 | BIST, all 52 macros, RTL bench | under 2,000 cycles | 1,300 | R12-S2 sign-off, bench |
 | BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, injected fault caught | R12-C4 check |
 | every BIST fail flag set and clear, routed netlists | read-back equals the injected set | two runs of 26 faulted macros each, exact, 1,300 cycles each (est.) | R12-C4 check |
@@ -57,7 +58,8 @@ The table gives release 1.2, as signed off in runs R12-S1 (the partition, under 
 
 ### Open items
 
-- The testbench measures `event_cycles` on its own cases only, between each stream's own first beats, and from an idle block, so its second interval holds latency as well as rate (specification, "Cycle budget"). The sustained rate that the requirement asks for, events offered every 477 cycles each taken within one cycle of its offer for every legal event mix, pile-ups at every row and column phase included, is not measured by any run of the project.
+- The sustained event rate is not met for every legal event mix, in either grade. Offered every 477 cycles (449 in the grade), events of 2 x 4 and 4 x 2 pile-ups at every row and column phase, mixed and lattice pile-ups and a random template set are each taken within a cycle of their offer, but twelve dense pile-ups found by a hill-climbing search cost 478 to 505 cycles an event and fall behind (`make event-rate`, run R13-E1, which therefore fails and stands in `tb/pending` with one row for each grade; the search is run R13-E2). The partition's slot planner deals a tile's cells to the lanes in position order, one a lane, without regard to each cell's pair count, so the busiest lane takes up to 40 pairs against a mean of 25, at about nine cycles an event for each pair above the mean. The search is not exhaustive, so no bound on the cost is known. The repair, a deal of each group's heaviest cells to the least-loaded lanes on current loads, which bounds the busiest lane at 32 pairs, needs a new partition layout in both grades and has not been made (run record "Sustained event rate").
+- The testbench's `event_cycles` is measured on the workload case only, between each stream's own first beats and from an idle block, so it holds latency as well as rate; the same interval reaches 558 cycles for the searched pile-ups (specification, "Cycle budget").
 - Several statements of the interface and integration notes added in release 1.2 (the register port in the first cycles of its reset, the BIST start while a stream discards a long event's tail, the order of a template write and an event's first beat, the counters across a BIST run, stopped clocks, the register handshake at any ratio outside the resets) rest on RTL simulation outside the project's testbench, which does not check them.
 - Release 1.2 keeps the ID of release 1.1 (0x05D0_0101), so software cannot tell the two apart by it.
 - The delay cells of the routing stage go on a listed set of register pins (30 in release 1.2's top, 2 in the grade's), found from the flat timing of one layout (runs R12-C2, R12-C3). A layout that moves those paths must be checked again, and the flat shift-mode hold margins left are small: +0.5 ps at FF in release 1.2 and +2.3 ps at SS in the grade.
@@ -89,7 +91,8 @@ The grade lays out the patched sources afresh at 888 ps as the levels `osd_part_
 | partition setup / hold, extracted, every mode | 888 ps; SS setup, FF hold | +31.2 ps / +7.6 ps | R12-S3 sign-off |
 | top setup / hold, extracted, every mode | same | +25.1 ps / +2.3 ps; 63 of 63 slack items | R12-S4 sign-off |
 | flat timing across both levels, func, BIST, shift | met | func SS setup +23.3 ps, FF hold +8.3 ps; shift SS hold +2.3 ps; every mode passes | R12-C5 check |
-| throughput (`event_cycles`, RTL bench at 0.888 ns) | at most 449 | 441 (the bench's own cases, as at 941 ps) | R12-S4 sign-off |
+| throughput (`event_cycles`, RTL bench at 0.888 ns) | at most 449 | 441 (the workload case only, as at 941 ps) | R12-S4 sign-off |
+| sustained rate, events offered every 449 cycles (RTL) | every event taken within a cycle of its offer, every legal event mix | not met: 12 of 54 sequences fall behind, the searched pile-ups, costing 478 to 505 cycles an event | R13-E1 check |
 | BIST, RTL bench and routed netlists at 0.888 ns | under 2,000 cycles | 1,300, flags read back | R12-S4 sign-off; R12-C5 check |
 | coverage, lines / branches | 90% | partition 100% / 99.4%; top 99.8% / 99.6% | R12-S3, R12-S4 sign-off |
 | mutants caught | sign-off's mutants check | partition 96.7% (control 95.0%); top 100% (control 90.0%) | R12-S3, R12-S4 sign-off |
@@ -122,6 +125,8 @@ It runs the model's self-checks, regenerates the test cases and compares them, r
     make grade-checks                              # the grade's own checks on its built netlists
     make grade-handoff                             # hand-off views of both grade levels, with their checks
     make interval-sweep                            # RTL workload run at 0.880 to 0.896 ns against the grade's interval limit
+    make event-rate                                # sustained event rate in RTL simulation, events offered every 477 and 449 cycles (2 min)
+    make event-rate-search                         # hill-climbing search for the costliest pile-up, after make event-rate (about 20 min on 12 cores)
     make final-osd_part_1125 gemshorn_1125-final   # the grade's partition and top to GDS
     make survivor-proof survivor-harness           # the rerunnable evidence behind the mutant survivors
     make release                                   # the same with the release bars, from a clean clone
