@@ -169,6 +169,31 @@ Each lane spends one pair-multiplier slot on the pass-A product and one on the p
 
 Each pair that the busiest lane holds above the mean of 25 adds about nine cycles to the event. A pile-up makes cells with many pairs (up to eight), so the deal can leave the busiest lane well above the mean: 32 pairs in the 2 x 4 grid at row and column phase 1, and 37 to 40 in the search's arrangements below. If each group's cells were dealt in order of pair count, the heaviest to the least-loaded lane, on loads that include the previous group, no two lanes would differ by more than the largest pair count (8), so the busiest lane would hold at most the mean plus 7 (32 pairs).
 
+The testbench's workload run prints ``FIGURE event_cycles N``. It is the longest interval in core cycles between the first accepted beats of consecutive events, over the ten workload events (eight seeds in every quadrant) offered back to back from an idle block with ``clus_ready`` high. Each stream's intervals are taken between that stream's own first beats, and the figure is the longest over the four streams, so the skew between streams is part of it. From an idle block, the interval before the third event holds the first event's last rows, seed selection, planning and output besides the second event's fit, so the figure measures latency as well as rate. Back to back, the same interval reaches 486 cycles for the 2 x 4 grid at row and column phase 1 and 558 for the search's costliest arrangement (run R13-E1). The sign-off limit of 477 (449 in the grade) applies to this figure on the workload case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measured event_cycles
+     - LANES = 8
+     - LANES = 7
+   * - workload, partition unit bench
+     - 436
+     - 467
+   * - pile-up, partition unit bench
+     - 422
+     - 463
+   * - saturating templates, partition unit bench
+     - 448
+     - 470
+   * - workload, top-level testbench
+     - 437
+     - not run
+
+The design is also held to a tighter target of its own on the testbench's cases: the workload run and the pile-up run (the spread case's four events, then the pile-up case's nine) take at most 440 cycles (the 437 measured above plus three). The bound holds for these two runs only. The pile-up run begins with spread events, so its pile-ups never meet the second interval from idle. A planner that balances the bank loads worse than the release does, or a drain taken out of footprint order, costs more than that on these cases, so the testbench holds both runs to 440 and such a fault fails the run.
+
+LANES = 7 would meet the limit by 1.5% on the partition bench, before the spine's own stages, and would leave the eighth scratch bank without a lane (or drop it, against the plan's 52 macros). Six lanes cannot hold 200 cells in 6 x 32 scratch words. LANES is therefore 8, the smallest value that meets throughput with the planned memories. The partition is larger than planned at every legal value (section "Size").
+
 Sustained rate
 ^^^^^^^^^^^^^^
 
@@ -195,31 +220,6 @@ The requirement is a sustained rate: one event every 477 cycles (449 in the 1.12
      - 478 to 505
 
 The design does not meet the requirement for every legal event mix. Every sequence of pile-ups at fixed patterns, at every row and column phase, keeps up at both periods. The search's arrangements, dense clusters of eight seeds within 9 x 12 cells, cost 478 to 505 cycles an event (busiest lane 37 to 40 pairs), so offered every 477 cycles they fall behind by up to 28 cycles an event, and at 449 cycles by up to 56. The search is not exhaustive, and its second round found costlier arrangements than its first, so 505 is no bound either. No figure here holds for every event mix.
-
-The testbench's workload run prints ``FIGURE event_cycles N``. It is the longest interval in core cycles between the first accepted beats of consecutive events, over the ten workload events (eight seeds in every quadrant) offered back to back from an idle block with ``clus_ready`` high. Each stream's intervals are taken between that stream's own first beats, and the figure is the longest over the four streams, so the skew between streams is part of it. From an idle block, the interval before the third event holds the first event's last rows, seed selection, planning and output besides the second event's fit, so the figure measures latency as well as rate. Back to back, the same interval reaches 486 cycles for the 2 x 4 grid at row and column phase 1 and 558 for the search's costliest arrangement (run R13-E1). The sign-off limit of 477 (449 in the grade) applies to this figure on the workload case.
-
-.. list-table::
-   :header-rows: 1
-
-   * - measured event_cycles
-     - LANES = 8
-     - LANES = 7
-   * - workload, partition unit bench
-     - 436
-     - 467
-   * - pile-up, partition unit bench
-     - 422
-     - 463
-   * - saturating templates, partition unit bench
-     - 448
-     - 470
-   * - workload, top-level testbench
-     - 437
-     - not run
-
-The design is also held to a tighter target of its own on the testbench's cases: the workload run and the pile-up run (the spread case's four events, then the pile-up case's nine) take at most 440 cycles (the 437 measured above plus three). The bound holds for these two runs only. The pile-up run begins with spread events, so its pile-ups never meet the second interval from idle. A planner that balances the bank loads worse than the release does, or a drain taken out of footprint order, costs more than that on these cases, so the testbench holds both runs to 440 and such a fault fails the run.
-
-LANES = 7 would meet the limit by 1.5% on the partition bench, before the spine's own stages, and would leave the eighth scratch bank without a lane (or drop it, against the plan's 52 macros). Six lanes cannot hold 200 cells in 6 x 32 scratch words. LANES is therefore 8, the smallest value that meets throughput with the planned memories. The partition is larger than planned at every legal value (section "Size").
 
 Latency to the bank write
 ~~~~~~~~~~~~~~~~~~~~~~~~~
