@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Sustained event rate of the delivered RTL (the patched copy of the sources, release 1.2, which both speed
-# grades build). Every sequence of the generated cases runs three times from an idle block: back to back, and
+# grades build), or of another patched copy named by RATE_SOURCE. Every sequence of the generated cases runs three times from an idle block: back to back, and
 # offered every 477 and every 449 core cycles. Every cluster beat must equal the model's in all three. Offered,
 # every event must be taken within one cycle of its offer: at 477 cycles for the 941 ps grade, at 449 for the
 # 888 ps grade. For a sequence that falls behind, the shortest period at which it keeps up is searched.
@@ -10,10 +10,10 @@ set -u
 cd "$(dirname "$0")/../.."
 out=${RATE_OUT:-build/rate}
 cpus=${RATE_CPUS:-0-7}
-source=build/eco/src
+source=${RATE_SOURCE:-build/eco/src}
 periods="0 477 449"
 if [ ! -f "$source/patched.stamp" ]; then
-    echo "FAIL no patched sources under $source (make eco-src)"
+    echo "FAIL no patched sources under $source"
     exit 1
 fi
 rm -rf "$out"
@@ -72,7 +72,8 @@ export -f run_one passed shortest_period
 export out cpus
 
 # BAD INPUTS
-# Offered every 420 cycles the grids fall behind; a flipped expected bit must show as a mismatch.
+# Offered every 300 cycles, little more than an event's 256 beats, every design falls behind; a flipped expected
+# bit must show as a mismatch.
 missed=0
 must_fail() {
     local name=$1 period=$2 message=$3 what=$4 log=$out/runs/$1.$2.log
@@ -84,7 +85,7 @@ must_fail() {
         missed=1
     fi
 }
-must_fail wide_1_1 420 'cycles after its offer' "offered every 420 cycles"
+must_fail wide_1_1 300 'cycles after its offer' "offered every 300 cycles"
 cp -r "$out/cases/mixed_pileups" "$out/cases/flipped"
 python3 - "$out/cases/flipped/expect.hex" <<'EOF'
 import sys
