@@ -36,11 +36,12 @@ to 520. The second round's twelve final arrangements are the searched sequences 
 the second by hand with the target's commands. A repeat of the whole target at commit db134a2 (20 min 30 s on 12
 cores) gave both rounds' final lists again, line for line.
 
-Run R13-E1 is ``make event-rate`` at commit c88bae7 on 8 cores, 1 min 59 s; the same table came from db134a2:
+Run R13-E1 is ``make event-rate`` at commit 1e07a7f on 8 cores, 1 min 58 s; the same table came from db134a2
+and c88bae7, whose overload input was 420 cycles in place of 300:
 
 .. code-block:: text
 
-   offered every 420 cycles: fails (ERROR an event was taken 32 cycles after its offer, limit 1)
+   offered every 300 cycles: fails (ERROR an event was taken 1112 cycles after its offer, limit 1)
    one expected bit flipped: fails (ERROR cluster beat 99: expected 000ff64161120e0c3, got 000ff64161120e0c2)
    sequence            latency interval  lag_477  lag_449 shortest  busiest clusters  verdict
    wide_0_0                423      385        0        0        -       26      320     PASS
@@ -111,9 +112,46 @@ by at most 8 more. The busiest lane would then hold at most the mean plus 7, 32 
 phase 1, with 32 pairs on its busiest lane, keeps up at 449 cycles. No such change has been made or simulated,
 and it would take a new partition layout in both grades.
 
+Release 1.3 candidate
+---------------------
+
+The repair is prepared as a source patch, ``eco/release-1.3.patch``, which no layout uses yet. The planner ranks
+a tile's touched cells by falling pair count (ties by position) in place of position order, and the lane order
+is formed from the loads as they stand in place of a register, so a group dealt in the cycle after another sees
+its pairs. While no lane holds 32 cells, no two lanes then differ by more than eight pairs. The lane order now
+feeds the deal in the same cycle, a longer path whose timing is not yet known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - R13-E3
+     - ``make event-rate-1.3`` at 1e07a7f, the 54 sequences above
+     - every sequence keeps up at 477 and 449 cycles; busiest lane 25 to 27 pairs; longest back-to-back interval
+       432 cycles, before the third event or after it (random templates); every cluster beat equals the model's
+   * - R13-E4
+     - ``make event-rate-search`` on the candidate's rate bench
+     - two rounds of twelve climbers, 20 min 42 s: first round's finals 403 to 412 cycles back to back from the
+       third event on, second round's all 412 (release 1.2's search: 520); the costliest arrangement, repeated 16
+       times, keeps up when offered every 410 cycles
+   * - R13-F1
+     - ``signoff run signoff/gemshorn_13.toml --only lock,design,bench,mutants,coverage``
+     - SIGNOFF PARTIAL with 5 of 5 checks passing: bench 17 of 17 items, workload 428 cycles (437 in release 1.2),
+       BIST 1,300; mutants 30 of 30 caught, control 17 of 20
+
+The three control survivors of R13-F1 are in the spine, which the candidate does not change, so they stand in
+release 1.2 too; the draw of its own sign-off (R12-S2) did not pick them. They are in the row buffer's flush word
+(``spine_row_buffer.sv`` line 47, a constant bit in the clear branch), the linger count of partition port 0
+(``spine_part_port.sv`` line 121) and quadrant 1's seed-select parity compare (``spine_seed_select.sv`` line 79).
+They have not been analysed.
+
 Not checked
 -----------
 
 - The lane loads are those of partition 0 alone; the four quadrants get the same arrangement.
 - The rate runs use the RTL. The netlists were not simulated at rate.
 - Sequences that mix the searched arrangements with others, or place them on quadrant borders, were not run.
+- The candidate has not been synthesized or laid out, and its partition has had no function check at its own
+  level (the partition's mutants). Its ID register still reads release 1.1's value.

@@ -944,8 +944,44 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - event_rate
    * - R13-E1
      - release 1.2 RTL (both grades), rate bench
-     - c88bae7
+     - 1e07a7f
      - sustained rate, 54 sequences offered every 477 and 449 cycles: 42 keep up at both, the 12 searched pile-ups fall behind at both (cost 478 to 505 cycles an event, lag up to 407 and 827); every cluster beat equals the model's; fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - event_rate
+   * - R13-E3
+     - release 1.3 candidate RTL (planner repair), rate bench
+     - 1e07a7f
+     - sustained rate, the same 54 sequences: every one keeps up at 477 and 449 cycles, busiest lane 25 to 27 pairs, longest back-to-back interval 432; passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - event_rate
+   * - R13-E4
+     - release 1.3 candidate RTL, rate bench
+     - 1e07a7f
+     - search for the costliest pile-up, two rounds of twelve: finals 403 to 412 cycles back to back (release 1.2: 520)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - event_rate
+   * - R13-F1
+     - release 1.3 candidate, top, RTL
+     - 1e07a7f
+     - function checks (lock, design, bench, mutants, coverage): SIGNOFF PARTIAL, 5 of 5 pass; workload 428 cycles; mutants 30 of 30, control 17 of 20 (three spine survivors, not analysed)
      - n/a
      - n/a
      - n/a

@@ -58,12 +58,13 @@ The table gives release 1.2, as signed off in runs R12-S1 (the partition, under 
 
 ### Open items
 
-- The sustained event rate is not met for every legal event mix, in either grade. Offered every 477 cycles (449 in the grade), events of 2 x 4 and 4 x 2 pile-ups at every row and column phase, mixed and lattice pile-ups and a random template set are each taken within a cycle of their offer, but twelve dense pile-ups found by a hill-climbing search cost 478 to 505 cycles an event and fall behind (`make event-rate`, run R13-E1, which therefore fails and stands in `tb/pending` with one row for each grade; the search is run R13-E2). The partition's slot planner deals a tile's cells to the lanes in position order, one a lane, without regard to each cell's pair count, so the busiest lane takes up to 40 pairs against a mean of 25, at about nine cycles an event for each pair above the mean. The search is not exhaustive, so no bound on the cost is known. The repair, a deal of each group's heaviest cells to the least-loaded lanes on current loads, which bounds the busiest lane at 32 pairs, needs a new partition layout in both grades and has not been made (run record "Sustained event rate").
+- The sustained event rate is not met for every legal event mix, in either grade. Offered every 477 cycles (449 in the grade), events of 2 x 4 and 4 x 2 pile-ups at every row and column phase, mixed and lattice pile-ups and a random template set are each taken within a cycle of their offer, but twelve dense pile-ups found by a hill-climbing search cost 478 to 505 cycles an event and fall behind (`make event-rate`, run R13-E1, which therefore fails and stands in `tb/pending` with one row for each grade; the search is run R13-E2). The partition's slot planner deals a tile's cells to the lanes in position order, one a lane, without regard to each cell's pair count, so the busiest lane takes up to 40 pairs against a mean of 25, at about nine cycles an event for each pair above the mean. The search is not exhaustive, so no bound on the cost is known. The repair, a deal of each group's heaviest cells to the least-loaded lanes on current loads, which bounds the busiest lane at 32 pairs, is prepared as release 1.3's candidate patch (`eco/release-1.3.patch`): in RTL simulation every one of the 54 sequences keeps up at both periods (run R13-E3), and the testbench and sign-off's function checks pass on it (run R13-F1). It needs new partition and top layouts in both grades, which have not been made (run record "Sustained event rate").
 - The testbench's `event_cycles` is measured on the workload case only, between each stream's own first beats and from an idle block, so it holds latency as well as rate; the same interval reaches 558 cycles for the searched pile-ups (specification, "Cycle budget").
 - Several statements of the interface and integration notes added in release 1.2 (the register port in the first cycles of its reset, the BIST start while a stream discards a long event's tail, the order of a template write and an event's first beat, the counters across a BIST run, stopped clocks, the register handshake at any ratio outside the resets) rest on RTL simulation outside the project's testbench, which does not check them.
 - Release 1.2 keeps the ID of release 1.1 (0x05D0_0101), so software cannot tell the two apart by it.
 - The delay cells of the routing stage go on a listed set of register pins (30 in release 1.2's top, 2 in the grade's), found from the flat timing of one layout (runs R12-C2, R12-C3). A layout that moves those paths must be checked again, and the flat shift-mode hold margins left are small: +0.5 ps at FF in release 1.2 and +2.3 ps at SS in the grade.
 - The top bench cannot tell from the ports whether an overflow found in the cycle of its clear stays set; the register block's unit bench checks that priority exactly.
+- Sign-off's mutants check on release 1.3's candidate (run R13-F1) drew three control mutants of the spine that survive: the row buffer's flush word, partition port 0's linger count and quadrant 1's seed-select parity compare. The spine is release 1.2's, so they stand in release 1.2 too, whose own draw (R12-S2) did not pick them. They have not been analysed, and no test has been added for them.
 - Two mutants of the partition survive sign-off's mutants check in runs R12-S1 and R12-S3: the numerator write outside the drain and the reset of lane 7's reciprocal steps. Run F1 saw them and two at the top (the reset value of quadrant 1's closing-pass word and the count-down of partition 0's clock-gate work flag), which the top's draw of R12-S2 did not pick. Each changes only state that is reloaded before it is read, or only power, so no test can reach it; the reasons are in the run record "Mutant survivors" (run F1, commit b4a49cd), where only the row buffer's has a proof.
 - The BIST reopening time and the register handshake at other clock ratios, now in the interface note, were found and checked by simulation only; the ratio is checked at 6 ns and not across resets.
 - Only lane 5 of each partition, in one pile-up event, fills a lane's value queue to the point where its reservation matters.
@@ -127,6 +128,7 @@ It runs the model's self-checks, regenerates the test cases and compares them, r
     make interval-sweep                            # RTL workload run at 0.880 to 0.896 ns against the grade's interval limit
     make event-rate                                # sustained event rate in RTL simulation, events offered every 477 and 449 cycles (2 min)
     make event-rate-search                         # hill-climbing search for the costliest pile-up, after make event-rate (about 20 min on 12 cores)
+    make event-rate-1.3                            # the same rate check on release 1.3's candidate patch (planner repair, not laid out)
     make final-osd_part_1125 gemshorn_1125-final   # the grade's partition and top to GDS
     make survivor-proof survivor-harness           # the rerunnable evidence behind the mutant survivors
     make release                                   # the same with the release bars, from a clean clone
