@@ -141,11 +141,14 @@ feeds the deal in the same cycle, a longer path whose timing is not yet known.
      - SIGNOFF PARTIAL with 5 of 5 checks passing: bench 17 of 17 items, workload 428 cycles (437 in release 1.2),
        BIST 1,300; mutants 30 of 30 caught, control 17 of 20
 
-The three control survivors of R13-F1 are in the spine, which the candidate does not change, so they stand in
-release 1.2 too; the draw of its own sign-off (R12-S2) did not pick them. They are in the row buffer's flush word
-(``spine_row_buffer.sv`` line 47, a constant bit in the clear branch), the linger count of partition port 0
-(``spine_part_port.sv`` line 121) and quadrant 1's seed-select parity compare (``spine_seed_select.sv`` line 79).
-They have not been analysed.
+The three control survivors of R13-F1 are in the spine, which the candidate does not change. Two are run F1's,
+explained in the run record "Mutant survivors": the reset value of quadrant 1's ``flush_word``
+(``spine_row_buffer.sv`` line 47) and the count-down of partition port 0's ``linger`` (``spine_part_port.sv`` line
+121). The third is new: ``last_parity == interior_parity`` stuck at 1 in quadrant 1's seed selection
+(``spine_seed_select.sv`` line 79). Read from the code, it would put the border unit's column-31 seed of one
+event into the next event's list when it arrives in the same cycle as a single interior seed of the next event.
+It stands in release 1.2 too, whose own draw (R12-S2) did not pick it. No run has shown whether the testbench
+can reach that cycle, and no test has been added.
 
 Not checked
 -----------

@@ -64,7 +64,7 @@ The table gives release 1.2, as signed off in runs R12-S1 (the partition, under 
 - Release 1.2 keeps the ID of release 1.1 (0x05D0_0101), so software cannot tell the two apart by it.
 - The delay cells of the routing stage go on a listed set of register pins (30 in release 1.2's top, 2 in the grade's), found from the flat timing of one layout (runs R12-C2, R12-C3). A layout that moves those paths must be checked again, and the flat shift-mode hold margins left are small: +0.5 ps at FF in release 1.2 and +2.3 ps at SS in the grade.
 - The top bench cannot tell from the ports whether an overflow found in the cycle of its clear stays set; the register block's unit bench checks that priority exactly.
-- Sign-off's mutants check on release 1.3's candidate (run R13-F1) drew three control mutants of the spine that survive: the row buffer's flush word, partition port 0's linger count and quadrant 1's seed-select parity compare. The spine is release 1.2's, so they stand in release 1.2 too, whose own draw (R12-S2) did not pick them. They have not been analysed, and no test has been added for them.
+- Sign-off's mutants check on release 1.3's candidate (run R13-F1) drew three control mutants of the spine that survive. Two are run F1's, the row buffer's flush word and partition port 0's linger count (run record "Mutant survivors"). The third, quadrant 1's seed-select parity compare stuck at 1 (`spine_seed_select.sv` line 79), is new: it would put a border unit's last-column seed of one event into the next event's list when both arrive in one cycle with a single interior seed. The spine is release 1.2's, so it stands in release 1.2 too, whose own draw (R12-S2) did not pick it. It has not been analysed further, and no test has been added for it.
 - Two mutants of the partition survive sign-off's mutants check in runs R12-S1 and R12-S3: the numerator write outside the drain and the reset of lane 7's reciprocal steps. Run F1 saw them and two at the top (the reset value of quadrant 1's closing-pass word and the count-down of partition 0's clock-gate work flag), which the top's draw of R12-S2 did not pick. Each changes only state that is reloaded before it is read, or only power, so no test can reach it; the reasons are in the run record "Mutant survivors" (run F1, commit b4a49cd), where only the row buffer's has a proof.
 - The BIST reopening time and the register handshake at other clock ratios, now in the interface note, were found and checked by simulation only; the ratio is checked at 6 ns and not across resets.
 - Only lane 5 of each partition, in one pile-up event, fills a lane's value queue to the point where its reservation matters.
