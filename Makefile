@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci signoff release release-1.2 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci signoff signoff-1.3 release release-1.2 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
@@ -23,6 +23,8 @@ release:
 
 release-1.2:
 	scripts/signoff.sh release-1.2
+signoff-1.3:
+	scripts/signoff.sh signoff-1.3
 
 release-grade:
 	scripts/signoff.sh release-grade
@@ -166,6 +168,7 @@ include dft/patterns.mk
 include tests/survivors/survivors.mk
 include tests/interval/interval.mk
 include tests/rate/rate.mk
+include flow/release_1_3.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place

@@ -11,6 +11,7 @@ case $mode in
     signoff | release) chains="release grade" ;;
     release-1.2) chains=release ;;
     release-grade) chains=grade ;;
+    signoff-1.3) chains=candidate ;;
     grade-checks) chains= ;;
     *) echo "unknown mode: $mode"; exit 2 ;;
 esac
@@ -25,7 +26,7 @@ fi
 # fewer) and 16.3 GB for the grade
 # (SG3's and SGT1's, sign-off 8.7 GB). A top's DRC holds a further 2.8 GB while it runs, and run SGT2 stopped
 # on a full disk there, so each chain asks for 10 GB more than it leaves.
-declare -A need_gb=([release]=28 [grade]=27)
+declare -A need_gb=([release]=28 [grade]=27 [candidate]=28)
 mkdir -p build/
 needed=0
 for chain in $chains; do
@@ -93,11 +94,12 @@ chain_make() {
 }
 
 # own_check DIR [VARIABLE=VALUE...] COMMAND...: a check run from the patched copy of the sources, whose
-# benches and cases are release 1.2's, with the chain's cores and its outputs under DIR
+# benches and cases are release 1.2's (release 1.3's candidate's for its chain), with the chain's cores and its
+# outputs under DIR
 own_check() {
     local dir=$1
     shift
-    (cd build/eco/src && flock -s "$lock" env NETLIST_CPUS="$cpus" SIM_CPUS="$cpus" SCAN_CHAINS_CPUS="$cpus" CHECK_CPUS="$cpus" \
+    (cd "${own_src:-build/eco/src}" && flock -s "$lock" env NETLIST_CPUS="$cpus" SIM_CPUS="$cpus" SCAN_CHAINS_CPUS="$cpus" CHECK_CPUS="$cpus" \
         SCAN_OUT=$dir/scan SCAN_CHAINS_OUT=$dir/scan_chains RESET_OUT=$dir/reset BIST_OUT=$dir/bist \
         BIST_FLAGS_OUT=$dir/bist_flags STRUCTURE_OUT=$dir/structure POWER_OUT=$dir/power "$@")
 }
@@ -190,6 +192,50 @@ grade_chain() {
     step osd_part_1125_signoff signoff_level signoff/osd_part_1125.toml build/signoff/osd_part_1125
     step gemshorn_1125_signoff signoff_level signoff/gemshorn_1125.toml build/signoff/gemshorn_1125
     wait "$patterns_step"
+}
+
+# RELEASE 1.3 CANDIDATE
+# The candidate partition under release 1.2's top, from the candidate's copy of the sources. Its figures are
+# recorded; no hand-off views or patterns are made yet. The partition's sign-off comes first, the longest step.
+candidate_chain() {
+    local cpus=$release_cpus
+    local own_src=build/eco13/src
+    taskset -cp "$cpus" $BASHPID > /dev/null
+
+    step candidate_sources chain_make eco13-src
+    step osd_part_13_layout chain_make final-osd_part_13 netlist-osd_part_13
+    step gemshorn_13_layout chain_make gemshorn_13-final gemshorn_13-netlist
+    digest layout_digest_13 osd_part_13 gemshorn_13
+    step osd_part_13_floorplan_check chain_make check-floorplan-osd_part_13
+    step gemshorn_13_floorplan_check chain_make check-floorplan-gemshorn_13
+    step osd_part_13_routed_check chain_make check-routed-osd_part_13
+    step gemshorn_13_routed_check chain_make check-routed-gemshorn_13
+    step osd_part_13_signoff signoff_level signoff/osd_part_13.toml build/signoff/osd_part_13
+
+    r13_check() {
+        own_check build/netlist_13 PART_NETLIST=build/osd_part_13/final.v PART_SPEF=build/osd_part_13/final.spef \
+            TOP_NETLIST=build/gemshorn_13/final.v TOP_SPEF=build/gemshorn_13/final.spef \
+            SCAN_PART_DB=build/osd_part_13/final.odb SCAN_TOP_DB=build/gemshorn_13/final.odb "$@"
+    }
+    checks_r13() {
+        r13_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_13 \
+            CHECK_TOP_NETLIST=build/gemshorn_13/final.v CHECK_TOP_SPEF=build/gemshorn_13/final.spef \
+            CHECK_PART_NETLIST=build/osd_part_13/final.v CHECK_PART_SPEF=build/osd_part_13/final.spef \
+            CHECK_PART_SDC_LEVEL=osd_part_13 CHECK_PART_VIEW_SS=build/gemshorn_13/views/osd_part_ss.lib
+    }
+    step scan_shift_13 r13_check tests/netlist/scan/run.sh
+    step four_state_reset_13 r13_check tests/netlist/reset/run.sh
+    step bist_netlist_13 r13_check tests/netlist/bist/run.sh
+    step bist_flags_13 r13_check tests/netlist/bist/flags.sh
+    step bist_structure_13 r13_check tests/netlist/structure/run.sh
+    step scan_chain_description_13 r13_check tests/netlist/scan_chains/run.sh
+    step idle_power_13 r13_check tests/netlist/power/run.sh
+    step flat_timing_13 checks_r13 flat-timing
+    step clock_tree_13 checks_r13 clock-tree
+    step slvt_share_13 checks_r13 slvt-share
+    step bank_write_latency_13 checks_r13 bank-latency
+    step event_rate_13 env RATE_CPUS=$cpus make event-rate-1.3
+    step gemshorn_13_signoff signoff_level signoff/gemshorn_13.toml build/signoff/gemshorn_13
 }
 
 # The grade's own checks on its final netlists, also run alone (make grade-checks) on netlists already built.

@@ -1,5 +1,5 @@
-# Release 1.3 candidate: release 1.2's sources with the slot planner's repair. No level of it is laid out yet,
-# so only the function checks (lock, design, bench, mutants, coverage) can run.
+# Release 1.3 candidate: release 1.2's sources with the slot planner's repair, laid out at 941 ps as release 1.2's
+# top around the candidate partition, with release 1.0's top scripts, outline, grid and constraints.
 include = ["signoff/gemshorn.limits.toml", "signoff/gemshorn.power.toml", "signoff/gemshorn.common.toml"]
 design = "designs/gemshorn_13.json"
 
@@ -37,6 +37,6 @@ sdc = ["constraints/gemshorn.shift.sdc"]
 [[macro]]
 name = "osd_part"
 lef = "build/gemshorn_13/views/osd_part.lef"
-gds = "build/osd_part/final.gds"
+gds = "build/osd_part_13/final.gds"
 lib = { slow = "build/gemshorn_13/views/osd_part_ss.lib", typical = "build/gemshorn_13/views/osd_part_tt.lib", fast = "build/gemshorn_13/views/osd_part_ff.lib" }
-report = "build/signoff/osd_part/report.json"
+report = "build/signoff/osd_part_13/report.json"

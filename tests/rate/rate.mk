@@ -6,17 +6,18 @@ event-rate: eco-src
 	tests/rate/rate.sh
 
 # RELEASE 1.3 CANDIDATE
-# The planner's repair, a patch on the delivered sources that no layout uses yet. Its copy is made anew on every
-# call, since it costs a second.
+# The planner's repair, a patch on a copy of the delivered sources. The copy is made anew when the delivered copy
+# or the patch changes.
 RELEASE_13_PATCH := eco/release-1.3.patch
 RELEASE_13_SRC := build/eco13/src
 .PHONY: eco13-src
-eco13-src: eco-src
+eco13-src: $(RELEASE_13_SRC)/patched.stamp
+$(RELEASE_13_SRC)/patched.stamp: $(ECO_SRC)/patched.stamp $(RELEASE_13_PATCH)
 	rm -rf $(RELEASE_13_SRC) && mkdir -p $(RELEASE_13_SRC)
 	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(RELEASE_13_SRC)/
 	patch -p1 -s -d $(RELEASE_13_SRC) < $(RELEASE_13_PATCH)
 	ln -s ../.. $(RELEASE_13_SRC)/build
-	touch $(RELEASE_13_SRC)/patched.stamp
+	touch $@
 
 event-rate-1.3: eco13-src
 	RATE_SOURCE=$(RELEASE_13_SRC) RATE_OUT=build/rate13 tests/rate/rate.sh

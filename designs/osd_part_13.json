@@ -1,0 +1,37 @@
+{
+  "top": "osd_part",
+  "files": ["build/eco13/src/rtl/lib/*.sv", "build/eco13/src/rtl/part/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "gemshorn_tb",
+    "files": ["build/eco13/src/rtl/spine/*.sv", "build/eco13/src/tb/*.sv"],
+    "instance": "dut.u_part0",
+    "inc": [],
+    "data": ["build/eco13/src/tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=workload +cases=build/eco13/src/tests/cases",
+      "+test=pileup +case=pileup +cases=build/eco13/src/tests/cases",
+      "+test=borders +case=borders +cases=build/eco13/src/tests/cases",
+      "+test=backpressure +case=mixed +cases=build/eco13/src/tests/cases",
+      "+test=errors +case=errors +cases=build/eco13/src/tests/cases",
+      "+test=bist +cases=build/eco13/src/tests/cases",
+      "+test=bist_traffic +case=mixed +cases=build/eco13/src/tests/cases",
+      "+test=reset_core +case=pileup +cases=build/eco13/src/tests/cases",
+      "+test=reset_reg +case=mixed +cases=build/eco13/src/tests/cases",
+      "+test=reset_both +case=borders +cases=build/eco13/src/tests/cases",
+      "+test=registers +case=templates2 +cases=build/eco13/src/tests/cases",
+      "+test=overflow +case=overflow +cases=build/eco13/src/tests/cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco13/src/model/gemshorn_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/osd_part_13.func.sdc"]},
+  "goal": {"figure": "bench_event_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
