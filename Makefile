@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci signoff signoff-1.3 release release-1.2 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci signoff signoff-1.3 pictures-1.3 release release-1.2 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
@@ -187,6 +187,14 @@ check-routed-gemshorn: gemshorn-route
 # LAYOUT PICTURES
 # The routed levels as the README shows them, the partition and release 1.2's top, drawn by OpenROAD's viewer
 # without a display.
+pictures-1.3: build/osd_part_13/final.def build/gemshorn_13/final.v
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/osd_part_13/final.def \
+		PNG=runs/osd_part_13-routed.png RESOLUTION=0.3 openroad -no_splash -exit flow/image.tcl \
+		> build/osd_part_13/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/gemshorn_13/final.def \
+		PNG=runs/gemshorn_13-routed.png RESOLUTION=0.6 PARTITION_LEF=build/gemshorn_13/views/osd_part.lef \
+		openroad -no_splash -exit flow/image.tcl > build/gemshorn_13/picture.log 2>&1
+
 pictures: build/osd_part/final.def build/gemshorn_12/final.v
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/osd_part/final.def PNG=runs/osd_part-routed.png \
 		RESOLUTION=0.3 openroad -no_splash -exit flow/image.tcl > build/osd_part/picture.log 2>&1
