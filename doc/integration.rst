@@ -740,8 +740,8 @@ Further limits that the integrator should know:
   grade in RTL simulation (run R13-E1), and the search that found them is not exhaustive. Events that arrive
   faster than the block takes them wait at the streams' ready flow control, so nothing is lost, but a feed that
   cannot be held back must expect such events to fall behind (specification, "Cycle budget"). A repair of the
-  partition's planner is prepared for release 1.3 and keeps up with every sequence of the rate run (R13-E3), but
-  it is not laid out, so no hand-off view holds it.
+  partition's planner, release 1.3's candidate, keeps up with every sequence of the rate run (R13-E3) and is laid
+  out and signed off at 941 ps (R13-S1, R13-S3), but no hand-off view has been made from it yet.
 - The constraints take their budgets' reference pin from the sign-off command's SDC helper (``at_mean_arrival``),
   which they source from the installation of that command. A chip team without it must replace the reference with
   a register clock pin of its own choice near the mean arrival.

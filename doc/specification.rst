@@ -221,7 +221,7 @@ The requirement is a sustained rate: one event every 477 cycles (449 in the 1.12
 
 The design does not meet the requirement for every legal event mix. Every sequence of pile-ups at fixed patterns, at every row and column phase, keeps up at both periods. The search's arrangements, dense clusters of eight seeds within 9 x 12 cells, cost 478 to 505 cycles an event (busiest lane 37 to 40 pairs), so offered every 477 cycles they fall behind by up to 28 cycles an event, and at 449 cycles by up to 56. The search is not exhaustive, and its second round found costlier arrangements than its first, so 505 is no bound either. No figure here holds for every event mix.
 
-The repair is prepared as release 1.3's candidate patch on the sources (``eco/release-1.3.patch``), which no layout uses yet. Its planner ranks a tile's cells by falling pair count and takes the lane order from the loads as they stand, which is the deal above. On the same 54 sequences (run R13-E3) its busiest lane holds 25 to 27 pairs, every sequence keeps up at both periods, and the longest back-to-back interval is 432 cycles. The same search on it (run R13-E4) found no arrangement above 412 cycles back to back, against 520 for release 1.2.
+The repair is prepared as release 1.3's candidate patch on the sources (``eco/release-1.3.patch``). Its planner ranks a tile's cells by falling pair count and takes the lane order from the loads as they stand, which is the deal above. On the same 54 sequences (run R13-E3) its busiest lane holds 25 to 27 pairs, every sequence keeps up at both periods, and the longest back-to-back interval is 432 cycles. The same search on it (run R13-E4) found no arrangement above 412 cycles back to back, against 520 for release 1.2. The candidate is laid out at 941 ps as the levels ``osd_part_13`` and ``gemshorn_13`` and signed off at both (runs R13-S1 and R13-S3, run record "Release 1.3 candidate"); the 1.125 GHz grade has not been laid out from it.
 
 Latency to the bank write
 ~~~~~~~~~~~~~~~~~~~~~~~~~

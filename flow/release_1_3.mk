@@ -1,5 +1,5 @@
 # RELEASE 1.3 CANDIDATE, PARTITION
-# The slot planner's repair laid out at 941 ps in release 1.0's outline, to judge its timing. No top uses it yet.
+# The slot planner's repair laid out at 941 ps in release 1.0's outline, under the top gemshorn_13 below.
 R13_PART := build/osd_part_13
 R13_PART_SOURCES := $(addprefix $(RELEASE_13_SRC)/,$(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv))
 $(R13_PART_SOURCES): $(RELEASE_13_SRC)/patched.stamp ;

@@ -33,7 +33,7 @@ does not fall. The first round (seeds 1 to 12, 500 steps each, from random point
 of two cells) ended at 448 to 493 cycles; the second (seeds 13 to 24, from the first round's three best) at 493
 to 520. The second round's twelve final arrangements are the searched sequences of the generator
 (``model/gen_rate.py``). The first round ran through an earlier form of the make target with the same commands,
-the second by hand with the target's commands. A repeat of the whole target at commit db134a2 (20 min 30 s on 12
+the second as the target's commands run on their own. A repeat of the whole target at commit db134a2 (20 min 30 s on 12
 cores) gave both rounds' final lists again, line for line.
 
 Run R13-E1 is ``make event-rate`` at commit 1e07a7f on 8 cores, 1 min 58 s; the same table came from db134a2
@@ -115,11 +115,12 @@ and it would take a new partition layout in both grades.
 Release 1.3 candidate
 ---------------------
 
-The repair is prepared as a source patch, ``eco/release-1.3.patch``, which no layout uses yet. The planner ranks
+The repair is prepared as a source patch, ``eco/release-1.3.patch``, laid out at 941 ps in the run record "Release 1.3 candidate". The planner ranks
 a tile's touched cells by falling pair count (ties by position) in place of position order, and the lane order
 is formed from the loads as they stand in place of a register, so a group dealt in the cycle after another sees
 its pairs. While no lane holds 32 cells, no two lanes then differ by more than eight pairs. The lane order now
-feeds the deal in the same cycle, a longer path whose timing is not yet known.
+feeds the deal in the same cycle, a longer path; in the laid-out partition the worst setup path runs into the
+new cell ranks instead (run R13-S1).
 
 .. list-table::
    :header-rows: 1
@@ -156,5 +157,4 @@ Not checked
 - The lane loads are those of partition 0 alone; the four quadrants get the same arrangement.
 - The rate runs use the RTL. The netlists were not simulated at rate.
 - Sequences that mix the searched arrangements with others, or place them on quadrant borders, were not run.
-- The candidate has not been synthesized or laid out, and its partition has had no function check at its own
-  level (the partition's mutants). Its ID register still reads release 1.1's value.
+- The candidate has not been laid out for the 1.125 GHz grade. Its ID register still reads release 1.1's value.

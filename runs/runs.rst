@@ -990,3 +990,75 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - n/a
      - n/a
      - event_rate
+   * - R13-T1
+     - osd_part_13
+     - 9b585ff
+     - routed, GDS, in release 1.0's outline; 3 min 55 s on 8 cores
+     - 101,078 (synthesized); 114,623
+     - +25.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 149.7 x 239.5
+     - release_1_3
+   * - R13-T2
+     - gemshorn_13
+     - 9b585ff
+     - routed, GDS, around R13-T1 with release 1.2's top scripts and delay-cell list; 7 min 35 s
+     - 43,622
+     - +36.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_3
+   * - R13-C1
+     - osd_part_13 under gemshorn_13
+     - 9b585ff
+     - own checks, 11 of 11 pass: flat timing func SS setup +25.3 ps, FF hold +3.2 ps, shift FF hold +3.2 ps; scan 72 of 72; BIST 1,300 cycles; idle 5.4%
+     - n/a
+     - +25.3 (flat, SS)
+     - 0
+     - +3.2 (flat, FF)
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_1_3
+   * - R13-S1
+     - osd_part_13
+     - 9b585ff (layout R13-T1)
+     - whole sign-off, figures recorded: SIGNOFF PASS, 28 checks; mutants 27 of 30 (2 proved equivalent), control 19 of 20
+     - 100,860 (sign-off's count)
+     - +33.9 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 149.7 x 239.5
+     - release_1_3, signoff_excerpts
+   * - R13-S2
+     - gemshorn_13
+     - 9b585ff (layout R13-T2)
+     - whole sign-off begun beside R13-S1: power and ir in ERROR, with no partition report yet to read; slack 63 of 63; stopped in DRC
+     - 43,622
+     - passed
+     - 0
+     - passed
+     - 0
+     - n/a
+     - 333.4 x 491.1
+     - release_1_3
+   * - R13-S3
+     - gemshorn_13
+     - 9b585ff (layout R13-T2)
+     - whole sign-off alone, figures recorded: SIGNOFF PASS, 29 checks; levels reads R13-S1 as PASS; drop 1.88% (est.)
+     - 32,161 (synthesized); 43,614
+     - +42.2 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_1_3, signoff_excerpts

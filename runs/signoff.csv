@@ -44,6 +44,21 @@ gemshorn_12,setup_slack_ns,0.056566
 gemshorn_12,synth_cells,32069
 gemshorn_12,timed_endpoints,72568
 gemshorn_12,wire_length_um,454495
+gemshorn_13,bench_bist_cycles,1300
+gemshorn_13,bench_event_cycles,428
+gemshorn_13,cell_area_um2,7749.66
+gemshorn_13,core_area_um2,14692.6
+gemshorn_13,die_area_um2,163741
+gemshorn_13,excepted_endpoints,304
+gemshorn_13,exceptions,17
+gemshorn_13,hold_slack_ns,0.003953
+gemshorn_13,max_delays_ns,10.941
+gemshorn_13,period_ns,0.941
+gemshorn_13,power_mw,420.369
+gemshorn_13,setup_slack_ns,0.042153
+gemshorn_13,synth_cells,32161
+gemshorn_13,timed_endpoints,72568
+gemshorn_13,wire_length_um,460400
 gemshorn_eco,bench_bist_cycles,1300
 gemshorn_eco,bench_event_cycles,437
 gemshorn_eco,cell_area_um2,7919.86
@@ -87,3 +102,17 @@ osd_part_1125,setup_slack_ns,0.031217
 osd_part_1125,synth_cells,98330
 osd_part_1125,timed_endpoints,147483
 osd_part_1125,wire_length_um,776987
+osd_part_13,bench_bist_cycles,1300
+osd_part_13,bench_event_cycles,428
+osd_part_13,cell_area_um2,19179.5
+osd_part_13,core_area_um2,35848.8
+osd_part_13,die_area_um2,35848.8
+osd_part_13,excepted_endpoints,0
+osd_part_13,exceptions,6
+osd_part_13,hold_slack_ns,0.004463
+osd_part_13,period_ns,0.941
+osd_part_13,power_mw,94.3139
+osd_part_13,setup_slack_ns,0.033884
+osd_part_13,synth_cells,101066
+osd_part_13,timed_endpoints,147384
+osd_part_13,wire_length_um,773249

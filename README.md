@@ -6,7 +6,7 @@ GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimet
 
 Routed partition (left, 149.7 x 239.5 um) and release 1.2's top (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks), as laid out in run R12-T4.
 
-**State: release 2.1, signed off at every level, with the sustained event rate missed for some event mixes.** All four levels gave SIGNOFF PASS (runs R12-S1 to R12-S4): release 1.0's partition under the release bars, the grade's partition and both new tops in whole runs that record their figures. The project's own checks pass on both configurations (R12-C4, R12-C5). The requirement of one event every 477 cycles (449 in the grade) is not met for every legal event mix: dense pile-ups found by a search cost up to 505 cycles an event in both grades, because the partition's slot planner deals cells to its lanes without regard to their pair counts (run R13-E1; run record "Sustained event rate"; open items). Release 2.1 holds two grades of the block, both built from release 1.2's sources: release 1.2 at 941 ps (release 1.0's partition `osd_part` and the top `gemshorn_12`, laid out afresh) and the 1.125 GHz grade at 888 ps (`osd_part_1125` and `gemshorn_1125`, section "Speed grade 1.125 GHz" below). Release 1.2 is release 1.1 with three repairs in the spine: a register request carried out across a core reset with the fields of its take edge, a seed threshold write applied from the next row end with events back to back, and `cellN_ready` low from the second edge of a core reset (run record "Release 1.2"; integration notes, "Changes in release 1.2"). The repairs are a source patch beside release 1.1's in `eco/`, applied to a copy of the sources; both tops are laid out again from it, and neither partition changes.
+**State: release 2.1, signed off at every level, with the sustained event rate missed for some event mixes; release 1.3's candidate repairs the rate at 941 ps.** All four levels gave SIGNOFF PASS (runs R12-S1 to R12-S4): release 1.0's partition under the release bars, the grade's partition and both new tops in whole runs that record their figures. The project's own checks pass on both configurations (R12-C4, R12-C5). The requirement of one event every 477 cycles (449 in the grade) is not met for every legal event mix: dense pile-ups found by a search cost up to 505 cycles an event in both grades, because the partition's slot planner deals cells to its lanes without regard to their pair counts (run R13-E1; run record "Sustained event rate"; open items). Release 1.3's candidate, with the planner repaired, keeps up with every sequence of that run and is laid out at 941 ps, where both its levels gave SIGNOFF PASS in whole runs (R13-S1, R13-S3) and its own checks pass (R13-C1); it has no hand-off views or patterns yet (section "Release 1.3 candidate (941 ps)"). Release 2.1 holds two grades of the block, both built from release 1.2's sources: release 1.2 at 941 ps (release 1.0's partition `osd_part` and the top `gemshorn_12`, laid out afresh) and the 1.125 GHz grade at 888 ps (`osd_part_1125` and `gemshorn_1125`, section "Speed grade 1.125 GHz" below). Release 1.2 is release 1.1 with three repairs in the spine: a register request carried out across a core reset with the fields of its take edge, a seed threshold write applied from the next row end with events back to back, and `cellN_ready` low from the second edge of a core reset (run record "Release 1.2"; integration notes, "Changes in release 1.2"). The repairs are a source patch beside release 1.1's in `eco/`, applied to a copy of the sources; both tops are laid out again from it, and neither partition changes.
 
 | release | commit | levels | core clock | made by | main figures |
 |---|---|---|---|---|---|
@@ -58,13 +58,14 @@ The table gives release 1.2, as signed off in runs R12-S1 (the partition, under 
 
 ### Open items
 
-- The sustained event rate is not met for every legal event mix, in either grade. Offered every 477 cycles (449 in the grade), events of 2 x 4 and 4 x 2 pile-ups at every row and column phase, mixed and lattice pile-ups and a random template set are each taken within a cycle of their offer, but twelve dense pile-ups found by a hill-climbing search cost 478 to 505 cycles an event and fall behind (`make event-rate`, run R13-E1, which therefore fails and stands in `tb/pending` with one row for each grade; the search is run R13-E2). The partition's slot planner deals a tile's cells to the lanes in position order, one a lane, without regard to each cell's pair count, so the busiest lane takes up to 40 pairs against a mean of 25, at about nine cycles an event for each pair above the mean. The search is not exhaustive, so no bound on the cost is known. The repair, a deal of each group's heaviest cells to the least-loaded lanes on current loads, which bounds the busiest lane at 32 pairs, is prepared as release 1.3's candidate patch (`eco/release-1.3.patch`): in RTL simulation every one of the 54 sequences keeps up at both periods (run R13-E3), and the testbench and sign-off's function checks pass on it (run R13-F1). It needs new partition and top layouts in both grades, which have not been made (run record "Sustained event rate").
+- The sustained event rate is not met for every legal event mix, in either grade. Offered every 477 cycles (449 in the grade), events of 2 x 4 and 4 x 2 pile-ups at every row and column phase, mixed and lattice pile-ups and a random template set are each taken within a cycle of their offer, but twelve dense pile-ups found by a hill-climbing search cost 478 to 505 cycles an event and fall behind (`make event-rate`, run R13-E1, which therefore fails and stands in `tb/pending` with one row for each grade; the search is run R13-E2). The partition's slot planner deals a tile's cells to the lanes in position order, one a lane, without regard to each cell's pair count, so the busiest lane takes up to 40 pairs against a mean of 25, at about nine cycles an event for each pair above the mean. The search is not exhaustive, so no bound on the cost is known. The repair, a deal of each group's heaviest cells to the least-loaded lanes on current loads, which bounds the busiest lane at 32 pairs, is prepared as release 1.3's candidate patch (`eco/release-1.3.patch`): in RTL simulation every one of the 54 sequences keeps up at both periods (run R13-E3), and the testbench and sign-off's function checks pass on it (run R13-F1). At 941 ps it is laid out and signed off as release 1.3's candidate (section "Release 1.3 candidate (941 ps)"); the 1.125 GHz grade has not been laid out from it (run record "Sustained event rate").
 - The testbench's `event_cycles` is measured on the workload case only, between each stream's own first beats and from an idle block, so it holds latency as well as rate; the same interval reaches 558 cycles for the searched pile-ups (specification, "Cycle budget").
 - Several statements of the interface and integration notes added in release 1.2 (the register port in the first cycles of its reset, the BIST start while a stream discards a long event's tail, the order of a template write and an event's first beat, the counters across a BIST run, stopped clocks, the register handshake at any ratio outside the resets) rest on RTL simulation outside the project's testbench, which does not check them.
 - Release 1.2 keeps the ID of release 1.1 (0x05D0_0101), so software cannot tell the two apart by it.
 - The delay cells of the routing stage go on a listed set of register pins (30 in release 1.2's top, 2 in the grade's), found from the flat timing of one layout (runs R12-C2, R12-C3). A layout that moves those paths must be checked again, and the flat shift-mode hold margins left are small: +0.5 ps at FF in release 1.2 and +2.3 ps at SS in the grade.
 - The top bench cannot tell from the ports whether an overflow found in the cycle of its clear stays set; the register block's unit bench checks that priority exactly.
 - Sign-off's mutants check on release 1.3's candidate (run R13-F1) drew three control mutants of the spine that survive. Two are run F1's, the row buffer's flush word and partition port 0's linger count (run record "Mutant survivors"). The third, quadrant 1's seed-select parity compare stuck at 1 (`spine_seed_select.sv` line 79), is new: it would put a border unit's last-column seed of one event into the next event's list when both arrive in one cycle with a single interior seed. The spine is release 1.2's, so it stands in release 1.2 too, whose own draw (R12-S2) did not pick it. It has not been analysed further, and no test has been added for it.
+- The candidate partition's sign-off (R13-S1) drew two more survivors in arithmetic that release 1.0's partition shares: bit 2 of an XOR in the reciprocal unit's carry-save tree of lane 2 (`part_csa_tree.sv` line 72) and bit 8 of the sum-or-carry term in lane 6's reciprocal step (`part_reciprocal.sv` line 159). Their other two survivors are run F1's. Neither new one has been analysed, and no test has been added.
 - Two mutants of the partition survive sign-off's mutants check in runs R12-S1 and R12-S3: the numerator write outside the drain and the reset of lane 7's reciprocal steps. Run F1 saw them and two at the top (the reset value of quadrant 1's closing-pass word and the count-down of partition 0's clock-gate work flag), which the top's draw of R12-S2 did not pick. Each changes only state that is reloaded before it is read, or only power, so no test can reach it; the reasons are in the run record "Mutant survivors" (run F1, commit b4a49cd), where only the row buffer's has a proof.
 - The BIST reopening time and the register handshake at other clock ratios, now in the interface note, were found and checked by simulation only; the ratio is checked at 6 ns and not across resets.
 - Only lane 5 of each partition, in one pile-up event, fills a lane's value queue to the point where its reservation matters.
@@ -78,6 +79,27 @@ The table gives release 1.2, as signed off in runs R12-S1 (the partition, under 
 - The grader follows a clock-gate test enable stuck low through the chain test only, not through the patterns' own loads and captures; where the chain test does not show the fault it is left undecided (aborted), although simulation shows most such faults detected.
 - The drop analysis is static only; dynamic drop and current density are judged by no check.
 - The constraints source their budgets' reference pin from the sign-off command's SDC helper; a chip team without it must name a register clock pin of its own (integration notes, "Known limitations").
+
+## Release 1.3 candidate (941 ps)
+
+<img src="runs/osd_part_13-routed.png" width="120" alt="osd_part_13 routed"> <img src="runs/gemshorn_13-routed.png" width="160" alt="gemshorn_13 routed">
+
+Release 1.3's candidate repairs the sustained event rate: the partition's slot planner deals each group's heaviest cells to the least-loaded lanes on current loads (`eco/release-1.3.patch`, applied to a copy of release 1.2's sources). It is laid out at 941 ps as the partition `osd_part_13`, in release 1.0's outline and with its constraints, and release 1.2's top around it as `gemshorn_13` (run record "Release 1.3 candidate"). The 1.125 GHz grade is not rebuilt from it. No hand-off views or test patterns have been made for it.
+
+| target | limit | result | run |
+|---|---|---|---|
+| sign-off, partition `osd_part_13` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed in a whole run that records its figures | R13-S1 sign-off |
+| sign-off, top `gemshorn_13` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed in a whole run that records its figures; the partition's own run R13-S1 read as PASS | R13-S2 sign-off |
+| core clock, partition, extracted, every mode | 941 ps; SS setup, FF hold | setup +33.9 ps, hold +4.5 ps | R13-S1 sign-off |
+| core clock, top, extracted, every mode | same | setup +42.2 ps, hold +4.0 ps; 63 of 63 slack items; 420.4 mW (est.) | R13-S2 sign-off |
+| flat timing across both levels, func, BIST, shift | met | func SS setup +25.3 ps, FF hold +3.2 ps; shift FF hold +3.2 ps (est.) | R13-C1 check |
+| sustained rate, events offered every 477 cycles (RTL) | every event taken within a cycle of its offer | all 54 sequences of the rate run, the searched pile-ups included; busiest lane 25 to 27 pairs | R13-E3 check |
+| throughput (`event_cycles`, RTL bench) | at most 477 | 428 | R13-S1 sign-off, bench |
+| static IR drop, partition / top | 0.5% / 2.5% per rail | 0.37% / 1.88% (worst rail; est.) | R13-S1, R13-S2 sign-off |
+| BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, flags read back, 52 of 52 macros without logic on their pin paths | R13-C1 check |
+| scan shift, 72 chains, routed netlists | every chain | 72 of 72, 102,037 scan flops | R13-C1 check |
+| four-state reset; idle power; latency; SLVT | none unknown; at most 15%; at most 5 cycles; at most 35% | none unknown; 5.4%; 4; 0% | R13-C1 check |
+| partition cells | 200,000 | 100,860 (sign-off's count); 114,623 placed, utilization 55.4% | R13-S1 sign-off |
 
 ## Speed grade 1.125 GHz (release 2.1)
 
@@ -128,7 +150,9 @@ It runs the model's self-checks, regenerates the test cases and compares them, r
     make interval-sweep                            # RTL workload run at 0.880 to 0.896 ns against the grade's interval limit
     make event-rate                                # sustained event rate in RTL simulation, events offered every 477 and 449 cycles (2 min)
     make event-rate-search                         # hill-climbing search for the costliest pile-up, after make event-rate (about 20 min on 12 cores)
-    make event-rate-1.3                            # the same rate check on release 1.3's candidate patch (planner repair, not laid out)
+    make event-rate-1.3                            # the same rate check on release 1.3's candidate patch (planner repair)
+    make signoff-1.3                               # release 1.3's candidate at 941 ps: layout, own checks, rate check, sign-off of both levels
+    make pictures-1.3 gemshorn_13-handoff          # its layout pictures; its hand-off views (not yet run)
     make final-osd_part_1125 gemshorn_1125-final   # the grade's partition and top to GDS
     make survivor-proof survivor-harness           # the rerunnable evidence behind the mutant survivors
     make release                                   # the same with the release bars, from a clean clone
