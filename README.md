@@ -89,13 +89,13 @@ Release 1.3's candidate repairs the sustained event rate: the partition's slot p
 | target | limit | result | run |
 |---|---|---|---|
 | sign-off, partition `osd_part_13` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed in a whole run that records its figures | R13-S1 sign-off |
-| sign-off, top `gemshorn_13` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed in a whole run that records its figures; the partition's own run R13-S1 read as PASS | R13-S2 sign-off |
+| sign-off, top `gemshorn_13` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed in a whole run that records its figures; the partition's own run R13-S1 read as PASS | R13-S3 sign-off |
 | core clock, partition, extracted, every mode | 941 ps; SS setup, FF hold | setup +33.9 ps, hold +4.5 ps | R13-S1 sign-off |
-| core clock, top, extracted, every mode | same | setup +42.2 ps, hold +4.0 ps; 63 of 63 slack items; 420.4 mW (est.) | R13-S2 sign-off |
+| core clock, top, extracted, every mode | same | setup +42.2 ps, hold +4.0 ps; 63 of 63 slack items; 420.4 mW (est.) | R13-S3 sign-off |
 | flat timing across both levels, func, BIST, shift | met | func SS setup +25.3 ps, FF hold +3.2 ps; shift FF hold +3.2 ps (est.) | R13-C1 check |
 | sustained rate, events offered every 477 cycles (RTL) | every event taken within a cycle of its offer | all 54 sequences of the rate run, the searched pile-ups included; busiest lane 25 to 27 pairs | R13-E3 check |
 | throughput (`event_cycles`, RTL bench) | at most 477 | 428 | R13-S1 sign-off, bench |
-| static IR drop, partition / top | 0.5% / 2.5% per rail | 0.37% / 1.88% (worst rail; est.) | R13-S1, R13-S2 sign-off |
+| static IR drop, partition / top | 0.5% / 2.5% per rail | 0.37% / 1.88% (worst rail; est.) | R13-S1, R13-S3 sign-off |
 | BIST on the routed netlists | under 2,000 cycles, fault caught | 1,300, flags read back, 52 of 52 macros without logic on their pin paths | R13-C1 check |
 | scan shift, 72 chains, routed netlists | every chain | 72 of 72, 102,037 scan flops | R13-C1 check |
 | four-state reset; idle power; latency; SLVT | none unknown; at most 15%; at most 5 cycles; at most 35% | none unknown; 5.4%; 4; 0% | R13-C1 check |
