@@ -1,30 +1,35 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci signoff signoff-1.3 pictures-1.3 release release-1.2 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
+.PHONY: FORCE all ci signoff signoff-1.3 signoff-grade pictures-1.3 release release-1.3 release-grade grade-checks pictures unit-control synth-osd_part floorplan-osd_part pdn-osd_part scan-swap-osd_part place-osd_part \
 	stitch-osd_part report-osd_part check-floorplan-osd_part check-routed-osd_part equivalence-osd_part \
 	cts-osd_part route-osd_part final-osd_part netlist-osd_part \
 	synth-gemshorn place-gemshorn report-gemshorn check-floorplan-gemshorn check-routed-gemshorn
 
-all: place-osd_part check-floorplan-osd_part
+all: place-osd_part_13 check-floorplan-osd_part_13
 
 # The test command of continuous integration.
 ci:
 	scripts/ci.sh
 
-# Both levels from RTL to GDS, sign-off of each and the project's own checks on the final netlists.
+# The delivered levels of both speed grades from RTL to GDS, sign-off of each and the project's own checks on
+# the final netlists. Either grade's chain also runs alone.
 signoff:
 	scripts/signoff.sh
 
+signoff-1.3:
+	scripts/signoff.sh signoff-1.3
+
+signoff-grade:
+	scripts/signoff.sh signoff-grade
+
 # The same from a clean clone, with the release bars: nothing may be open. Its two chains also run alone, each
-# from a clean clone of the same commit: release 1.2 (about 3 hours) and the grade (3 to 3.5 hours).
+# from a clean clone of the same commit: release 1.3 at 941 ps and the grade (3 to 3.5 hours each).
 release:
 	scripts/signoff.sh release
 
-release-1.2:
-	scripts/signoff.sh release-1.2
-signoff-1.3:
-	scripts/signoff.sh signoff-1.3
+release-1.3:
+	scripts/signoff.sh release-1.3
 
 release-grade:
 	scripts/signoff.sh release-grade
@@ -162,13 +167,13 @@ include flow/gemshorn/gemshorn.mk
 include flow/handoff.mk
 include flow/gemshorn_eco/eco.mk
 include flow/release_1_2.mk
+include flow/release_1_3.mk
 include flow/grade_1125.mk
 include flow/grade_1125_checks.mk
 include dft/patterns.mk
 include tests/survivors/survivors.mk
 include tests/interval/interval.mk
 include tests/rate/rate.mk
-include flow/release_1_3.mk
 
 synth-gemshorn: gemshorn-synth
 place-gemshorn: gemshorn-place
@@ -185,8 +190,8 @@ check-routed-gemshorn: gemshorn-route
 	@grep -E '^(FAIL|pass|check_top_floorplan)' $(GEMSHORN_BUILD)/check_routed.log
 
 # LAYOUT PICTURES
-# The routed levels as the README shows them, the partition and release 1.2's top, drawn by OpenROAD's viewer
-# without a display.
+# The routed levels as the README shows them, drawn by OpenROAD's viewer without a display: release 1.3's
+# partition and top, and (pictures) release 1.0's partition and release 1.2's top.
 pictures-1.3: build/osd_part_13/final.def build/gemshorn_13/final.v
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/osd_part_13/final.def \
 		PNG=runs/osd_part_13-routed.png RESOLUTION=0.3 openroad -no_splash -exit flow/image.tcl \

@@ -1,2 +1,2 @@
-# The release 1.3 candidate partition keeps release 1.0's constraints.
+# Release 1.3's partition keeps release 1.0's constraints.
 source [file join [file dirname [info script]] osd_part.bist.sdc]

@@ -1,34 +1,34 @@
 {
   "top": "osd_part",
-  "files": ["build/eco/src/rtl/lib/*.sv", "build/eco/src/rtl/part/*.sv"],
+  "files": ["build/eco13/src/rtl/lib/*.sv", "build/eco13/src/rtl/part/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk_core", "period_ns": 0.888, "target_ns": 0.888}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "gemshorn_tb",
-    "files": ["build/eco/src/rtl/spine/*.sv", "build/eco/src/tb/*.sv"],
+    "files": ["build/eco13/src/rtl/spine/*.sv", "build/eco13/src/tb/*.sv"],
     "instance": "dut.u_part0",
     "inc": [],
-    "data": ["build/eco/src/tests/cases"],
+    "data": ["build/eco13/src/tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +cases=build/eco/src/tests/cases +period_ns=0.888 +event_bound=444",
-      "+test=pileup +case=pileup +cases=build/eco/src/tests/cases +period_ns=0.888 +event_bound=444",
-      "+test=borders +case=borders +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=backpressure +case=mixed +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=errors +case=errors +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=bist +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=bist_traffic +case=mixed +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=reset_core +case=pileup +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=reset_reg +case=mixed +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=reset_both +case=borders +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=registers +case=templates2 +cases=build/eco/src/tests/cases +period_ns=0.888",
-      "+test=overflow +case=overflow +cases=build/eco/src/tests/cases +period_ns=0.888"
+      "+test=workload +case=workload +cases=build/eco13/src/tests/cases +period_ns=0.888 +event_bound=444",
+      "+test=pileup +case=pileup +cases=build/eco13/src/tests/cases +period_ns=0.888 +event_bound=444",
+      "+test=borders +case=borders +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=backpressure +case=mixed +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=errors +case=errors +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=bist +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=bist_traffic +case=mixed +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=reset_core +case=pileup +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=reset_reg +case=mixed +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=reset_both +case=borders +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=registers +case=templates2 +cases=build/eco13/src/tests/cases +period_ns=0.888",
+      "+test=overflow +case=overflow +cases=build/eco13/src/tests/cases +period_ns=0.888"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/gemshorn_model.py",
+  "model": "build/eco13/src/model/gemshorn_model.py",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/osd_part_1125.func.sdc"]},

@@ -1,16 +1,11 @@
 # SPEED GRADE 1.125 GHZ
-# Release 1.1's sources (the patched copy) laid out afresh at 888 ps, as the levels osd_part_1125 and
-# gemshorn_1125. Release 1.0 and 1.1 build as before; the grade shares their scripts and adds SLVT, which only
-# its own swap by path places (flow/vt_plan.tcl).
+# Release 1.3's sources laid out at 888 ps, as the levels osd_part_1125 and gemshorn_1125. The grade shares
+# the scripts of the 941 ps levels and adds SLVT, which only its own swap by path places (flow/vt_plan.tcl).
 GRADE_VT_FLAVORS := RVT LVT SLVT
 
 # PARTITION
-# The patch leaves the partition's sources as they are; the grade still takes them from the patched copy,
-# which is release 1.1 as a whole.
 GRADE_PART := build/osd_part_1125
-GRADE_PART_SOURCES := $(addprefix $(ECO_SRC)/,$(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv))
-$(GRADE_PART_SOURCES): $(ECO_SRC)/patched.stamp ;
-$(eval $(call partition_level,osd_part_1125,$(GRADE_PART),$(GRADE_PART_SOURCES),$(GRADE_VT_FLAVORS),flow/grade_1125.mk flow/vt_plan.tcl flow/osd_part_1125/pins.tcl))
+$(eval $(call partition_level,osd_part_1125,$(GRADE_PART),$(R13_PART_SOURCES),$(GRADE_VT_FLAVORS),flow/grade_1125.mk flow/vt_plan.tcl flow/osd_part_1125/pins.tcl))
 # The outline and pins of release 1.1. The tree is built of LVT buffers with leaf clusters of up to 40 sinks
 # within 50 um, which took the partition's clock latency from 421-451 ps to 283-318 ps at SS in the tree
 # builder's estimate (run record of the grade).
@@ -27,7 +22,7 @@ GRADE_PARTITION_SPEF ?= $(GRADE_PART)/final.spef
 GRADE_TOP_VARIABLES = GEMSHORN_BUILD=$(GRADE_TOP) GEMSHORN_SDC=constraints/gemshorn_1125.func.sdc \
 	GEMSHORN_MODE_SDC=constraints/gemshorn_1125.%.sdc \
 	GEMSHORN_CONSTRAINTS="$(wildcard constraints/gemshorn_1125.*.sdc) constraints/gemshorn.functional.sdc constraints/gemshorn.shift.sdc" \
-	GEMSHORN_SOURCES="$(ECO_SOURCES)" GEMSHORN_VT_FLAVORS="$(GRADE_VT_FLAVORS)" \
+	GEMSHORN_SOURCES="$(RELEASE_13_SOURCES)" GEMSHORN_VT_FLAVORS="$(GRADE_VT_FLAVORS)" \
 	GEMSHORN_PARTITION_DB=$(GRADE_PARTITION_DB) GEMSHORN_PARTITION_SPEF=$(GRADE_PARTITION_SPEF) \
 	GEMSHORN_PARTITION_GDS=$(GRADE_PART)/final.gds GEMSHORN_PARTITION_SDC_LEVEL=osd_part_1125 \
 	GEMSHORN_PARTITION_CONSTRAINTS="$(wildcard constraints/osd_part_1125.*.sdc) constraints/osd_part.ports.sdc constraints/osd_part.shift.sdc" \
@@ -38,5 +33,5 @@ GRADE_TOP_VARIABLES = GEMSHORN_BUILD=$(GRADE_TOP) GEMSHORN_SDC=constraints/gemsh
 .PHONY: gemshorn_1125-views gemshorn_1125-synth gemshorn_1125-place gemshorn_1125-report gemshorn_1125-cts \
 	gemshorn_1125-route gemshorn_1125-final gemshorn_1125-netlist
 gemshorn_1125-views gemshorn_1125-synth gemshorn_1125-place gemshorn_1125-report gemshorn_1125-cts gemshorn_1125-route \
-		gemshorn_1125-final gemshorn_1125-netlist: gemshorn_1125-%: $(ECO_SRC)/patched.stamp
+		gemshorn_1125-final gemshorn_1125-netlist: gemshorn_1125-%: $(RELEASE_13_SRC)/patched.stamp
 	$(MAKE) --no-print-directory gemshorn-$* $(GRADE_TOP_VARIABLES)

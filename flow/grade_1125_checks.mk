@@ -8,18 +8,18 @@ GRADE_POWER_SOURCES := signoff/gemshorn_1125.power.toml
 
 .PHONY: gemshorn_1125-power-sources check-power-sources-gemshorn_1125 check-floorplan-gemshorn_1125 \
 	check-routed-gemshorn_1125
-gemshorn_1125-power-sources: $(ECO_SRC)/patched.stamp
+gemshorn_1125-power-sources: $(RELEASE_13_SRC)/patched.stamp
 	$(MAKE) --no-print-directory $(GRADE_TOP)/2_pdn.stamp $(GRADE_TOP_VARIABLES)
 	cp $(GRADE_TOP)/power_sources.toml $(GRADE_POWER_SOURCES)
 
-check-power-sources-gemshorn_1125: $(ECO_SRC)/patched.stamp
+check-power-sources-gemshorn_1125: $(RELEASE_13_SRC)/patched.stamp
 	$(MAKE) --no-print-directory $(GRADE_TOP)/2_pdn.stamp $(GRADE_TOP_VARIABLES)
 	@cmp $(GRADE_TOP)/power_sources.toml $(GRADE_POWER_SOURCES) \
 		&& echo "bump feed points: $(GRADE_POWER_SOURCES) matches the layout"
 
 # FLOORPLAN CHECKS
 # The top's checks again, in the grade's make of the top, with SLVT among the cell views.
-check-floorplan-gemshorn_1125 check-routed-gemshorn_1125: check-%-gemshorn_1125: $(ECO_SRC)/patched.stamp
+check-floorplan-gemshorn_1125 check-routed-gemshorn_1125: check-%-gemshorn_1125: $(RELEASE_13_SRC)/patched.stamp
 	$(MAKE) --no-print-directory check-$*-gemshorn $(GRADE_TOP_VARIABLES) VT_FLAVORS="$(GRADE_VT_FLAVORS)"
 
 # LAYOUT PICTURES

@@ -168,12 +168,15 @@ grade-handoff: final-osd_part_1125 netlist-osd_part_1125 gemshorn_1125-final gem
 		HANDOFF_PART_DIR=$(GRADE_PART) HANDOFF_TOP_DIR=$(GRADE_TOP) HANDOFF_SDC_SUFFIX=_1125 \
 		HANDOFF_VT_FLAVORS="$(GRADE_VT_FLAVORS)"
 
-# RELEASE 1.3 CANDIDATE
-# Its two levels in a folder of their own, with release 1.0's and 1.2's constraints, from the candidate's make of
-# the top.
-.PHONY: gemshorn_13-handoff
+# RELEASE 1.3
+# Its two levels in a folder of their own, with the 941 ps constraints, from release 1.3's make of the top.
+.PHONY: gemshorn_13-handoff gemshorn_13-patterns
 gemshorn_13-handoff: final-osd_part_13 netlist-osd_part_13 gemshorn_13-final gemshorn_13-netlist
 	$(MAKE) --no-print-directory handoff $(R13_TOP_VARIABLES) HANDOFF=build/handoff_13 \
+		HANDOFF_PART_DIR=$(R13_PART) HANDOFF_TOP_DIR=$(R13_TOP)
+
+gemshorn_13-patterns: gemshorn_13-handoff
+	$(MAKE) --no-print-directory patterns $(R13_TOP_VARIABLES) HANDOFF=build/handoff_13 \
 		HANDOFF_PART_DIR=$(R13_PART) HANDOFF_TOP_DIR=$(R13_TOP)
 
 # The grade's stuck-at patterns, from its own hand-off views (dft/patterns.mk).

@@ -26,21 +26,20 @@ step() {
 step model_checks python3 model/test_model.py
 step cases_current bash -c 'python3 model/gen_cases.py --out build/ci/cases && diff -r -q build/ci/cases tests/cases'
 
+# DELIVERED SOURCES
+# The patches of releases 1.1, 1.2 and 1.3 applied to a copy of the sources, which every delivered level builds
+# from, with the copy's model, cases and unit benches.
+step eco_sources make eco13-src
+step eco_model bash -c 'cd build/eco13/src && python3 model/test_model.py && python3 model/gen_cases.py --out ../../ci/eco_cases && diff -r -q ../../ci/eco_cases tests/cases'
+step eco_control_units bash -c 'cd build/eco13/src && UNIT_CONTROL_OUT=build/unit_control_eco tests/unit/control/run.sh' &
+
 # FUNCTION, beside the flow
 # Coverage joined at the RTL freeze; it runs the bench once more with coverage counters, the longest step.
-step control_units make unit-control &
-step osd_part_function signoff run signoff/osd_part.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_function &
-
-# RELEASE 1.2 FUNCTION
-# The patches of releases 1.1 and 1.2 applied to a copy of the sources, its model and cases, and the function
-# checks of release 1.2's top.
-step eco_sources make eco-src
-step eco_model bash -c 'cd build/eco/src && python3 model/test_model.py && python3 model/gen_cases.py --out ../../ci/eco_cases && diff -r -q ../../ci/eco_cases tests/cases'
-step eco_control_units bash -c 'cd build/eco/src && UNIT_CONTROL_OUT=build/unit_control_eco tests/unit/control/run.sh' &
-step gemshorn_12_function signoff run signoff/gemshorn_12.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_12_function &
+step osd_part_13_function signoff run signoff/osd_part_13.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_13_function &
+step gemshorn_13_function signoff run signoff/gemshorn_13.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_13_function &
 
 # SPEED GRADE 1.125 GHZ FUNCTION
-# Release 1.2's patched bench at 888 ps, through both grade levels.
+# The same bench at 888 ps, through both grade levels.
 step osd_part_1125_function signoff run signoff/osd_part_1125.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_osd_part_1125_function &
 step gemshorn_1125_function signoff run signoff/gemshorn_1125.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/signoff_gemshorn_1125_function &
 
@@ -63,17 +62,17 @@ grade_layout() {
 grade_layout &
 
 # PARTITION FLOW THROUGH PLACEMENT
-step osd_part_place make place-osd_part
-step osd_part_floorplan_check make check-floorplan-osd_part
-step osd_part_equivalence make equivalence-osd_part
+step osd_part_13_place make place-osd_part_13
+step osd_part_13_floorplan_check make check-floorplan-osd_part_13
+step osd_part_13_equivalence make equivalence-osd_part_13
 
-# RELEASE 1.2 TOP PLACEMENT, then both early sign-off runs
-placed_partition='R12_PARTITION_DB=build/osd_part/5_scan_stitch.odb R12_PARTITION_SPEF= GEMSHORN_CPUS=0-7'
-step gemshorn_12_place make gemshorn_12-report $placed_partition
-step gemshorn_12_floorplan_check make check-floorplan-gemshorn_12 $placed_partition
-step gemshorn_12_power_sources make check-power-sources-gemshorn_12 $placed_partition
-step osd_part_early signoff run signoff/osd_part.toml --early build/osd_part/5_scan_stitch.def -j 4 --out build/ci/signoff_osd_part_early &
-step gemshorn_12_early signoff run signoff/gemshorn_12.toml --early build/gemshorn_12/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_12_early &
+# RELEASE 1.3 TOP PLACEMENT, then both early sign-off runs
+placed_partition='R13_PARTITION_DB=build/osd_part_13/5_scan_stitch.odb R13_PARTITION_SPEF= GEMSHORN_CPUS=0-7'
+step gemshorn_13_place make gemshorn_13-report $placed_partition
+step gemshorn_13_floorplan_check make check-floorplan-gemshorn_13 $placed_partition
+step gemshorn_13_power_sources make check-power-sources-gemshorn_13 $placed_partition
+step osd_part_13_early signoff run signoff/osd_part_13.toml --early build/osd_part_13/5_scan_stitch.def -j 4 --out build/ci/signoff_osd_part_13_early &
+step gemshorn_13_early signoff run signoff/gemshorn_13.toml --early build/gemshorn_13/5_scan_stitch.def -j 4 --out build/ci/signoff_gemshorn_13_early &
 wait
 
 # PATTERN GENERATOR

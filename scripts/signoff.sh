@@ -1,17 +1,17 @@
 #!/usr/bin/env bash
-# Rebuilds release 1.0's partition and release 1.2's top to GDS, and both levels of the 1.125 GHz speed grade,
-# all from the sources patched to release 1.2. The release and the grade run as two chains side by side, each on
-# cores of its own and serial inside: layout, hand-off views, the project's own checks on the final netlists,
-# then sign-off of each level. Either chain also runs alone (release-1.2, release-grade), so a release can be
-# made as two runs of one commit. Keeps going after a failure and ends with one summary line.
+# Rebuilds the delivered levels to GDS from the sources patched to release 1.3: release 1.3 at 941 ps
+# (osd_part_13 and gemshorn_13) and the 1.125 GHz speed grade at 888 ps (osd_part_1125 and gemshorn_1125). The
+# two run as chains side by side, each on cores of its own and serial inside: layout, hand-off views, the
+# project's own checks on the final netlists and the sustained rate, then sign-off of each level. Either chain
+# also runs alone, so a release can be made as two runs of one commit. Keeps going after a failure and ends
+# with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 mode=${1:-signoff}
 case $mode in
     signoff | release) chains="release grade" ;;
-    release-1.2) chains=release ;;
-    release-grade) chains=grade ;;
-    signoff-1.3) chains=candidate ;;
+    signoff-1.3 | release-1.3) chains=release ;;
+    signoff-grade | release-grade) chains=grade ;;
     grade-checks) chains= ;;
     *) echo "unknown mode: $mode"; exit 2 ;;
 esac
@@ -21,12 +21,11 @@ if [ "$mode" = grade-checks ]; then
 fi
 
 # BUILD FOLDER SPACE
-# Measured at the end of the last whole runs, when nothing of a chain had been removed yet: 17.2 GB for
-# releases 1.0 and 1.1 (S3's build folder, the two sign-off folders 8.8 GB of it; release 1.2 builds one top
-# fewer) and 16.3 GB for the grade
-# (SG3's and SGT1's, sign-off 8.7 GB). A top's DRC holds a further 2.8 GB while it runs, and run SGT2 stopped
+# Measured at the end of earlier whole runs, when nothing of a chain had been removed yet: 17.2 GB for two
+# tops and a partition at 941 ps (run S3's build folder, the two sign-off folders 8.8 GB of it; a chain now
+# builds one top fewer) and 16.3 GB for the grade (runs SG3 and SGT1, sign-off 8.7 GB). A top's DRC holds a further 2.8 GB while it runs, and run SGT2 stopped
 # on a full disk there, so each chain asks for 10 GB more than it leaves.
-declare -A need_gb=([release]=28 [grade]=27 [candidate]=28)
+declare -A need_gb=([release]=28 [grade]=27)
 mkdir -p build/
 needed=0
 for chain in $chains; do
@@ -69,8 +68,8 @@ grade_cpus=${GRADE_CPUS:-7-14}
 # A partition's sign-off took up to 33 GB at -j 4 of the machine's 47 GB, and two side by side 39 GB (runs SG3,
 # SG4 and SGT2, sampled every 30 s). The own checks build their netlist simulations with one compiler a core
 # (3.5 GB each seen) and run them in up to 6.4 GB. So a sign-off runs alone: it takes a lock that is shared by
-# the own checks of either chain and exclusive to one sign-off, whichever chain asks first. The lock is the machine's, not the build
-# folder's, so that chains run from two clones keep to it too. Layouts go on beside a sign-off. Each run
+# the own checks of either chain and exclusive to one sign-off, whichever chain asks first. The lock is the
+# machine's, not the build folder's, so that chains run from two clones keep to it too. Layouts go on beside a sign-off. Each run
 # records its figures in runs/signoff.csv; a release run applies the release bars instead, and compares its
 # figures with the committed runs/signoff.csv rather than rewriting it.
 jobs=${SIGNOFF_JOBS:-4}
@@ -93,13 +92,12 @@ chain_make() {
     FLOW_CPUS=$cpus GEMSHORN_CPUS=$cpus HANDOFF_CPUS=$cpus make "$@"
 }
 
-# own_check DIR [VARIABLE=VALUE...] COMMAND...: a check run from the patched copy of the sources, whose
-# benches and cases are release 1.2's (release 1.3's candidate's for its chain), with the chain's cores and its
-# outputs under DIR
+# own_check DIR [VARIABLE=VALUE...] COMMAND...: a check run from the copy of the sources patched to release
+# 1.3, whose benches and cases are the delivered ones, with the chain's cores and its outputs under DIR
 own_check() {
     local dir=$1
     shift
-    (cd "${own_src:-build/eco/src}" && flock -s "$lock" env NETLIST_CPUS="$cpus" SIM_CPUS="$cpus" SCAN_CHAINS_CPUS="$cpus" CHECK_CPUS="$cpus" \
+    (cd build/eco13/src && flock -s "$lock" env NETLIST_CPUS="$cpus" SIM_CPUS="$cpus" SCAN_CHAINS_CPUS="$cpus" CHECK_CPUS="$cpus" \
         SCAN_OUT=$dir/scan SCAN_CHAINS_OUT=$dir/scan_chains RESET_OUT=$dir/reset BIST_OUT=$dir/bist \
         BIST_FLAGS_OUT=$dir/bist_flags STRUCTURE_OUT=$dir/structure POWER_OUT=$dir/power "$@")
 }
@@ -126,91 +124,20 @@ digest() {
     step "$name" sh -c 'scripts/layout_digest.py "$@" > "$0"' "$out/$name.sha256" "${files[@]}"
 }
 
-# RELEASE 1.2
+# RELEASE 1.3
+# The partition's sign-off comes first, the longest step.
 release_chain() {
     local cpus=$release_cpus
     taskset -cp "$cpus" $BASHPID > /dev/null
 
-    step osd_part_layout chain_make final-osd_part netlist-osd_part
-    step gemshorn_12_layout chain_make gemshorn_12-final gemshorn_12-netlist
-    digest layout_digest osd_part gemshorn_12
-    step handoff chain_make gemshorn_12-handoff
-    step osd_part_floorplan_check chain_make check-floorplan-osd_part
-    step gemshorn_12_floorplan_check chain_make check-floorplan-gemshorn_12
-    step osd_part_routed_check chain_make check-routed-osd_part
-    step gemshorn_12_routed_check chain_make check-routed-gemshorn_12
-
-    # Release 1.0's partition under release 1.2's top
-    r12_check() {
-        own_check build/netlist_12 TOP_NETLIST=build/gemshorn_12/final.v TOP_SPEF=build/gemshorn_12/final.spef \
-            SCAN_TOP_DB=build/gemshorn_12/final.odb "$@"
-    }
-    checks_r12() {
-        r12_check make -f scripts/checks.mk "$1" CHECKS_DIR=build/checks_12 \
-            CHECK_TOP_NETLIST=build/gemshorn_12/final.v CHECK_TOP_SPEF=build/gemshorn_12/final.spef \
-            CHECK_PART_VIEW_SS=build/gemshorn_12/views/osd_part_ss.lib
-    }
-    step scan_shift r12_check tests/netlist/scan/run.sh
-    step four_state_reset r12_check tests/netlist/reset/run.sh
-    step bist_netlist r12_check tests/netlist/bist/run.sh
-    step bist_flags r12_check tests/netlist/bist/flags.sh
-    step bist_structure r12_check tests/netlist/structure/run.sh
-    step scan_chain_description r12_check tests/netlist/scan_chains/run.sh
-    step idle_power r12_check tests/netlist/power/run.sh
-    step flat_timing checks_r12 flat-timing
-    step clock_tree checks_r12 clock-tree
-    step slvt_share checks_r12 slvt-share
-    step bank_write_latency checks_r12 bank-latency
-
-    # The pattern step's make starts after the chain's other make runs, so that no two of them check the
-    # layout stages' input sums at once.
-    step patterns patterns gemshorn_12-patterns &
-    local patterns_step=$!
-    step osd_part_signoff signoff_level signoff/osd_part.toml build/signoff/osd_part
-    step gemshorn_12_signoff signoff_level signoff/gemshorn_12.toml build/signoff/gemshorn_12
-    wait "$patterns_step"
-}
-
-# SPEED GRADE 1.125 GHZ
-# The grade's netlists, constraints and threshold flavours, and the core period of its constraints for every
-# netlist simulation but the scan shift, which runs on the scan clock.
-grade_chain() {
-    local cpus=$grade_cpus
-    taskset -cp "$cpus" $BASHPID > /dev/null
-
-    step osd_part_1125_layout chain_make final-osd_part_1125 netlist-osd_part_1125
-    step gemshorn_1125_layout chain_make gemshorn_1125-final gemshorn_1125-netlist
-    digest layout_digest_1125 osd_part_1125 gemshorn_1125
-    step handoff_1125 chain_make grade-handoff
-    step osd_part_1125_floorplan_check chain_make check-floorplan-osd_part_1125
-    step gemshorn_1125_floorplan_check chain_make check-floorplan-gemshorn_1125
-    step osd_part_1125_routed_check chain_make check-routed-osd_part_1125
-    step gemshorn_1125_routed_check chain_make check-routed-gemshorn_1125
-    grade_checks
-    step patterns_1125 patterns grade-patterns &
-    local patterns_step=$!
-    step osd_part_1125_signoff signoff_level signoff/osd_part_1125.toml build/signoff/osd_part_1125
-    step gemshorn_1125_signoff signoff_level signoff/gemshorn_1125.toml build/signoff/gemshorn_1125
-    wait "$patterns_step"
-}
-
-# RELEASE 1.3 CANDIDATE
-# The candidate partition under release 1.2's top, from the candidate's copy of the sources. Its figures are
-# recorded; no hand-off views or patterns are made yet. The partition's sign-off comes first, the longest step.
-candidate_chain() {
-    local cpus=$release_cpus
-    local own_src=build/eco13/src
-    taskset -cp "$cpus" $BASHPID > /dev/null
-
-    step candidate_sources chain_make eco13-src
     step osd_part_13_layout chain_make final-osd_part_13 netlist-osd_part_13
     step gemshorn_13_layout chain_make gemshorn_13-final gemshorn_13-netlist
     digest layout_digest_13 osd_part_13 gemshorn_13
+    step handoff_13 chain_make gemshorn_13-handoff
     step osd_part_13_floorplan_check chain_make check-floorplan-osd_part_13
     step gemshorn_13_floorplan_check chain_make check-floorplan-gemshorn_13
     step osd_part_13_routed_check chain_make check-routed-osd_part_13
     step gemshorn_13_routed_check chain_make check-routed-gemshorn_13
-    step osd_part_13_signoff signoff_level signoff/osd_part_13.toml build/signoff/osd_part_13
 
     r13_check() {
         own_check build/netlist_13 PART_NETLIST=build/osd_part_13/final.v PART_SPEF=build/osd_part_13/final.spef \
@@ -234,8 +161,39 @@ candidate_chain() {
     step clock_tree_13 checks_r13 clock-tree
     step slvt_share_13 checks_r13 slvt-share
     step bank_write_latency_13 checks_r13 bank-latency
-    step event_rate_13 env RATE_CPUS=$cpus make event-rate-1.3
+    step event_rate_13 flock -s "$lock" env RATE_CPUS="$cpus" RATE_OUT=build/rate_13 tests/rate/rate.sh
+
+    # The pattern step's make starts after the chain's other make runs, so that no two of them check the
+    # layout stages' input sums at once.
+    step patterns_13 patterns gemshorn_13-patterns &
+    local patterns_step=$!
+    step osd_part_13_signoff signoff_level signoff/osd_part_13.toml build/signoff/osd_part_13
     step gemshorn_13_signoff signoff_level signoff/gemshorn_13.toml build/signoff/gemshorn_13
+    wait "$patterns_step"
+}
+
+# SPEED GRADE 1.125 GHZ
+# The grade's netlists, constraints and threshold flavours, and the core period of its constraints for every
+# netlist simulation but the scan shift, which runs on the scan clock.
+grade_chain() {
+    local cpus=$grade_cpus
+    taskset -cp "$cpus" $BASHPID > /dev/null
+
+    step osd_part_1125_layout chain_make final-osd_part_1125 netlist-osd_part_1125
+    step gemshorn_1125_layout chain_make gemshorn_1125-final gemshorn_1125-netlist
+    digest layout_digest_1125 osd_part_1125 gemshorn_1125
+    step handoff_1125 chain_make grade-handoff
+    step osd_part_1125_floorplan_check chain_make check-floorplan-osd_part_1125
+    step gemshorn_1125_floorplan_check chain_make check-floorplan-gemshorn_1125
+    step osd_part_1125_routed_check chain_make check-routed-osd_part_1125
+    step gemshorn_1125_routed_check chain_make check-routed-gemshorn_1125
+    grade_checks
+    step event_rate_1125 flock -s "$lock" env RATE_CPUS="$cpus" RATE_OUT=build/rate_1125 tests/rate/rate.sh
+    step patterns_1125 patterns grade-patterns &
+    local patterns_step=$!
+    step osd_part_1125_signoff signoff_level signoff/osd_part_1125.toml build/signoff/osd_part_1125
+    step gemshorn_1125_signoff signoff_level signoff/gemshorn_1125.toml build/signoff/gemshorn_1125
+    wait "$patterns_step"
 }
 
 # The grade's own checks on its final netlists, also run alone (make grade-checks) on netlists already built.
@@ -275,7 +233,7 @@ grade_checks() {
 }
 
 # Both chains read the patched copy of the sources, so it is made once before they start.
-step patched_sources make eco-src
+step patched_sources make eco13-src
 if [ "$mode" = grade-checks ]; then
     cpus=$grade_cpus
     taskset -cp "$cpus" $BASHPID > /dev/null

@@ -1,5 +1,5 @@
-# Release 1.3 candidate: release 1.2's sources with the slot planner's repair, laid out at 941 ps as release 1.2's
-# top around the candidate partition, with release 1.0's top scripts, outline, grid and constraints.
+# Release 1.3: release 1.2's sources with the slot planner's repair, laid out at 941 ps as release 1.2's top
+# around the partition osd_part_13, with release 1.0's top scripts, outline, grid and constraints.
 include = ["signoff/gemshorn.limits.toml", "signoff/gemshorn.power.toml", "signoff/gemshorn.common.toml"]
 design = "designs/gemshorn_13.json"
 

@@ -1,4 +1,4 @@
-# Speed grade 1.125 GHz of the partition, laid out from release 1.1's sources.
+# Speed grade 1.125 GHz of the partition, laid out from release 1.3's sources.
 include = "signoff/osd_part_1125.limits.toml"
 design = "designs/osd_part_1125.json"
 

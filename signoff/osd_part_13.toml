@@ -1,5 +1,5 @@
-# Release 1.3 candidate of the partition: release 1.0's partition with the slot planner's repair, laid out at
-# 941 ps in release 1.0's outline.
+# Release 1.3's partition: release 1.0's partition with the slot planner's repair, laid out at 941 ps in release
+# 1.0's outline.
 include = "signoff/osd_part.limits.toml"
 design = "designs/osd_part_13.json"
 

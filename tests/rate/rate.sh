@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
-# Sustained event rate of the delivered RTL (the patched copy of the sources, release 1.2, which both speed
-# grades build), or of another patched copy named by RATE_SOURCE. Every sequence of the generated cases runs three times from an idle block: back to back, and
-# offered every 477 and every 449 core cycles. Every cluster beat must equal the model's in all three. Offered,
-# every event must be taken within one cycle of its offer: at 477 cycles for the 941 ps grade, at 449 for the
-# 888 ps grade. For a sequence that falls behind, the shortest period at which it keeps up is searched.
+# Sustained event rate of the delivered RTL (the copy of the sources patched to release 1.3, which both speed
+# grades build), or of another patched copy named by RATE_SOURCE. Every sequence of the generated cases runs
+# three times from an idle block: back to back, and offered every 477 and every 449 core cycles. Every cluster
+# beat must equal the model's in all three. Offered, every event must be taken within one cycle of its offer:
+# at 477 cycles for the 941 ps grade, at 449 for the 888 ps grade. For a sequence that falls behind, the
+# shortest period at which it keeps up is searched.
 # Before the sequences, a sequence offered faster than the block can take it and a case with one expected bit
 # flipped must each fail.
 set -u
 cd "$(dirname "$0")/../.."
 out=${RATE_OUT:-build/rate}
 cpus=${RATE_CPUS:-0-7}
-source=${RATE_SOURCE:-build/eco/src}
+source=${RATE_SOURCE:-build/eco13/src}
 periods="0 477 449"
 if [ ! -f "$source/patched.stamp" ]; then
     echo "FAIL no patched sources under $source"
