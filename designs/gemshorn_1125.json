@@ -17,8 +17,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +cases=build/eco13/src/tests/cases +period_ns=0.888 +event_bound=444",
-      "+test=pileup +case=pileup +cases=build/eco13/src/tests/cases +period_ns=0.888 +event_bound=444",
+      "+test=workload +case=workload +cases=build/eco13/src/tests/cases +period_ns=0.888 +event_bound=435",
+      "+test=pileup +case=pileup +cases=build/eco13/src/tests/cases +period_ns=0.888 +event_bound=435",
       "+test=borders +case=borders +cases=build/eco13/src/tests/cases +period_ns=0.888",
       "+test=backpressure +case=mixed +cases=build/eco13/src/tests/cases +period_ns=0.888",
       "+test=errors +case=errors +cases=build/eco13/src/tests/cases +period_ns=0.888",
