@@ -140,5 +140,5 @@ The plan was reviewed twice against the requirements by reviewers who had no par
    * - R26
      - The slot planner deals a tile's cells to the lanes in position order, one a lane, whatever each cell's pair count, so dense pile-ups put up to 40 pairs on one lane against a mean of 25 and cost up to 505 cycles an event, over both grades' rate.
      - high
-     - Release 1.3's candidate patch gives each group's heaviest cells to the least-loaded lanes, on loads that include the previous group, which bounds the busiest lane at 32 pairs; laid out at 941 ps only (open item for the grade).
-     - ``make event-rate`` (R13-E1), which fails; the search R13-E2; ``make event-rate-1.3`` (R13-E3), which passes; the candidate's sign-off R13-S1 and R13-S3
+     - Release 1.3's planner gives each group's heaviest cells to the least-loaded lanes, on loads that include the previous group, which bounds the busiest lane at 32 pairs; both grades are laid out from it.
+     - ``make event-rate`` on the delivered sources (R22-E1, every sequence keeps up at 477 and 449 cycles); the searches R13-E2 and R13-E4; sign-off of every level (R13-S1, R13-S3, R22-S2, R22-S3)

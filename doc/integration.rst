@@ -8,9 +8,9 @@ as a macro and never sees the partitions as separate blocks, except for flat tim
 The ports and registers are in the interface note, and the function and test plan in the specification. These
 notes give what the chip team needs beyond them.
 
-This is release 2.1, which holds release 1.2 at 941 ps and the 1.125 GHz grade, both built from release 1.2's
-sources (sections "Changes in release 1.2" and "Changes in release 2.1"). The state of each level and every open
-item are listed at the end (section "Known limitations").
+This is release 2.2, which holds release 1.3 at 941 ps and the 1.125 GHz grade, both built from release 1.3's
+sources (section "Changes in release 1.3 and 2.2"). The state of each level and every open item are listed at the
+end (section "Known limitations").
 
 Changes in release 1.1
 ----------------------
@@ -127,16 +127,34 @@ Release 2.1 holds release 1.2 and the 1.125 GHz grade laid out again from releas
 partition ``osd_part_1125`` is unchanged, byte for byte, since the repairs touch the spine alone; its top
 ``gemshorn_1125`` is laid out anew with the grade's scripts and settings, so its views and pin positions are new.
 The stuck-at test patterns of section "Test patterns" were made for release 2.0's netlists (runs D5, D6) and do
-not fit release 2.1's tops. ``make gemshorn_12-patterns`` and ``make grade-patterns`` make them for release 2.1
-beside each configuration's hand-off views, in ``patterns/``. Neither has run in full: for release 1.2 the generator and the
-serial simulation of nine slots have run (run D11), but not the direct simulation of every pattern.
+not fit release 2.1's tops. Release 2.1's own patterns were not finished (run D11).
+
+Changes in release 1.3 and 2.2
+------------------------------
+
+Release 1.3 is release 1.2 with one repair in the partition's slot planner (run record "Release 2.2"). The planner
+now ranks a tile's cells by falling pair count and deals each group of eight heaviest first to the least-loaded
+lanes, on loads that include the group dealt before (specification, "Slot planner" and "Cycle budget"). Release
+1.2 dealt the cells in position order, and dense pile-ups of eight seeds could then take up to 505 cycles an
+event, more than either grade's period. Release 1.3 keeps up with every sequence of the rate measurement at 477
+and 449 cycles (specification, "Sustained rate"). Nothing else changes at the ports or in the registers, and the
+ID still reads 0x05D0_0101.
+
+Release 1.3's partition is laid out at 941 ps as the level ``osd_part_13``, with release 1.0's outline, pins,
+constraints and scripts, and its top as ``gemshorn_13``, with release 1.2's top scripts, settings, grid, bump feed
+points and delay-cell list. Release 2.2 holds release 1.3 and the 1.125 GHz grade, whose levels ``osd_part_1125``
+and ``gemshorn_1125`` are laid out from release 1.3's sources with the grade's own scripts and settings. Every
+level is laid out again, so its GDS, netlist, SPEF, Liberty views and chain description are new. The partitions
+keep their outlines and pin orders, and the tops' pins are placed by the layout run within the same windows.
+Release 1.2's levels (``osd_part``, ``gemshorn_12``) and release 2.1's layouts of the grade are no longer built.
+Their scripts stay in the tree and run at commit 544a01c.
 
 Hand-off views
 --------------
 
-``make gemshorn_12-handoff`` (release 1.2) and ``make grade-handoff`` (the grade) write one folder a level under
-``build/handoff`` and ``build/handoff_1125``, from the level's final database, and check
-every view before it finishes. The partition's views are needed only for flat timing and flat simulation.
+``make gemshorn_13-handoff`` (release 1.3) and ``make grade-handoff`` (the grade) write one folder a level under
+``build/handoff_13`` and ``build/handoff_1125``, from the level's final database, and check every view before it
+finishes. The partition's views are needed only for flat timing and flat simulation.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +296,10 @@ edge are then clocked close together, and flat timing of both levels checks the 
    * - flat timing across the partition ports, setup at SS, hold at FF
      - +96.8 ps, +25.4 ps
      - S2 check (flat timing)
+
+The table gives release 1.0's figures. Release 1.3's top brings ``clk_core`` to its registers at 687 ps mean at
+SS, with 53 ps of skew (run R13-C1), and the grade's at 544 ps, with 67 ps (run R22-C1). The hand-off Liberty
+views of each grade carry that grade's own insertion delays, and those are the figures to balance against.
 
 The clock latency that sign-off reports (848 ps) is the largest of these, that of ``clk_scan`` in shift, which
 passes the scan clock's port buffer and the mux. The functional ``clk_core`` reaches the spine's registers about
@@ -584,11 +606,11 @@ of partition q.
      - flops
      - inversion, scan_in to scan_out
      - lockup latches
-   * - 0 to 3 (spine)
+   * - 0 to 4 (spine)
      - 1,347
      - inverted
      - none
-   * - 4 to 6 (spine)
+   * - 5 and 6 (spine)
      - 1,346
      - none
      - none
@@ -596,18 +618,13 @@ of partition q.
      - 1,346
      - none
      - ``scan_lockup_7``
-   * - 8 + 16q to 15 + 16q (partition q, its chains 0 to 7)
-     - 1,428
+   * - 8 + 16q to 23 + 16q (partition q, its chains 0 to 15)
+     - 1,426
      - none
-     - none
-   * - 16 + 16q to 23 + 16q (partition q, its chains 8 to 15)
-     - 1,427
-     - inverted
      - none
 
-The figures are those traced by the scan check on the routed netlists of release 1.1 (S3 check), 102,132 scan
-flops in all. Each spine chain holds one of the ECO's eight new registers; in release 1.0 (S2 check) chains 0 to 3
-had 1,346 flops and no inversion, chains 4 to 7 had 1,345 and inverted, 102,124 in all.
+The figures are those traced by the scan check on the routed netlists of release 1.3 (R13-C1 check) and of the
+grade (R22-C1 check), 102,037 scan flops in each.
 ``SDFH`` has only a QN output, so each flop inverts the bit it passes on, and a chain with an odd number of flops
 inverts as a whole. A pattern must hold the inverted value at every other flop. Chain 7 begins with the register
 port's flops on the ``clk_reg`` tree and passes to the ``clk_core`` tree through the lockup latch ``scan_lockup_7``
@@ -625,7 +642,7 @@ Test protocol:
    enable is on, and the reset synchronizers are bypassed, so the reset pins act directly.
 #. Park ``clk_core`` and ``clk_reg`` low and hold ``rst_core_n`` and ``rst_reg_n`` at 1 while shifting.
 #. Set ``scan_en`` to 1 with ``clk_scan`` low, wait one period, and shift with ``clk_scan`` at 10 ns. A load takes
-   1,428 edges, the longest chain.
+   1,426 edges, the longest chain.
 #. Set ``scan_en`` to 0 with ``clk_scan`` low, apply the pattern's inputs and strobe the outputs in that period, and
    give one capture edge in the next, then shift out while the next pattern shifts in.
 
@@ -638,12 +655,13 @@ Test patterns
 The patterns test stuck-at faults on every pin of every standard cell of the block, the spine and the four
 partition instances, through the top's ports (specification, section "Scan test"). They are made by the project's
 generator from the hand-off netlists and chain description of each configuration, and ship in STIL (IEEE 1450)
-with the fault list and a coverage report:
+with the fault list and a coverage report. Release 2.2 has no patterns yet: ``make gemshorn_13-patterns`` and
+``make grade-patterns`` write them, and neither has run. The figures below are release 2.0's (runs D5 and D6).
 
 .. list-table::
    :header-rows: 1
 
-   * - file, in ``build/handoff/patterns`` (release 1.1) and ``build/handoff_1125/patterns`` (grade)
+   * - file, in ``build/handoff_13/patterns`` (release 1.3) and ``build/handoff_1125/patterns`` (grade)
      - contents
    * - ``gemshorn.stil``
      - signals and groups, the waveform table, the 72 chains with their lengths, inversions and cells, the
@@ -671,7 +689,7 @@ Tester timing, the same in every cycle:
    * - ``clk_scan``
      - low, with a pulse from 7 to 9 ns in the cycles that shift or capture
 
-A load applies 0 to every functional input but the resets, which are 1. A chain shorter than 1,428 takes its
+A load applies 0 to every functional input but the resets, which are 1. A chain shorter than the longest takes its
 padding bits first. The capture's first cycle applies the pattern's values to the functional inputs, the resets
 among them, and 0 to ``scan_in``, and strobes the outputs; the second repeats them and pulses ``clk_scan``. Every
 capture bit and output whose value can depend on a register file's output, the lockup latch or a reset
@@ -711,8 +729,8 @@ Every figure that rests on them is an estimate:
   and so every path into or out of a macro, such as the scratch loop's (218 ps of access plus the derate)
 - the macros' hold requirement, which the hold buffers between pin registers and macro pins are sized for
 - the macros' sizes and pin positions, and so both outlines
-- all power, 423.1 mW at TT in the workload (S2 sign-off), the register files' 304.1 mW in the workload and
-  29.6 mW idle (S2 check), 72.8 of the partition's 95.0 mW (S2 sign-off)
+- all power, 420.4 mW at TT in the workload (release 1.3, R13-S3 sign-off), the register files' 304.1 mW in the
+  workload and 29.6 mW idle (R13-C1 check), 72.6 of the partition's 94.3 mW (R13-S1 sign-off)
 - the static drop of both levels, whose worst points are at the macros
 - the read-during-write behaviour of the scratch loop and the BIST results on the netlists, which use the
   project's own simulation models of the macros
@@ -722,44 +740,42 @@ Known limitations
 -----------------
 
 Both levels of release 1.0 gave SIGNOFF PASS in run S2 (0585162), and again under the release bars in run R1
-(4357ee0), which rebuilt the same layouts and repeated every figure. Release 1.1, the partition and the ECO'd top,
-gave SIGNOFF PASS in run S3 (6a5bc2d), and again under the release bars in run R2 (f8979c3). Release 2.0 rebuilt
-both from a clean clone of 9f93d59 to the same layouts and figures (run R3), and the 1.125 GHz grade's two levels
-with them (run R4), each level with SIGNOFF PASS under the release bars. Release 2.1's four levels were signed off
-in runs R12-S1 to R12-S4 (run record "Release 1.2"): the partition under the release bars, the grade's partition
-and both new tops in whole runs that record their figures. Each gave SIGNOFF PASS. The pending list
-(``tb/pending``) holds two rows of the project's own, the sustained event rate of each grade (below).
+(4357ee0), which rebuilt the same layouts and repeated every figure. Release 1.3's partition and top gave SIGNOFF
+PASS in runs R13-S1 and R13-S3, and the delivered scripts rebuild those layouts byte for byte (run R22-L1). The
+grade's two levels, laid out from release 1.3's sources, gave SIGNOFF PASS in runs R22-S2 and R22-S3 (run record
+"Release 2.2"). These four are whole runs that record their figures; release 2.2 has not run under the release
+bars. The pending list (``tb/pending``) is empty.
 
-The partition's own global route ends with 6 gcell edges one track over the adjusted capacity, and the top's
-with one, which detailed routing clears with no violation (run record "Closure of the top").
+Global routing ends with a few gcell edges one track over the adjusted capacity (release 1.3's partition 3, its top
+1, the grade's partition 1), which detailed routing clears with no violation (run record "Closure of the top").
 
 Further limits that the integrator should know:
 
-- The block does not keep up with one event every 477 cycles (449 in the grade) for every event mix. Dense
-  pile-ups, eight seeds within about 9 x 12 cells of a quadrant, can cost up to 505 cycles an event in either
-  grade in RTL simulation (run R13-E1), and the search that found them is not exhaustive. Events that arrive
-  faster than the block takes them wait at the streams' ready flow control, so nothing is lost, but a feed that
-  cannot be held back must expect such events to fall behind (specification, "Cycle budget"). A repair of the
-  partition's planner, release 1.3's candidate, keeps up with every sequence of the rate run (R13-E3) and is laid
-  out and signed off at 941 ps (R13-S1, R13-S3), but no hand-off view has been made from it yet.
+- The sustained rate of one event every 477 cycles (449 in the grade) is measured in RTL simulation on 54 event
+  sequences, dense pile-ups found by a search among them, and every event of them is taken within a cycle of its
+  offer (run R22-E1). The search is not exhaustive and the planner's bound on the busiest lane does not by itself
+  prove the rate, so no figure holds for every event mix (specification, "Sustained rate"). Events that arrive
+  faster than the block takes them wait at the streams' ready flow control, so nothing is lost.
 - The constraints take their budgets' reference pin from the sign-off command's SDC helper (``at_mean_arrival``),
   which they source from the installation of that command. A chip team without it must replace the reference with
   a register clock pin of its own choice near the mean arrival.
 - The top's M9 supply pins overhang the die by 9 nm at the north and south ends in the routed DEF (run T21).
-  Release 1.2 keeps release 1.0's grid, and with it the overhang and the bump feed points.
+  Release 1.3 keeps release 1.0's grid, and with it the overhang and the bump feed points. The grade's grid option
+  ends them at the die edge (run R12-G2).
 - The delay cells that mend the flat hold of some port paths go on a list of register pins found from one layout
-  (``flow/gemshorn_12/hold_delay_pins.txt``, ``flow/gemshorn_1125/hold_delay_pins.txt``). Flat hold in the shift
-  mode keeps small margins: +0.5 ps at FF in release 1.2 and +2.3 ps at SS in the grade.
+  (``flow/gemshorn_12/hold_delay_pins.txt`` for release 1.3, ``flow/gemshorn_1125/hold_delay_pins.txt`` for the
+  grade). Flat hold keeps small margins: +3.2 ps at FF in release 1.3 (run R13-C1) and +6.4 ps at FF in the
+  grade (run R22-C1).
 - Pin positions are not frozen (section "Pin map").
-- Sign-off runs the DRC deck on a sample of windows, 72 of the partition's 360 and 340 of the top's 1,700 in R1,
+- Sign-off runs the DRC deck on a sample of windows, 72 of the partition's 360 and 340 of the top's 1,700,
   and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without extracting devices.
 - The drop analysis is static. Neither the dynamic drop, for example when the partition clock gates open, nor
   current density is judged by sign-off or by any check of ours.
-- Release 2.1 has no stuck-at patterns yet (section "Changes in release 2.1"). Those of release 2.0 covered
-  97.979% (release 1.1) and 97.983% (grade) of the testable faults, short of
-  the 98% aimed at, mostly because every clock gate is open in capture, so its enable logic is never observed
-  (run record "Scan test patterns"). They test no transition or other at-speed fault. The constraints have no
-  capture mode (shift holds ``scan_en`` at 1), so the capture cycle's timing is not checked, and the lockup-latch
-  rule is counted, not checked.
+- Release 2.2 has no stuck-at patterns (section "Test patterns"). Those of release 2.0 covered 97.979% (release
+  1.1) and 97.983% (grade) of the testable faults, short of the 98% aimed at, mostly because every clock gate is
+  open in capture, so its enable logic is never observed (run record "Scan test patterns"). They test no
+  transition or other at-speed fault. The constraints have no capture mode (shift holds ``scan_en`` at 1), so the
+  capture cycle's timing is not checked, and the lockup-latch rule is counted, not checked.
+- The ID register reads 0x05D0_0101 in releases 1.1, 1.2 and 1.3, so software cannot tell them apart by it.
 - The Liberty views hold the functional mode only. Shift and BIST at the chip level are timed flat, with the
   block's netlists, SPEF and constraints.

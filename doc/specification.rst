@@ -1,7 +1,7 @@
 GEMSHORN-OSD specification
 ==========================
 
-GEMSHORN-OSD is the overlapping-shower deconvolution unit of the endcap calorimeter trigger. It is built to take one event every 477 core cycles (one event every 18 bunch crossings, with 18 units per endcap; section "Cycle budget" gives the dense pile-ups that take longer), finds up to eight shower seeds per quadrant, fits overlapping 5x5 shower templates to the cells around them with four multiplicative NNLS updates, splits each cell's energy among the fitted clusters and sends the sorted clusters out on one 64-bit stream. The ports and registers are in the interface note. This document gives the function exactly, then the structure, floorplan, clocking, power and test plan that implement it.
+GEMSHORN-OSD is the overlapping-shower deconvolution unit of the endcap calorimeter trigger. It takes one event every 477 core cycles (one event every 18 bunch crossings, with 18 units per endcap), finds up to eight shower seeds per quadrant, fits overlapping 5x5 shower templates to the cells around them with four multiplicative NNLS updates, splits each cell's energy among the fitted clusters and sends the sorted clusters out on one 64-bit stream. The ports and registers are in the interface note. This document gives the function exactly, then the structure, floorplan, clocking, power and test plan that implement it.
 
 The design is built in ASAP7 at 1.0625 GHz (941 ps) as a top level, ``gemshorn``, holding the spine logic and four instances ``u_part0`` to ``u_part3`` of one hardened partition, ``osd_part``. There are 52 SRAM macros: one ``fakeregfile_64x64`` row buffer per quadrant in the spine, and four ``fakeregfile_128x64`` cell banks and eight ``fakeregfile_32x46`` scratch banks in each partition. Every figure that rests on these macros comes from their abstract views and is an estimate.
 
@@ -131,7 +131,7 @@ Partition
 - Port registers on every input and output.
 - Cell banks: four ``fakeregfile_128x64``. Bank = row mod 4; word = parity x 64 + (row / 4) x 8 + beat in row, where parity is the event's buffer (0 or 1). One event is written while the other is read.
 - Seed tables: two, chosen by the event's parity, because the next event's seeds can arrive while the current fit runs. The fit reads a registered copy of its table. ``evt_free`` is sent after ``clu_last``, so the two credits bound cells, seeds and results together.
-- Slot planner: gives each touched cell one scratch slot and deals the cells to the lanes by load, so that the pair loads of the eight banks stay balanced (each bank takes one update a cycle). It walks the footprints in tiles of 4 x 4 cells, one tile being the same word in all four cell banks, and reads each tile once. A tile's touched cells go out in groups of eight, one to each lane, and the lane with the least load takes the group's first cell in position order. The number of pairs in a cell plays no part in the deal, and the lane order is registered, so a group dealt in the cycle after another is dealt on loads that do not yet hold it. The balance therefore has no bound (section "Cycle budget").
+- Slot planner: gives each touched cell one scratch slot and deals the cells to the lanes by load, so that the pair loads of the eight banks stay balanced (each bank takes one update a cycle). It walks the footprints in tiles of 4 x 4 cells, one tile being the same word in all four cell banks, and reads each tile once. A tile's touched cells are ranked by falling pair count (ties to the lower position) and go out in groups of eight, one to each lane, so that the group's heaviest cell goes to the least-loaded lane, the next to the next, and so on. The lane order is formed from the loads as they stand, the group dealt in the cycle before included. No two lanes then differ by more than the largest pair count of a cell (section "Cycle budget").
 - Gather: the tile reads hand each touched cell's energy to its lane through an eight-entry queue. The cell's first update in the first pass writes its whole scratch word, the energy with its first product, so gather and the first pass overlap and no clearing sweep is needed.
 - Templates: 8 classes x 6 values x 16 bits in flops, written over ``tpl_*``.
 - Lanes: LANES = 8 lanes. Lane l owns scratch bank l and works through its cells one by one. It keeps its cells' coordinates and derives each cell's seed mask from the seed table. Each lane has a two-stage pair multiplier (T x a, T x P, T x w) and an auxiliary multiplier of 18 x 17 bits, which forms T x E in the first pass and m x y0 and E x y1 in the share pass. The correction y0 x u is a narrow product, because u lies within 2^16 - 508 to 2^16 + 508 for every mantissa; an assertion in the reciprocal unit checks this on every cell. The reciprocal unit starts a cell every second cycle.
@@ -167,61 +167,58 @@ Cycle budget
 
 Each lane spends one pair-multiplier slot on the pass-A product and one on the pass-B or share product of each pair, which is the 2 x 25 cycles of a balanced pass. The first pass's T x E products run on the auxiliary multiplier and add no slots. The share pass is longer than the others, because the reciprocal unit takes a cell every second cycle. Pass time is max(ceil(pairs / LANES), largest bank load) plus drain. A pile-up (eight seeds two cells apart) shares cells between seeds, so it has fewer distinct cells but the same pair count, and the planner must still balance it.
 
-Each pair that the busiest lane holds above the mean of 25 adds about nine cycles to the event. A pile-up makes cells with many pairs (up to eight), so the deal can leave the busiest lane well above the mean: 32 pairs in the 2 x 4 grid at row and column phase 1, and 37 to 40 in the search's arrangements below. If each group's cells were dealt in order of pair count, the heaviest to the least-loaded lane, on loads that include the previous group, no two lanes would differ by more than the largest pair count (8), so the busiest lane would hold at most the mean plus 7 (32 pairs).
+Each pair that the busiest lane holds above the mean of 25 adds about nine cycles to the event. A pile-up makes cells with many pairs (up to eight). The planner deals each group's cells in order of pair count, the heaviest to the least-loaded lane, on loads that include the previous group, so no two lanes differ by more than the largest pair count (8) and the busiest lane holds at most the mean plus 7 (32 pairs). On every sequence of the rate measurement below it holds 25 to 27.
 
-The testbench's workload run prints ``FIGURE event_cycles N``. It is the longest interval in core cycles between the first accepted beats of consecutive events, over the ten workload events (eight seeds in every quadrant) offered back to back from an idle block with ``clus_ready`` high. Each stream's intervals are taken between that stream's own first beats, and the figure is the longest over the four streams, so the skew between streams is part of it. From an idle block, the interval before the third event holds the first event's last rows, seed selection, planning and output besides the second event's fit, so the figure measures latency as well as rate. Back to back, the same interval reaches 486 cycles for the 2 x 4 grid at row and column phase 1 and 558 for the search's costliest arrangement (run R13-E1). The sign-off limit of 477 (449 in the grade) applies to this figure on the workload case.
+The testbench's workload run prints ``FIGURE event_cycles N``. It is the longest interval in core cycles between the first accepted beats of consecutive events, over the ten workload events (eight seeds in every quadrant) offered back to back from an idle block with ``clus_ready`` high. Each stream's intervals are taken between that stream's own first beats, and the figure is the longest over the four streams, so the skew between streams is part of it. From an idle block, the interval before the third event holds the first event's last rows, seed selection, planning and output besides the second event's fit, so the figure measures latency as well as rate. Back to back, the same interval is at most 432 cycles on every sequence of the rate measurement below (run R22-E1). The sign-off limit of 477 (449 in the grade) applies to this figure on the workload case.
 
 .. list-table::
    :header-rows: 1
 
-   * - measured event_cycles
+   * - event_cycles on the partition unit bench (RTL of commit f594f3a, before the planner's repair)
      - LANES = 8
      - LANES = 7
-   * - workload, partition unit bench
+   * - workload
      - 436
      - 467
-   * - pile-up, partition unit bench
+   * - pile-up
      - 422
      - 463
-   * - saturating templates, partition unit bench
+   * - saturating templates
      - 448
      - 470
-   * - workload, top-level testbench
-     - 437
-     - not run
 
-The design is also held to a tighter target of its own on the testbench's cases: the workload run and the pile-up run (the spread case's four events, then the pile-up case's nine) take at most 440 cycles (the 437 measured above plus three). The bound holds for these two runs only. The pile-up run begins with spread events, so its pile-ups never meet the second interval from idle. A planner that balances the bank loads worse than the release does, or a drain taken out of footprint order, costs more than that on these cases, so the testbench holds both runs to 440 and such a fault fails the run.
+The table is the measurement that chose LANES (run record "Choice of LANES"). On the delivered design the top-level testbench's workload run gives 428 cycles at 941 ps (run R13-S1) and 432 cycles at 888 ps (run R22-S2).
+
+The design is also held to a tighter target of its own on the testbench's cases: the workload run and the pile-up run (the spread case's four events, then the pile-up case's nine) take at most 440 cycles, the 437 cycles of the planner before its repair plus three, and 435 cycles in the grade, its 432 at 0.888 ns plus three. The bound holds for these two runs only. The pile-up run begins with spread events, so its pile-ups never meet the second interval from idle. A planner that balances the bank loads worse than the release does, or a drain taken out of footprint order, costs more than that on these cases, so the testbench holds both runs to 440 and such a fault fails the run.
 
 LANES = 7 would meet the limit by 1.5% on the partition bench, before the spine's own stages, and would leave the eighth scratch bank without a lane (or drop it, against the plan's 52 macros). Six lanes cannot hold 200 cells in 6 x 32 scratch words. LANES is therefore 8, the smallest value that meets throughput with the planned memories. The partition is larger than planned at every legal value (section "Size").
 
 Sustained rate
 ^^^^^^^^^^^^^^
 
-The requirement is a sustained rate: one event every 477 cycles (449 in the 1.125 GHz grade) for every legal event mix. We measure it by offering a sequence of events to an idle block at a fixed period P with ``clus_ready`` high. The first beat of event k is offered on all four streams from cycle k x P, and the event's other beats follow at full rate. An event's lag is the cycle in which the last of the four streams takes the event's first beat, less k x P. The block keeps up with a sequence at period P when every event's lag is at most one cycle, and the shortest such period is the sequence's cost per event. ``make event-rate`` runs this measure in RTL simulation on the sequences below, and every cluster beat of every run is compared with the model. The searched arrangements come from a hill-climbing search over arrangements of eight seeds at least two cells apart, the same in every quadrant and event (``make event-rate-search``, two rounds of twelve climbers).
+The requirement is a sustained rate: one event every 477 cycles (449 in the 1.125 GHz grade) for every legal event mix. We measure it by offering a sequence of events to an idle block at a fixed period P with ``clus_ready`` high. The first beat of event k is offered on all four streams from cycle k x P, and the event's other beats follow at full rate. An event's lag is the cycle in which the last of the four streams takes the event's first beat, less k x P. The block keeps up with a sequence at period P when every event's lag is at most one cycle, and the shortest such period is the sequence's cost per event. ``make event-rate`` runs this measure in RTL simulation on the sequences below, and every cluster beat of every run is compared with the model.
 
 .. list-table::
    :header-rows: 1
 
-   * - sequences (run R13-E1)
+   * - sequences (run R22-E1)
      - events
      - largest lag, offered every 477 / 449 cycles
-     - cost per event
+     - busiest lane, pairs
    * - 2 x 4 and 4 x 2 grids of seeds two cells apart, every row and column phase modulo 4
      - 32 x 10
      - 0 / 0
-     - at most 449
+     - 25 to 27
    * - mixed pile-ups (eight fixed patterns at random origins), lattice pile-ups (eight random points of a 4 x 4 lattice with a step of two cells, 8 sequences), random template set
      - 200
      - 0 / 0
-     - at most 449
-   * - the search's twelve final arrangements, each repeated
+     - 25 to 26
+   * - twelve searched dense pile-ups, each repeated
      - 12 x 16
-     - 2 to 407 / 422 to 827
-     - 478 to 505
+     - 0 / 0
+     - 25 to 26
 
-The design does not meet the requirement for every legal event mix. Every sequence of pile-ups at fixed patterns, at every row and column phase, keeps up at both periods. The search's arrangements, dense clusters of eight seeds within 9 x 12 cells, cost 478 to 505 cycles an event (busiest lane 37 to 40 pairs), so offered every 477 cycles they fall behind by up to 28 cycles an event, and at 449 cycles by up to 56. The search is not exhaustive, and its second round found costlier arrangements than its first, so 505 is no bound either. No figure here holds for every event mix.
-
-The repair is prepared as release 1.3's candidate patch on the sources (``eco/release-1.3.patch``). Its planner ranks a tile's cells by falling pair count and takes the lane order from the loads as they stand, which is the deal above. On the same 54 sequences (run R13-E3) its busiest lane holds 25 to 27 pairs, every sequence keeps up at both periods, and the longest back-to-back interval is 432 cycles. The same search on it (run R13-E4) found no arrangement above 412 cycles back to back, against 520 for release 1.2. The candidate is laid out at 941 ps as the levels ``osd_part_13`` and ``gemshorn_13`` and signed off at both (runs R13-S1 and R13-S3, run record "Release 1.3 candidate"); the 1.125 GHz grade has not been laid out from it.
+Every sequence keeps up at both periods. The searched pile-ups are the costliest arrangements that a hill-climbing search (``make event-rate-search``) found among arrangements of eight seeds at least two cells apart, the same in every quadrant and event, for a planner that dealt cells without regard to their pair counts (run R13-E2). The same search on the present planner found no arrangement above 412 cycles back to back (run R13-E4). The search is not exhaustive, and the bound of 32 pairs on the busiest lane (section "Cycle budget") does not by itself prove the rate, so the rate for every event mix rests on these measurements.
 
 Latency to the bank write
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,12 +27,12 @@ SS and hold at FF:
      - 114,623 (112,876)
      - +25.3 (+21.8)
      - +6.7 (+6.9)
-     - 0, 0
+     - 3, 0
    * - ``gemshorn_13`` (release 1.2's ``gemshorn_12``, R12-T4)
      - 43,622 (47,501)
      - +36.7 (+47.1)
      - +3.2 (+10.9)
-     - 0, 0
+     - 1, 0
 
 Synthesis counts 101,078 cells for the candidate partition and puts its latest path from a lane load register to
 a clock gate's enable; with the outline held at 149.688 x 239.490 um, placed utilization is 55.4% (release 1.0:

@@ -998,7 +998,7 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - +25.3
      - 0
      - +6.7
-     - 0
+     - 3
      - 0
      - 149.7 x 239.5
      - release_1_3
@@ -1010,7 +1010,7 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - +36.7
      - 0
      - +3.2
-     - 0
+     - 1
      - 0
      - 333.4 x 491.1
      - release_1_3
@@ -1034,7 +1034,7 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - +33.9 (sign-off, SS)
      - 0
      - +4.5 (sign-off)
-     - 0
+     - 3
      - 0
      - 149.7 x 239.5
      - release_1_3, signoff_excerpts
@@ -1046,7 +1046,7 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - passed
      - 0
      - passed
-     - 0
+     - 1
      - n/a
      - 333.4 x 491.1
      - release_1_3
@@ -1058,7 +1058,163 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - +42.2 (sign-off, SS)
      - 0
      - +4.0 (sign-off, FF)
-     - 0
+     - 1
      - 0
      - 333.4 x 491.1
      - release_1_3, signoff_excerpts
+   * - R22-E1
+     - release 1.3 RTL (both grades), rate bench
+     - a910b3f
+     - sustained rate on the delivered sources, 54 sequences offered every 477 and 449 cycles: all keep up at both (lag 0), busiest lane 25 to 27 pairs, longest back-to-back interval 432; both bad inputs fail; passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2_2
+   * - R22-L1
+     - osd_part_13, gemshorn_13
+     - a910b3f
+     - routed, GDS, netlists, rebuilt by the delivered scripts: DEF, netlists and SPEF byte for byte those of R13-T1 and R13-T2, GDS the same apart from the top's time stamp
+     - 101,078 (synthesized); 114,623 / 43,622
+     - +25.3 / +36.7
+     - 0
+     - +6.7 / +3.2
+     - 3 / 1
+     - 0
+     - 149.7 x 239.5 / 333.4 x 491.1
+     - release_2_2
+   * - R22-G1
+     - osd_part_1125
+     - a910b3f
+     - routed, GDS, from release 1.3's sources with the grade's scripts; 3 min 45 s on 8 cores; a second run gave the same DEF and GDS
+     - 101,522 (synthesized); 114,673
+     - +20.2
+     - 0
+     - +6.4
+     - 1
+     - 0
+     - 149.7 x 239.5
+     - release_2_2
+   * - R22-G2
+     - gemshorn_1125
+     - a910b3f
+     - routed, GDS, around R22-G1 with the grade's top scripts and two delay cells on listed register-port paths
+     - 32,449 (synthesized); 45,434
+     - +26.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_2_2
+   * - R22-H1
+     - gemshorn_13, osd_part_13 (R22-L1)
+     - a910b3f
+     - hand-off views of both levels, every check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2_2
+   * - R22-H2
+     - gemshorn_1125, osd_part_1125 (R22-G1, R22-G2)
+     - a910b3f
+     - hand-off views of both levels, every check passes; routed floorplan checks pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2_2
+   * - R22-C1
+     - gemshorn_1125, osd_part_1125 (R22-G1, R22-G2)
+     - a910b3f
+     - own checks, 11 of 11 pass: flat timing func SS setup +20.2 ps, FF hold +6.4 ps, shift SS hold +14.5 ps; idle 5.2%; 72 of 72 chains
+     - n/a
+     - +20.2 flat
+     - 0
+     - +6.4 flat
+     - n/a
+     - n/a
+     - 333.4 x 491.1
+     - release_2_2
+   * - R22-I1
+     - release 1.3 RTL, bench at 0.880 to 0.896 ns
+     - a910b3f and this record's sweep script
+     - workload interval 425 to 433 cycles, 432 at 0.888 ns; every bad +event_bound stops the bench; passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2_2
+   * - R22-S1
+     - osd_part_1125
+     - a910b3f (layout R22-G1)
+     - whole sign-off, figures recorded: SIGNOFF FAIL, mutants 83.3% (25 of 30, 2 equivalent) against 85%; 27 checks passed
+     - 101,510 (sign-off's count)
+     - +26.6 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 1
+     - 0
+     - 149.7 x 239.5
+     - release_2_2
+   * - R22-M1
+     - release 1.3 RTL with R22-S1's survivors 11 and 28 applied
+     - a910b3f
+     - bench runs of the grade and rate check: survivor 11 costs 9 cycles (workload 441, passes under the bound 444, fails under 435); survivor 28 passes every run, 9 to 18 cycles longer in ten rate sequences
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2_2
+   * - R22-S2
+     - osd_part_1125
+     - 6a33c9a (layout R22-G1)
+     - whole sign-off, figures recorded: SIGNOFF PASS, 28 checks; mutants 86.7% (26 of 30, 2 equivalent), control 95%; drop 0.39% (est.)
+     - 101,293 (sign-off's count); 114,661
+     - +26.6 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 1
+     - 0
+     - 149.7 x 239.5
+     - release_2_2, signoff_excerpts
+   * - R22-CI
+     - all four levels, clean clone
+     - 6a33c9a
+     - CI: 25 steps passed; the grade top's function checks killed by the run's own memory limit in mutants, then passed alone (SIGNOFF PARTIAL, 4 checks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2_2
+   * - R22-S3
+     - gemshorn_1125
+     - 6a33c9a (layout R22-G2)
+     - whole sign-off alone, figures recorded: SIGNOFF PASS, 29 checks; levels reads R22-S2 as PASS; drop 1.99% (est.); bench 432 cycles
+     - 32,431 (sign-off's count); 45,426
+     - +30.5 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 333.4 x 491.1
+     - release_2_2, signoff_excerpts

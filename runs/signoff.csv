@@ -15,20 +15,20 @@ gemshorn,synth_cells,31989
 gemshorn,timed_endpoints,72514
 gemshorn,wire_length_um,450565
 gemshorn_1125,bench_bist_cycles,1300
-gemshorn_1125,bench_event_cycles,441
-gemshorn_1125,cell_area_um2,7896.98
+gemshorn_1125,bench_event_cycles,432
+gemshorn_1125,cell_area_um2,7820.65
 gemshorn_1125,core_area_um2,89216.7
 gemshorn_1125,die_area_um2,163741
 gemshorn_1125,excepted_endpoints,304
 gemshorn_1125,exceptions,17
-gemshorn_1125,hold_slack_ns,0.002295
+gemshorn_1125,hold_slack_ns,0.008072
 gemshorn_1125,max_delays_ns,10.888
 gemshorn_1125,period_ns,0.888
-gemshorn_1125,power_mw,440.681
-gemshorn_1125,setup_slack_ns,0.025122
-gemshorn_1125,synth_cells,32200
+gemshorn_1125,power_mw,437.704
+gemshorn_1125,setup_slack_ns,0.030461
+gemshorn_1125,synth_cells,32441
 gemshorn_1125,timed_endpoints,72568
-gemshorn_1125,wire_length_um,457010
+gemshorn_1125,wire_length_um,457725
 gemshorn_12,bench_bist_cycles,1300
 gemshorn_12,bench_event_cycles,437
 gemshorn_12,cell_area_um2,8022.69
@@ -89,19 +89,19 @@ osd_part,synth_cells,98448
 osd_part,timed_endpoints,147483
 osd_part,wire_length_um,786660
 osd_part_1125,bench_bist_cycles,1300
-osd_part_1125,bench_event_cycles,441
-osd_part_1125,cell_area_um2,18999.5
+osd_part_1125,bench_event_cycles,432
+osd_part_1125,cell_area_um2,19237.7
 osd_part_1125,core_area_um2,35848.8
 osd_part_1125,die_area_um2,35848.8
 osd_part_1125,excepted_endpoints,0
 osd_part_1125,exceptions,6
-osd_part_1125,hold_slack_ns,0.007582
+osd_part_1125,hold_slack_ns,0.006112
 osd_part_1125,period_ns,0.888
-osd_part_1125,power_mw,98.6509
-osd_part_1125,setup_slack_ns,0.031217
-osd_part_1125,synth_cells,98330
-osd_part_1125,timed_endpoints,147483
-osd_part_1125,wire_length_um,776987
+osd_part_1125,power_mw,98.1203
+osd_part_1125,setup_slack_ns,0.026551
+osd_part_1125,synth_cells,101510
+osd_part_1125,timed_endpoints,147384
+osd_part_1125,wire_length_um,772469
 osd_part_13,bench_bist_cycles,1300
 osd_part_13,bench_event_cycles,428
 osd_part_13,cell_area_um2,19179.5

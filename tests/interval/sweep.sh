@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Workload run of the RTL bench at each core period from SWEEP_FIRST_PS to SWEEP_LAST_PS in 1 ps steps, on the
-# speed grade's sources (the patched copy, release 1.1). Every run must pass with the grade's limit as its
+# delivered sources (the copy patched to release 1.3). Every run must pass with the grade's limit as its
 # interval bound and print one event_cycles figure at most that limit. Before the sweep, the bench must stop
 # on each malformed or out-of-range +event_bound.
 set -u
@@ -9,7 +9,7 @@ out=${SWEEP_OUT:-build/interval_sweep}
 cpus=${SWEEP_CPUS:-0-3}
 first=${SWEEP_FIRST_PS:-880}
 last=${SWEEP_LAST_PS:-896}
-source=build/eco/src
+source=build/eco13/src
 limits=signoff/gemshorn_1125.limits.toml
 limit=${SWEEP_LIMIT:-$(awk '/^figure = "bench_event_cycles"/ { found = 1; next }
     found && /^max = [0-9]+$/ { print $3; exit }' "$limits")}
@@ -18,7 +18,7 @@ if [ -z "$limit" ]; then
     exit 1
 fi
 if [ ! -f "$source/tb/gemshorn_tb.sv" ]; then
-    echo "FAIL no patched sources under $source (make eco-src)"
+    echo "FAIL no patched sources under $source (make eco13-src)"
     exit 1
 fi
 rm -rf "$out"
