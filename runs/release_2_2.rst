@@ -246,7 +246,9 @@ Continuous integration
 16 GB of its own, so that it could not take memory from the sign-off (run R22-CI). Twenty-five steps passed. The
 group's limit killed the grade top's function checks in their mutants step, after design, coverage and bench had
 passed; that step alone then ran again in the same clone, with 22 GB, and ended SIGNOFF PARTIAL with 4 checks
-passed, which CI counts as a pass. ``ci: 26 passed`` was therefore not printed by one run.
+passed, which CI counts as a pass. Once both sign-offs had ended, ``.ci/run`` ran again alone on a clean clone
+of commit c471ee6, with an empty HOME and no memory limit, and printed ``ci: 26 passed, 0 failed`` after 26 minutes
+(run R22-CI2). Memory peaked at 36 GB in that run, in its four function checks.
 
 What was not run
 ----------------

@@ -1218,3 +1218,15 @@ One row a run that decided something. Placed timing is at SS (0.63 V, 100 C) wit
      - 0
      - 333.4 x 491.1
      - release_2_2, signoff_excerpts
+   * - R22-CI2
+     - all four levels, clean clone
+     - c471ee6
+     - CI alone, empty HOME: ci: 26 passed, 0 failed in 26 min; memory peak 36 GB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2_2

@@ -91,7 +91,7 @@ The grade lays out release 1.3's sources at 888 ps as the levels `osd_part_1125`
 - The testbench's `event_cycles` is measured on the workload case only, between each stream's own first beats and from an idle block, so it holds latency as well as rate (specification, "Cycle budget").
 - No stuck-at patterns have been made for release 2.2 (`make gemshorn_13-patterns`, `make grade-patterns`). Release 2.0's patterns (runs D5, D6) missed the 98% goal of stuck-at test coverage in both configurations (97.979% and 97.983%), after three attempts at the generator, mostly because every clock gate's enable logic is blocked by `test_mode` in capture (run record "Scan test patterns"); graded with the test enables on `scan_en`, as analysis only, the generator reached 99.569% (run D7). The fault-injection check of the grader ran only in part (runs D9, D10), and the grader leaves a clock-gate test enable stuck low undecided where the chain test does not show it. The patterns test stuck-at faults only; transition faults are not tested, and the register files are tested by the BIST alone.
 - The ID register reads 0x05D0_0101 in releases 1.1, 1.2 and 1.3, so software cannot tell them apart by it.
-- Mutant survivors of release 1.3's sign-off: at the partition (R13-S1), bit 2 of an XOR in lane 2's carry-save tree (`part_csa_tree.sv` line 72) and bit 8 of the sum-or-carry term of lane 6's reciprocal step (`part_reciprocal.sv` line 159), besides run F1's numerator write outside the drain and lane 7's reciprocal reset; at the top (R13-S3, control), run F1's row-buffer flush word and partition port 0's linger count, and quadrant 1's seed-select parity compare stuck at 1 (`spine_seed_select.sv` line 79), which would put a border unit's last-column seed of one event into the next event's list when both arrive in one cycle with a single interior seed. Only run F1's have a written reason (run record "Mutant survivors", where only the row buffer's has a proof); the three others have not been analysed and no test has been added for them. The grade partition's first sign-off (R22-S1) failed on its mutants draw, 83.3% against 85%: of its two new survivors, the drain-order key now fails the grade's bench bound, tightened to 435 cycles (run record "Release 2.2"), and lane 5's value-queue reservation stuck off only costs 9 to 18 cycles in some rate sequences, which no check of the mutants run sees; no test has been added for it. The grade's runs drew the same survivors at the top (R22-S3) and, at the partition, lane 5's value-queue reservation besides (R22-S2).
+- Mutant survivors of release 1.3's sign-off: at the partition (R13-S1), bit 2 of an XOR in lane 2's carry-save tree (`part_csa_tree.sv` line 72) and bit 8 of the sum-or-carry term of lane 6's reciprocal step (`part_reciprocal.sv` line 159), besides run F1's numerator write outside the drain and lane 7's reciprocal reset; at the top (R13-S3, control), run F1's row-buffer flush word and partition port 0's linger count, and quadrant 1's seed-select parity compare stuck at 1 (`spine_seed_select.sv` line 79), which would put a border unit's last-column seed of one event into the next event's list when both arrive in one cycle with a single interior seed. Only run F1's have a written reason (run record "Mutant survivors", where only the row buffer's has a proof); the three others have not been analysed and no test has been added for them. The grade partition's first sign-off (R22-S1) failed on its mutants draw, 83.3% against 85%: of its two new survivors, the drain-order key now fails the grade's bench bound, tightened to 435 cycles (run record "Release 2.2"), and lane 5's value-queue reservation stuck off only costs 9 to 18 cycles in some rate sequences, which no check of the mutants run sees; no test has been added for it. The grade's passing runs drew the same four partition survivors and lane 5's reservation (R22-S2), and the same three top survivors (R22-S3).
 - The delay cells of the routing stage go on a listed set of register pins (30 at release 1.3's top, 2 at the grade's), found from the flat timing of earlier layouts (runs R12-C2, R12-C3). A layout that moves those paths must be checked again. Flat hold keeps margins of +3.2 ps at FF in release 1.3 (R13-C1) and +6.4 ps in the grade (R22-C1).
 - Several statements of the interface and integration notes added in release 1.2 (the register port in the first cycles of its reset, the BIST start while a stream discards a long event's tail, the order of a template write and an event's first beat, the counters across a BIST run, stopped clocks, the register handshake at any ratio outside the resets) rest on RTL simulation outside the project's testbench, which does not check them. The handshake at other clock ratios is checked at 6 ns and not across resets.
 - The top bench cannot tell from the ports whether an overflow found in the cycle of its clear stays set; the register block's unit bench checks that priority exactly.
