@@ -189,7 +189,7 @@ The testbench's workload run prints ``FIGURE event_cycles N``. It is the longest
 
 The table is the measurement that chose LANES (run record "Choice of LANES"). On the delivered design the top-level testbench's workload run gives 428 cycles at 941 ps (run R13-S1) and 432 cycles at 888 ps (run R22-S2).
 
-The design is also held to a tighter target of its own on the testbench's cases: the workload run and the pile-up run (the spread case's four events, then the pile-up case's nine) take at most 440 cycles, the 437 cycles of the planner before its repair plus three, and 435 cycles in the grade, its 432 at 0.888 ns plus three. The bound holds for these two runs only. The pile-up run begins with spread events, so its pile-ups never meet the second interval from idle. A planner that balances the bank loads worse than the release does, or a drain taken out of footprint order, costs more than that on these cases, so the testbench holds both runs to 440 and such a fault fails the run.
+The design is also held to a tighter target of its own on the testbench's cases: the workload run and the pile-up run (the spread case's four events, then the pile-up case's nine) take at most 440 cycles, the 437 cycles of the planner before its repair plus three, and 435 cycles in the grade, its 432 at 0.888 ns plus three. The bound holds for these two runs only. The pile-up run begins with spread events, so its pile-ups never meet the second interval from idle. A planner that balances the bank loads worse than the release does, or a drain taken out of footprint order, costs more than that on these cases, so the testbench holds both runs to that bound and such a fault fails the run.
 
 LANES = 7 would meet the limit by 1.5% on the partition bench, before the spine's own stages, and would leave the eighth scratch bank without a lane (or drop it, against the plan's 52 macros). Six lanes cannot hold 200 cells in 6 x 32 scratch words. LANES is therefore 8, the smallest value that meets throughput with the planned memories. The partition is larger than planned at every legal value (section "Size").
 

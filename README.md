@@ -6,7 +6,7 @@ GEMSHORN-OSD is the overlapping-shower deconvolution unit of an endcap calorimet
 
 Routed partition (left, 149.7 x 239.5 um) and top (right, 333.4 x 491.1 um, the spine in the middle and the partitions as blocks) of release 1.3, as laid out in runs R13-T1 and R13-T2 and again, byte for byte, in run R22-L1.
 
-**State: release 2.2, signed off at every level, with the sustained event rate met in both grades.** Release 2.2 holds two grades of the block, both built from release 1.3's sources: release 1.3 at 941 ps (the partition `osd_part_13` and the top `gemshorn_13`) and the 1.125 GHz grade at 888 ps (`osd_part_1125` and `gemshorn_1125`, section "Speed grade 1.125 GHz"). Release 1.3 is release 1.2 with one repair in the partition's slot planner, which now deals each tile's cells heaviest first to the least-loaded lanes; release 1.2 fell behind the required event rate for dense pile-ups, at up to 505 cycles an event (run record "Release 2.2"; integration notes, "Changes in release 1.3 and 2.2"). Every level gave SIGNOFF PASS in a whole run that records its figures: release 1.3's partition and top in runs R13-S1 and R13-S3, the grade's in runs R22-S2 and R22-S3. The project's own checks pass on both grades (runs R13-C1 and R22-C1), and so does the sustained rate check, with every sequence taken within a cycle of its offer at 477 and 449 cycles (run R22-E1). The hand-off views of all four levels are built and checked (runs R22-H1, R22-H2). `make signoff` has not run as one command on this commit, no level of release 2.2 has run under the release bars, and no stuck-at patterns have been made for it (open items).
+**State: release 2.2. Every level gave SIGNOFF PASS in its own whole run and the sustained event rate is met in both grades, but the design is not signed off until one `make signoff` run passes at every level.** Release 2.2 holds two grades of the block, both built from release 1.3's sources: release 1.3 at 941 ps (the partition `osd_part_13` and the top `gemshorn_13`) and the 1.125 GHz grade at 888 ps (`osd_part_1125` and `gemshorn_1125`, section "Speed grade 1.125 GHz"). Release 1.3 is release 1.2 with one repair in the partition's slot planner, which now deals each tile's cells heaviest first to the least-loaded lanes; release 1.2 fell behind the required event rate for dense pile-ups, at up to 505 cycles an event (run record "Release 2.2"; integration notes, "Changes in release 1.3 and 2.2"). Those runs are R13-S1 and R13-S3 for release 1.3's partition and top, and R22-S2 and R22-S3 for the grade's. The project's own checks pass on both grades (runs R13-C1 and R22-C1), and so does the sustained rate check, with every sequence taken within a cycle of its offer at 477 and 449 cycles (run R22-E1). The hand-off views of all four levels are built and checked (runs R22-H1, R22-H2). `make signoff` has not run as one command on this commit, no level of release 2.2 has run under the release bars, and no stuck-at patterns have been made for it (open items).
 
 | release | commit | levels | core clock | made by | main figures |
 |---|---|---|---|---|---|
@@ -87,7 +87,7 @@ The grade lays out release 1.3's sources at 888 ps as the levels `osd_part_1125`
 - `make signoff` and `make release` have not run as one command on release 2.2. Each of their steps ran alone, with its chain's command and settings (run record "Release 2.2"). No level of release 2.2 has run under the release bars, and the four whole runs record their figures instead.
 - Release 1.3's sign-off runs R13-S1 and R13-S3 were made at commit 9b585ff, on the layouts that the delivered scripts rebuild byte for byte (run R22-L1); the comment lines of the two levels' sign-off configurations and constraints have changed since.
 - The sustained rate is measured in RTL simulation on 54 event sequences, dense pile-ups found by a search among them (run R22-E1). The search is not exhaustive (on the present planner it found nothing above 412 cycles back to back, run R13-E4), and the planner's bound of 32 pairs on the busiest lane does not by itself prove the rate, so no figure holds for every event mix (specification, "Sustained rate").
-- The 941 ps levels keep the bench's own interval bound of 440 cycles, under which R13-S1 and R13-S3 ran: 12 cycles over release 1.3's 428, where the grade's bound is now its figure plus three. A fault that costs under 12 cycles an event, such as the drain-order survivor of R22-S1 (9 cycles), passes the 941 ps bench. The bench's own notes, which are locked, still give the grade's bound as 444.
+- The 941 ps levels keep the bench's own interval bound of 440 cycles, under which R13-S1 and R13-S3 ran. That is 12 cycles over release 1.3's 428, where the grade's bound is its figure plus three, so a fault that costs fewer cycles than that margin in both the workload and the pile-up run passes the 941 ps bench.
 - The testbench's `event_cycles` is measured on the workload case only, between each stream's own first beats and from an idle block, so it holds latency as well as rate (specification, "Cycle budget").
 - No stuck-at patterns have been made for release 2.2 (`make gemshorn_13-patterns`, `make grade-patterns`). Release 2.0's patterns (runs D5, D6) missed the 98% goal of stuck-at test coverage in both configurations (97.979% and 97.983%), after three attempts at the generator, mostly because every clock gate's enable logic is blocked by `test_mode` in capture (run record "Scan test patterns"); graded with the test enables on `scan_en`, as analysis only, the generator reached 99.569% (run D7). The fault-injection check of the grader ran only in part (runs D9, D10), and the grader leaves a clock-gate test enable stuck low undecided where the chain test does not show it. The patterns test stuck-at faults only; transition faults are not tested, and the register files are tested by the BIST alone.
 - The ID register reads 0x05D0_0101 in releases 1.1, 1.2 and 1.3, so software cannot tell them apart by it.
@@ -95,7 +95,7 @@ The grade lays out release 1.3's sources at 888 ps as the levels `osd_part_1125`
 - The delay cells of the routing stage go on a listed set of register pins (30 at release 1.3's top, 2 at the grade's), found from the flat timing of earlier layouts (runs R12-C2, R12-C3). A layout that moves those paths must be checked again. Flat hold keeps margins of +3.2 ps at FF in release 1.3 (R13-C1) and +6.4 ps in the grade (R22-C1).
 - Several statements of the interface and integration notes added in release 1.2 (the register port in the first cycles of its reset, the BIST start while a stream discards a long event's tail, the order of a template write and an event's first beat, the counters across a BIST run, stopped clocks, the register handshake at any ratio outside the resets) rest on RTL simulation outside the project's testbench, which does not check them. The handshake at other clock ratios is checked at 6 ns and not across resets.
 - The top bench cannot tell from the ports whether an overflow found in the cycle of its clear stays set; the register block's unit bench checks that priority exactly.
-- A lane's value queue was seen to fill to the point where its reservation matters only on lane 5, in one pile-up event, with the planner before its repair; this has not been measured again with release 1.3's planner.
+- No testbench run would overflow a lane's value queue without the queue's reservation, so a fault in the reservation can go unseen (testbench notes, "Limits").
 - Global routing ends with a few gcell edges one track over the adjusted capacity (release 1.3's partition 3, its top 1, the grade's partition 1), which detailed routing clears with no violation, against the flow's rule of none (run record "Closure of the top").
 - Release 1.3's top keeps release 1.0's grid script, whose M9 supply pins overhang the die by 9 nm at the north and south ends, and release 1.0's bump feed points. The grade's bump feed points are release 1.1's, equal to its grid stage's output, which CI compares.
 - Every grade run starts its events at one phase of the cluster sorter's nine-cycle stall window; only `make interval-sweep` moves that phase, and on release 1.3's sources it gives 425 to 433 cycles at 0.880 to 0.896 ns (run R22-I1), within the grade's 449.
