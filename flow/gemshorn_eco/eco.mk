@@ -28,10 +28,13 @@ $(ECO_BUILD)/% $(ECO_SRC)/%: private FLOW_CPUS = $(GEMSHORN_CPUS)
 
 # PATCHED SOURCES
 # The copy is made anew whenever the patch or a copied source changes, so it never holds a half-applied patch.
+# The patches go on with a fuzz of 3 because the bench notes' limits paragraph was rewritten after release 1.1's
+# patch was made, and that patch's last hunk on the notes keeps only its leading context. Patch tries every hunk
+# with less fuzz first, so each hunk that applied exactly before still lands where it did.
 $(ECO_SRC)/patched.stamp: gemshorn-force
 	$(call gemshorn_run,$@,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | LC_ALL=C sort), \
 		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_COPIED) $(ECO_SRC)/ && \
-		for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
+		for patch in $(ECO_PATCH); do patch -p1 -s -F3 -d $(ECO_SRC) < $$patch || exit 1; done && \
 		ln -s ../.. $(ECO_SRC)/build)
 
 # SYNTHESIS OF THE PATCHED TOP
